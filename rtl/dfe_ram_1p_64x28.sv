@@ -1,0 +1,20 @@
+// Single-port 64x28 memory: fakeram7_64x28.
+module dfe_ram_1p_64x28 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
