@@ -1,0 +1,367 @@
+Latacunga-DFE interface
+=======================
+
+This is what chip integration and the testbench see of ``dfe_top`` and ``dfe_tile``: every
+port, every register, and the outcome wherever two requests can meet. Formats and the
+schedule are in the specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - engine clock, 1.0 GHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - engine reset, active low, at least 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - register port reset, active low, at least 4 ``reg_clk`` cycles
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - ``in_row`` holds a row in this cycle
+   * - ``in_row``
+     - in
+     - 384
+     - ``clk``
+     - west
+     - 16 symbols of four 6-bit components
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - ``out_row`` holds the next row in stream order
+   * - ``out_row``
+     - out
+     - 320
+     - ``clk``
+     - east
+     - 16 symbols of four 5-bit soft values
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - request, held high until ``reg_ack`` rises
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write, stable while ``reg_req`` is high
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - south
+     - byte address, stable while ``reg_req`` is high
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data, stable while ``reg_req`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - access done, held until ``reg_req`` falls
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_enable``
+     - in
+     - 1
+     - ``clk``, ``reg_clk``
+     - south
+     - shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 21
+     - ``clk``, ``reg_clk``
+     - south
+     - chains 0 to 15 in tiles 0 to 7 (two each), 16 to 19 top ``clk``, 20 top ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 21
+     - ``clk``, ``reg_clk``
+     - south
+     - chain outputs, in the same order
+
+Row formats: ``in_row`` bits [24s + 6k + 5 : 24s + 6k] hold component k of symbol s, and
+``out_row`` bits [20s + 5k + 4 : 20s + 5k] hold its soft value. Components run XI, XQ, YI, YQ.
+
+Input rows
+----------
+
+``in_valid`` may be high in any cycle, and there is no back pressure. A row is accepted or
+dropped as the specification's input buffer section says. Rows are ignored while ``READY`` is
+low: during reset and for the first 200 ``clk`` edges after it (edge 0 being the first at
+which ``rst_n`` is sampled high). The first row accepted after that is stream row 0. The engine stalls, without losing rows, when input is late.
+Input may run at most 21 rows ahead of the nominal 15-in-32 pattern, start threshold
+included. A row beyond that is dropped and sets ``OVERFLOW``. The output then continues with
+the accepted rows, numbered as accepted.
+
+Output rows
+-----------
+
+``out_valid`` is high for one cycle for each output row, and rows come in stream order. Only
+new rows are sent, 15 for each sub-block. Output is never held back by the consumer. In
+steady state with input at the nominal rate the block sends 15 rows every 32 cycles on
+average. The first output row appears about 300 cycles after the engine starts.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises ``reg_ack`` (with
+``reg_rdata`` for a read) when the access is done, the requester lowers ``reg_req``, and the
+block then lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Each access
+crosses to ``clk``, where all registers live, and takes about six ``reg_clk`` cycles.
+
+Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted addresses read
+0 and ignore writes. Bits not listed in a register read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44464531
+     - [31:0] block identifier
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x00000481
+     - [0] ``ADAPT_EN``, [7:4] ``STEP_SHIFT``, [12:8] ``START_ROWS``
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``READY``, [1] ``RUNNING``, [2] ``OVERFLOW`` (write 1 to clear)
+   * - 0x0C
+     - ``ROWS_IN``
+     - RO
+     - 0
+     - [31:0] rows accepted
+   * - 0x10
+     - ``ROWS_OUT``
+     - RO
+     - 0
+     - [31:0] rows sent on ``out_row``
+   * - 0x14
+     - ``STALLS``
+     - RO
+     - 0
+     - [31:0] cycles with the enable low since the engine started
+   * - 0x18
+     - ``TAP_UPDATES``
+     - RO
+     - 0
+     - [31:0] tap sets committed, the initial one included
+   * - 0x1C
+     - ``NOISE_X``
+     - RO
+     - 0
+     - [23:0] error energy E_X
+   * - 0x20
+     - ``NOISE_Y``
+     - RO
+     - 0
+     - [23:0] error energy E_Y
+   * - 0x24
+     - ``ACC_INDEX``
+     - RW
+     - 0
+     - [5:0] accumulator index j
+   * - 0x28
+     - ``ACC_DATA``
+     - RW
+     - n/a
+     - [27:0] accumulator j, sign-extended to 32 bits on read
+   * - 0x2C
+     - ``OCCUPANCY``
+     - RO
+     - 0
+     - [7:0] input buffer occupancy W - O
+   * - 0x40 to 0x6C
+     - ``TAP_SET``
+     - RO
+     - n/a
+     - committed tap set, word w at 0x40 + 4w holds bits [32w + 31 : 32w]
+
+``START_ROWS`` of 0 acts as 1 and values over 21 act as 21. It is read only while the engine
+waits to start. ``STEP_SHIFT`` and ``ADAPT_EN`` are read at the start of each update pass.
+
+``RUNNING`` rises when the engine starts and stays high until ``rst_n``. ``READY`` rises when
+the initial tap set is committed. ``OVERFLOW`` is set by a dropped row and cleared only by a
+write of 1 to bit 2 or by ``rst_n``. ``ROWS_IN``, ``ROWS_OUT``, ``STALLS`` and ``TAP_UPDATES``
+wrap at 2^32.
+
+Accesses that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - read of a counter or status bit in the cycle it changes
+     - The value is sampled at the ``clk`` edge at which the engine side performs the read, so
+       it returns the value before that edge's change. Either value is correct from the
+       requester's view, since the crossing time is not fixed.
+   * - write of 1 to ``OVERFLOW`` in the cycle in which a row is dropped
+     - The flag stays set. Setting wins over clearing.
+   * - ``ACC_DATA`` access while the initialization or an update pass uses the accumulators
+     - The access waits until the pass has finished with the accumulator macro, then takes
+       place. A write therefore replaces the pass's result for that index and reaches the taps
+       at the next commit. A read returns the value after the pass.
+   * - ``ACC_DATA`` access between passes
+     - Takes place at once. A write reaches the taps at the next commit.
+   * - ``TAP_SET`` read in the cycle of a commit
+     - Returns the set before the commit.
+   * - ``CONTROL`` write during an update pass
+     - Takes place at once and is used from the next pass on.
+   * - configuration write that reaches the engine side while ``rst_n`` holds it in reset
+     - Waits and is carried out in the cycle after the engine reset ends, so it is not lost
+       to the reset. ``reg_ack`` rises only after that.
+   * - ``rst_n`` asserted after the engine side has carried out an access but before
+       ``reg_ack`` rose
+     - The engine side's acknowledge is cleared, so it sees the request again when the reset
+       ends and carries it out a second time. A write is then applied twice (every register
+       write is idempotent), and a read returns the value after the reset.
+   * - ``rst_n`` asserted after ``reg_ack`` rose
+     - The handshake completes normally.
+   * - ``reg_rst_n`` asserted during an access
+     - ``reg_ack`` falls and stays low while ``reg_rst_n`` is low. A write that had already
+       reached the engine side is carried out, one that had not is lost. The port is idle
+       and ready when the reset ends.
+   * - ``reg_req`` held high across ``reg_rst_n``
+     - The request is ignored during the reset and taken as a new request when the reset
+       ends, once the engine side has dropped its acknowledge. It is carried out once.
+   * - ``reg_req`` raised in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
+     - Accepted as usual.
+   * - register access in the first ``clk`` cycle after ``rst_n`` ends
+     - Carried out as usual. ``ACC_DATA`` waits for the initialization to finish.
+
+Tile ports
+----------
+
+Every tile port is on the long edge that faces the spine. All are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - clock, through one root clock gate
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, registered at the top
+   * - ``enable``
+     - in
+     - 1
+     - global enable, registered once at the top. A cycle with it low freezes every flop
+   * - ``row_data``
+     - in
+     - 384
+     - row bus, broadcast to all tiles
+   * - ``row_load``
+     - in
+     - 1
+     - load ``row_data`` into the row register
+   * - ``row_start``
+     - in
+     - 1
+     - with ``row_load``: this is the warm-up row of a new sub-block
+   * - ``row_next``
+     - in
+     - 1
+     - capture symbol 0 of ``row_data`` as the look-ahead of symbol 255
+   * - ``tap_data``
+     - in
+     - 96
+     - tap beat, broadcast to all tiles
+   * - ``tap_beat``
+     - in
+     - 2
+     - beat number b, tap set bits [96b + 95 : 96b]
+   * - ``tap_load``
+     - in
+     - 1
+     - store this beat in the next-set register
+   * - ``soft_valid``
+     - out
+     - 1
+     - a soft symbol is on ``soft_data``
+   * - ``soft_data``
+     - out
+     - 20
+     - soft values of one symbol, component k at [5k + 4 : 5k]
+   * - ``sample_valid``
+     - out
+     - 1
+     - a sample beat is on ``sample_data``
+   * - ``sample_data``
+     - out
+     - 28
+     - sample beat, four a sub-block, beat 0 first
+   * - ``scan_enable``
+     - in
+     - 1
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - the tile's two chains
+
+Every strobe counts only in a cycle in which ``enable`` is high. A tile that has had no
+``row_start`` since ``rst`` ignores ``row_load`` and ``row_next`` and keeps ``soft_valid``
+and ``sample_valid`` low. After a ``row_start`` the tile emits exactly 256 soft symbols and
+four sample beats for that sub-block, in order and in enabled cycles only, with a fixed
+latency from each symbol's row load. ``row_load`` and ``row_next`` never meet in one cycle,
+and neither meets ``tap_load``.

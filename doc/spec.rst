@@ -1,0 +1,440 @@
+Latacunga-DFE specification
+===========================
+
+Latacunga-DFE equalizes one digital subcarrier of a coherent receiver. It takes rows of 16
+dual-polarization symbols from carrier recovery, removes the post-cursor intersymbol
+interference left by cascaded wavelength-selective switches with a widely linear
+decision-feedback equalizer, and sends rows of soft values to the SD-FEC demapper. The symbol
+stream is cut into sub-blocks of 15 rows, and eight identical tiles each run one chain at one
+symbol per cycle. The top buffers the input, feeds the tiles, puts their outputs back in
+stream order and adapts one shared tap set with a decimated LMS.
+
+The block is hardened on ASAP7 at 1.0 GHz as two levels, ``dfe_tile`` (placed eight times) and
+``dfe_top``. The ports and registers are specified in the interface description, and every
+figure quoted from a run names that run's record in ``runs/``.
+
+Data formats
+------------
+
+All values are two's complement. A symbol has four components in the order XI, XQ, YI, YQ
+(component index k = 0 to 3), and polarization X owns components 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+     - Bit position
+   * - input component
+     - 6
+     - integer, [-32, 31]
+     - row bits [24s + 6k + 5 : 24s + 6k] for symbol s, component k
+   * - tap
+     - 6
+     - 4 fraction bits (16 = 1.0), [-32, 31]
+     - tap set bits [6j + 5 : 6j] for tap j
+   * - feedforward sum
+     - 15
+     - 4 fraction bits
+     - full width, no rounding
+   * - equalizer output z
+     - 16
+     - 4 fraction bits
+     - full width, no rounding
+   * - decision
+     - 2
+     - {negative, outer}: -24, -8, +8, +24
+     - bit 1 negative, bit 0 outer
+   * - soft value
+     - 5
+     - z >>> 5 (1 LSB = 2.0), saturated to [-16, 15]
+     - output row bits [20s + 5k + 4 : 20s + 5k]
+   * - error
+     - 8
+     - (z - 16 d) >>> 1 (1 LSB = 0.125), saturated to [-128, 127]
+     - sample bits [8k + 7 : 8k]
+   * - accumulator
+     - 28
+     - 22 fraction bits below the tap's LSB, saturated
+     - accumulator macro word j
+
+``>>>`` is an arithmetic shift right, so soft values and errors are truncated toward minus
+infinity before they are saturated.
+
+Equalizer
+---------
+
+For symbol n of a sub-block the tile forms, for each output component o,
+
+.. code-block:: none
+
+   ff[o] = sum over t < 3, i < 4 of  W[t][o][i] * x[n + 1 - t][i]
+   fb[o] = sum over i < 4        of  B[o][i] * d[n - 1][i]
+   z[o]  = ff[o] + fb[o]
+
+with x the input components and d the previous symbol's decisions as integers (±8, ±24).
+Tap t = 0 is the look-ahead tap, t = 1 the centre tap and t = 2 the previous symbol's tap.
+The tap set index is j = 16t + 4o + i for W and j = 48 + 4o + i for B, so tap beat b
+(0 to 3) carries taps 16b to 16b + 15 and beat 3 is the feedback matrix.
+
+The decision for each component compares z with the three thresholds -256, 0 and +256 (that
+is -16, 0 and +16 in symbol units):
+
+.. list-table::
+   :header-rows: 1
+
+   * - z
+     - decision
+     - code
+   * - z >= 256
+     - +24
+     - 01
+   * - 0 <= z < 256
+     - +8
+     - 00
+   * - -256 <= z < 0
+     - -8
+     - 10
+   * - z < -256
+     - -24
+     - 11
+
+A tie therefore goes to the upper level. The error is e = z - 16 d and the soft value is z
+itself, each truncated and saturated as in the table above.
+
+The sizing parameter ``FF_TAPS`` is 3 (planned) or 2. With 2, the look-ahead tap t = 0 is not
+built and its six-bit fields in the tap set are ignored by the tile. The tap set stays 384
+bits, and the adaptation still updates all 64 accumulators.
+
+Schedule
+--------
+
+All engine timing counts enabled cycles (cycles in which the global enable is high) in a
+256-cycle frame. The input rate is 15 rows every 32 cycles. A sub-block is 15 new rows, and a
+chain processes it as 16 rows (one warm-up row and the 15 new rows) in 256 cycles, so eight
+chains together take 120 new rows every 256 cycles.
+
+Stream row r belongs to sub-block b = r div 15. Sub-block b runs on chain c = b mod 8 in
+frame F = b div 8 and starts at frame phase 34c. Its rows are loaded at
+
+.. code-block:: none
+
+   T(b, i) = 256 F + 34 c + 16 i,    i = 0 to 15
+
+where slot i = 0 carries the warm-up row, stream row 15b - 1, and slot i = j + 1 carries
+stream row 15b + j. The warm-up row of sub-block 0 is a row of zeros. Because 34c mod 16 is
+2c, each chain owns one even phase of the 16-cycle slot, so the row bus carries at most one
+row a cycle.
+
+Symbol n of a sub-block (n = 16i + s) is symbol s of slot i. The symbol before symbol 0 and
+the decisions before symbol 0 are zero. The look-ahead input of symbol 255 is symbol 0 of the
+first new row of sub-block b + 1 (stream row 15b + 15), which is on the bus 50 cycles after
+T(b, 0) (34 cycles after it for chain 7). The tile captures that one symbol when its
+``row_next`` strobe is high. The soft values of the warm-up row are computed and then dropped
+by the output reorder.
+
+After a reset the frame counter starts at phase 252 of frame -1, so chain 0 takes its tap
+beats in phases 252 to 255 before its first sub-block at phase 0 of frame 0. Each chain has a
+started flag that is set at its first sub-block start and cleared by reset. The slots,
+strobes, soft outputs and samples of a chain that has not started are ignored. In frame 0 this
+covers the tail of a chain 7 sub-block of frame -1 that never ran (phases 14, 30, and so on to
+222).
+
+Tap bus and tap sets
+--------------------
+
+The tap set is sent to chain c in four beats of 96 bits in phases 34c - 4 to 34c - 1 (phases
+252 to 255 of the previous frame for chain 0), with that chain's ``tap_load`` high and beat b
+in phase 34c - 4 + b. The tile assembles the beats into its next-set register and takes that
+set for the sub-block that starts at the following ``row_start``. Every pipeline stage
+switches to the new set in the cycle in which the sub-block's first warm-up symbol reaches
+it, so the last symbols of the previous sub-block finish with the old set.
+
+The feedback products are precomputed when a set is taken, as B times +8, +24, -8 and -24.
+For the first warm-up symbol the product registers hold zero (old products, then zeros for one
+symbol, then the new set's), which gives the zero feedback state without a term in the loop.
+
+The top commits a new tap set only at phase 240 of a frame, which lies outside every chain's
+tap window. A set committed in frame F is therefore used by every sub-block that starts in
+frame F + 1 or later, and no tile assembles a mixed set.
+
+Input buffer and feeder
+-----------------------
+
+``in_row`` is registered at the west edge. A row presented with ``in_valid`` is accepted and
+numbered with the next stream index, or dropped, in the cycle after it is registered. Accepted
+rows are written to six 128x64 two-port macros at address r mod 128 in the cycle after that.
+
+Rows are ignored until the first tap set after a reset has been committed. To make this
+exact, edge 0 is the first rising edge of ``clk`` at which ``rst_n`` is sampled high, rows
+sampled at edges 0 to 199 are ignored, and ``READY`` rises at edge 200. The initialization
+of the accumulators (about 130 cycles) ends well before that. The first row accepted after
+edge 200 is stream row 0, so the initialization stays out of the buffer's budget.
+
+The occupancy is W - O, where W is the index that the next accepted row would take and O is
+the oldest stream row that still has a read ahead of it (row 0 until its last read). A row is
+accepted only if W - O < 128. Otherwise it is dropped, does not take an index, and sets the
+sticky ``OVERFLOW`` flag.
+
+The feeder reads the row for each slot one cycle ahead and registers it onto the row bus.
+A slot's row counts as present only if it was written at least two clock edges before the bus
+register loads it, since a read of an address at the edge at which it is written returns the
+old word. The global enable is low for a slot whose row is not present, and it is registered
+once before it leaves for the tiles. The feeder's read address and its bus register are not
+frozen, so during a stall the pending row is read again every cycle and the bus holds it when
+the enable rises. Slots that carry no row (odd phases, chains not started) never drop the
+enable.
+
+The engine starts once ``START_ROWS`` rows (1 to 21, default 4) are held. Held rows are W
+before the start, since nothing has been read yet.
+
+Cycle timing. Edges are rising edges of ``clk``, and the cycle from edge X to X + 1 is
+cycle X. A row sampled with ``in_valid`` at edge E is accepted or dropped in cycle E against W
+and O as they stand after edge E, and an accepted row is written and counted in W at edge
+E + 1. The bus register loads a slot's row at edge X only if the row was written at edge
+X - 2 or earlier, that is E <= X - 3. The slot then runs in cycle X with the enable high, the
+tile loads the row at edge X + 1, and O moves past a row at edge X + 1 when that was the row's
+last read. Otherwise the enable is low in cycle X, nothing in the engine moves, and the slot
+is tried again in cycle X + 1. The engine starts at the edge at which W reaches
+``START_ROWS``, and its first cycle, at phase 252 of frame -1 and enabled, is the cycle after
+that edge.
+
+Sizing. The oldest row still needed is chain 7's last new row, read at phase 478 of its
+sub-block's frame 224 cycles after it arrived, while 105 more rows arrive. With uniform input
+the span from that row to the newest written is therefore at least 106 rows at a start
+threshold of 1, which leaves 22 rows of the 128 for input that runs ahead of the nominal
+pattern. The start threshold is part of that lead, so it is capped at 21, and input may run at
+most 21 rows ahead of the nominal 15-in-32 pattern. Late input only stalls the engine.
+
+Output reorder
+--------------
+
+Each tile emits one 20-bit soft symbol per enabled cycle, 256 per sub-block in symbol order.
+The top collects them per chain into a 320-bit row register, drops the first 16 (the warm-up
+row), and writes each finished new row r into five 128x64 two-port macros at address
+r mod 128. The eight chains finish their rows in eight different cycles of the 16-cycle slot,
+so the macros take at most one write a cycle.
+
+The read side is not frozen. It emits rows in stream order on ``out_row`` with ``out_valid``
+as soon as the next row has been written, at most one row a cycle. The reorder holds between
+50 and 60 rows in steady state, well inside its 128.
+
+Adaptation
+----------
+
+The adaptation is a decimated LMS over one shared tap set.
+
+Samples. Each tile captures a sample at symbol 128 of every sub-block: the errors e[128], the
+input symbols x[129], x[128] and x[127], and the decisions d[127]. It sends the 112-bit
+sample in four 28-bit beats, beat k carrying sample bits [28k + 27 : 28k], with
+``sample_valid`` high on each beat. The top takes one sample a frame: from the sub-block
+that starts in frame F on chain F mod 8. Sample k is the one of frame k after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample bits
+     - Field
+   * - [31:0]
+     - errors e[128], component k at [8k + 7 : 8k]
+   * - [55:32]
+     - symbol x[129] (look-ahead), in row format
+   * - [79:56]
+     - symbol x[128]
+   * - [103:80]
+     - symbol x[127]
+   * - [111:104]
+     - decisions d[127], component k at [2k + 1 : 2k]
+
+History. Sample k is written to the 256x128 history macro at address k mod 256 (upper 16 bits
+zero) at phase 201 of frame k + 1, after the old word at that address is read at phase 200.
+Two running sums give the error energy of each polarization over the samples in the history
+that were written since reset:
+
+.. code-block:: none
+
+   E_X = sum of eXI^2 + eXQ^2,   E_Y = sum of eYI^2 + eYQ^2
+
+Sample k adds its energy, and from k = 256 on the overwritten sample's energy is subtracted.
+Entries that were not written since reset never enter the sums.
+
+Noise weight. Each polarization's error is scaled down by a shift s that grows with its
+energy against the other's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - s
+   * - E_p <= 2 E_q
+     - 0
+   * - 2 E_q < E_p <= 4 E_q
+     - 1
+   * - 4 E_q < E_p <= 8 E_q
+     - 2
+   * - 8 E_q < E_p
+     - 3
+
+Update. Update m uses samples 8m to 8m + 7. Its pass starts at phase 0 of frame 8m + 9, reads
+those eight samples from the history, and takes E_X, E_Y, ``ADAPT_EN`` and ``STEP_SHIFT`` as
+they are at that moment. For every tap j it forms
+
+.. code-block:: none
+
+   ew[k][o] = e_k[o] >>> s(pol(o))
+   g_j      = sum over k = 0..7 of ew[k][o] * r_k(j)
+   acc_j    = sat28(acc_j - g_j * 2^STEP_SHIFT)        only when ADAPT_EN is 1
+
+where r_k(j) is x_k[n + 1 - t][i] for a feedforward tap (j = 16t + 4o + i) and the decision
+value d_k[n - 1][i] for a feedback tap (j = 48 + 4o + i). Every tap is then rounded half away
+from zero from its accumulator and saturated:
+
+.. code-block:: none
+
+   tap_j = sat6(sign(acc_j) * ((|acc_j| + 2^21) >> 22))
+
+The new set is committed at phase 240 of frame 8m + 9 and is used from frame 8m + 10 on. A
+pass runs with ``ADAPT_EN`` low too, so accumulator writes from the register port reach the
+taps at the next commit.
+
+Initial set. After a reset the adaptation writes the 64 accumulators with 2^26 for the four
+centre diagonal taps (j = 16, 21, 26 and 31, that is 1.0) and zero for all others, then reads
+them back, rounds them and commits that set. This runs on every clock cycle, not only enabled
+ones, and takes about 130 cycles. The engine accepts input only after it.
+
+Step size. One step is 2^(STEP_SHIFT - 23) in tap units per unit of e times x. The default of
+8 adapts over some tens of updates. Values up to 15 are allowed and move a tap by whole units
+in one update, which the saturation tests use.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% early and late
+derates on cells and nets and 10% on the memories, whose only view is typical. In ``shift``
+both clocks run at 100 MHz with ``scan_enable`` high.
+
+Each domain has its own reset. ``rst_n`` resets the ``clk`` domain (the engine, the register
+file and the engine side of the register port). ``reg_rst_n`` resets the ``reg_clk`` side of
+the register port. Both are synchronized by two flops in their own domain, and the engine reset
+is registered once more at the top before it reaches the tiles. Engine flops use synchronous
+resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+     - What it leaves
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - frame counter, started flags, tile pipelines, input and reorder pointers, adaptation,
+       register file to its reset values, engine side of the register handshake
+     - memory contents (accumulators are rewritten), ``reg_clk`` side of the port
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, with ``clk`` running
+     - ``reg_ack``, the request level and the captured read data
+     - the whole engine and register file
+
+A reset of ``rst_n`` alone stops the block within three cycles, clears ``out_valid``, and
+drops rows until the initial tap set is committed again. A register request that reaches the
+engine side while it is in reset waits and is carried out once the reset ends. A reset of
+``reg_rst_n`` alone never disturbs the engine; the engine side sees the request level fall and
+completes its half of the handshake by itself. The interface description gives the outcome of
+every access that meets a reset.
+
+Scan
+----
+
+Scan uses SDFH flops, which have only a QN output, so every chain inverts at each stage.
+Each tile has two chains. The top has four chains on ``clk`` and one on ``reg_clk``, and
+each chain has its own ``scan_in`` and ``scan_out`` bit at the top. Clock gates pass the clock
+while ``scan_enable`` is high. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: rows enter from the west, pass along an east-west spine
+of memories, fan out to eight tiles above and below it, and leave to the east.
+
+A tile is a 3:2 rectangle at 58% utilization, long edge horizontal, with every signal pin on
+the long edge that faces the spine, on M3 and M5, and its supply pins on M6. It routes on M1
+to M6. The outline is fixed by the first synthesis and recorded in ``runs/``.
+
+The top is a 2:1 rectangle that routes on M1 to M7. Two rows of four tiles flank the spine,
+north tiles with their pins facing south and south tiles mirrored to face north, with channels
+of at most 12 um. The spine holds, west to east: the input registers and input buffer
+(six 128x64 macros), the feeder, the adaptation macros and logic with the control block below
+them near the south channels, the reorder (five 128x64 macros), and the output registers.
+Every memory stays upright (R0 or MY), since a FinFET bit cell cannot be turned by 90
+degrees, so the spine is as high as the 84 um history macro plus its halo. Every third M7
+track is blocked over the whole die for neighbouring subcarriers' buses, and M8 and M9 carry
+power only.
+
+Power is fed at the chip's bumps on M9, with VDD and VSS feed points at most 100 um apart.
+The static IR drop budget of 3% per rail is shared as 0.5% inside a tile and 2.5% at the top,
+with 4 mW for each two-port macro, 5 mW for the 256x128 and 1 mW for the 64x28.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge, rises to the centre of the spine, and a balanced trunk
+feeds the eight tile clock pins, the top's register groups and the memory clock pins.
+Insertion delay at every flop is at most 595 ps and skew across tiles and top at most 100 ps.
+Inside a tile the root clock gate and its tree take at most 250 ps, so the top delivers the
+tile clock pins at about 345 ps and its own registers at 595 ps. Memory clock pins hang on the
+register tree about 60 ps ahead of the register leaves, because their typical-only hold of
+50 ps (55 ps derated) would otherwise fail at FF. The read side has about 600 ps to spare.
+
+Every tile flop is clocked through one integrated clock gate at the tile's root, enabled by
+``enable`` and forced on during reset and scan shift. The enable register at the top is
+launched at 595 ps and must reach the eight root gates, clocked at about 345 ps, before the
+next rising edge.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the block's own registers, because the
+neighbouring blocks are clocked by the same balanced chip clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - top inputs (west)
+     - 400 ps
+   * - top outputs (east)
+     - 450 ps
+   * - register port (south)
+     - 4.5 ns each way
+   * - tile inputs
+     - at most 0.55 ns after the mean clock at the tile's registers
+   * - tile outputs
+     - at most 0.25 ns after it, from a register through one buffer
+   * - SLVT cells
+     - at most 35% at each level
+   * - throughput
+     - 15 rows every 32 cycles, 468.75 rows per 1000 cycles
+
+The tile output budget leaves the top 0.75 ns for the return route of about 330 um.
