@@ -196,9 +196,8 @@ E + 1. The bus register loads a slot's row at edge X only if the row was written
 X - 2 or earlier, that is E <= X - 3. The slot then runs in cycle X with the enable high, the
 tile loads the row at edge X + 1, and O moves past a row at edge X + 1 when that was the row's
 last read. Otherwise the enable is low in cycle X, nothing in the engine moves, and the slot
-is tried again in cycle X + 1. The engine starts at the edge at which W reaches
-``START_ROWS``, and its first cycle, at phase 252 of frame -1 and enabled, is the cycle after
-that edge.
+is tried again in cycle X + 1. If W reaches ``START_ROWS`` at edge S, the engine's first
+cycle, at phase 252 of frame -1 and enabled, is cycle S + 1.
 
 Sizing. The oldest row still needed is chain 7's last new row, read at phase 478 of its
 sub-block's frame 224 cycles after it arrived, while 105 more rows arrive. With uniform input
