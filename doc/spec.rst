@@ -210,10 +210,11 @@ Output reorder
 --------------
 
 Each tile emits one 20-bit soft symbol per enabled cycle, 256 per sub-block in symbol order.
-The top collects them per chain into a 320-bit row register, drops the first 16 (the warm-up
-row), and writes each finished new row r into five 128x64 two-port macros at address
-r mod 128. The eight chains finish their rows in eight different cycles of the 16-cycle slot,
-so the macros take at most one write a cycle.
+The top drops the first 16 (the warm-up row) and writes each new row r into five 128x64
+two-port macros at address r mod 128. Rather than collect a whole 320-bit row, each chain
+keeps only its newest symbols and writes a 64-bit macro word as soon as the word's last
+symbol arrives, which saves about 1,900 flops against eight row registers. The eight chains
+own different phases of the 16-cycle slot, so each macro takes at most one write a cycle.
 
 The read side is not frozen. It emits rows in stream order on ``out_row`` with ``out_valid``
 as soon as the next row has been written, at most one row a cycle. The reorder holds between

@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading only, with concrete cases worked
+through it step by step. Every finding that held is listed here with the fix that went into
+the specification and the test or run that covers it. Rows DR-12 to DR-16 came from a second
+reading of the plan and from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Row r is written at the edge at which the feeder reads address r mod 128, so the bus
+       gets row r - 128. If the feeder's read were frozen with the engine, a stalled slot
+       would never be read again and the stale row would load when the enable rose.
+     - serious
+     - A row counts as present only if it was written two edges before the bus register
+       loads it. The read address and bus register stay outside the freeze and re-read the
+       pending slot every cycle.
+     - bench runs ``late`` (rows 1, 2 and 3 cycles late) and ``gaps``, bit for bit
+   * - DR-2
+     - The zero feedback state at a sub-block's first warm-up symbol cannot come from a 4:1
+       select of B times ±8 and ±24. With a feedback tap of 0.25, a last decision of +24 and
+       a feedforward output of +2, the model decides +8 and such a loop decides -8.
+     - serious
+     - The product registers hold zero for exactly the first warm-up symbol, outside the
+       loop.
+     - bench run ``dr2``; every bit-exact run
+   * - DR-3
+     - The oldest row still needed (chain 7's last row) arrived 224 cycles before its read,
+       so the span to the newest row is at least 106 rows. A written-minus-read count peaks
+       near 50, so at a start threshold of 24 row 247 overwrote row 119 unseen.
+     - serious
+     - Occupancy is W - O against the oldest row still to be read, rows beyond 128 are
+       dropped and flagged, and the start threshold is capped at 21.
+     - bench run ``overflow`` (one row inside, one row over)
+   * - DR-4
+     - Frame 0 after reset decodes slots of a chain 7 sub-block that never ran, so the enable
+       drops at phase 14 and never rises, or chain 7 loads unwritten words.
+     - serious
+     - A started flag per chain, cleared by reset. Slots, outputs and samples of a chain
+       that has not started are ignored.
+     - bench run ``frame0`` (no stall, no unknown value); four-state Icarus run
+   * - DR-5
+     - Port budgets had no reference. Counted from the ``clk`` pin, the 595 ps insertion
+       leaves the east outputs about 165 ps short.
+     - serious
+     - Every port budget counts from the mean clock arrival at the block's registers.
+     - ``signoff run --only timing`` at both levels; flat timing report
+   * - DR-6
+     - An accumulator worth 31.5 tap steps rounds to 32, which wraps to -32 and flips the
+       main tap.
+     - minor
+     - Rounded taps saturate to [-32, 31], and the accumulators saturate.
+     - bench run ``saturate`` (half-scale input)
+   * - DR-7
+     - Chain 0's first tap window lies before the engine starts, so the first sub-block
+       could run without a tap set.
+     - minor
+     - The frame counter starts at phase 252 of frame -1, after the initial set is
+       committed.
+     - bench run ``frame0``, output from row 0 matched
+   * - DR-8
+     - A tile output budget of 0.15 ns fails with an RVT output register at SS (about
+       193 ps).
+     - minor
+     - Tile outputs 0.25 ns, the top 0.75 ns. Outputs leave a register through one buffer.
+     - tile timing in ``signoff run``; flat timing of the return paths
+   * - DR-9
+     - Memory write pins fail hold at FF by about 33 ps on some 1,050 pins if the memory
+       clock pins share the register leaves' arrival.
+     - minor
+     - Memory clock pins are tapped about 60 ps ahead of the register leaves.
+     - top hold at FF in ``signoff run``; hold buffer count in the run records
+   * - DR-10
+     - The 256x128 macro turned R90 would put its M4 pins on a horizontal edge and its M4
+       stripes parallel to the M5 straps.
+     - minor
+     - Superseded by DR-13: the macro stays upright, so its pins and stripes keep their
+       drawn direction.
+     - own floorplan check (macro orientation); top routing and grid checks
+   * - DR-11
+     - At a 150 um bump pitch the top drops about 24 mV against its 17.5 mV share.
+     - minor
+     - VDD and VSS feed points at most 100 um apart, given to sign-off as power sources.
+     - ``signoff run`` ir at both levels
+   * - DR-12
+     - After a reset in live traffic the engine waits for the accumulator initialization
+       (64 writes and 64 reads), so about 60 rows pile up against the 21 allowed and about
+       37 rows are lost from the middle of the stream.
+     - serious
+     - Rows are ignored until edge 200 after the reset, when the initial set is committed,
+       and the first row accepted then is stream row 0.
+     - bench runs ``frame0`` and ``resets`` with input running across the reset
+   * - DR-13
+     - The plan turned the 84 um history macro by 90 degrees to fit a 55 um spine. A FinFET
+       bit cell cannot be turned, so the real macro could not be merged.
+     - serious
+     - Every memory stays upright, the spine is about 88 um high, and the die keeps its 2:1
+       shape.
+     - own floorplan check (macro orientation)
+   * - DR-14
+     - The noise estimate read the whole 256-entry history from the first update on, so for
+       about 65,500 cycles after a reset it used power-up contents or samples from before
+       the reset. Two-state simulation with zeroed memory hides this.
+     - serious
+     - Running energy sums cover only entries written since reset, and the update uses only
+       the eight new samples.
+     - bench run ``history`` (reset with a filled history, then several updates)
+   * - DR-15
+     - With READY tied to the end of the initialization, the first accepted row after a
+       reset depended on the initialization's length, so neither a testbench nor a neighbour
+       could know which row was stream row 0.
+     - minor
+     - READY rises at a fixed edge (200) after the reset release.
+     - bench runs ``frame0`` and ``resets``
+   * - DR-16
+     - An engine reset that lands after the engine side carried out a register write, but
+       before ``reg_ack`` rose, would leave the requester waiting or lose the write.
+     - minor
+     - The engine side's acknowledge is cleared by the reset, so it carries the write out
+       again after the reset. Every register write is idempotent, so this is harmless.
+     - bench run ``resets`` (reset swept over the cycles of an access)
+
+The enable path to the tile root clock gates, the row and tap bus schedules, the reorder
+depth, the macro fits and the routing cut across the spine were worked through and close.
