@@ -261,13 +261,17 @@ Accesses that meet
    * - ``CONTROL`` write during an update pass
      - Takes place at once and is used from the next pass on.
    * - configuration write that reaches the engine side while ``rst_n`` holds it in reset
-     - Waits and is carried out in the cycle after the engine reset ends, so it is not lost
-       to the reset. ``reg_ack`` rises only after that.
+     - Waits and is carried out in the second cycle after the engine reset ends, so it is
+       not lost to the reset. ``reg_ack`` rises only after that.
    * - ``rst_n`` asserted after the engine side has carried out an access but before
        ``reg_ack`` rose
-     - The engine side's acknowledge is cleared, so it sees the request again when the reset
-       ends and carries it out a second time. A write is then applied twice (every register
-       write is idempotent), and a read returns the value after the reset.
+     - ``reg_ack`` still rises. If the engine side's acknowledge had not yet entered the
+       port's synchronizer, it is cleared by the reset and the access is carried out a second
+       time when the reset ends (every register write is idempotent, and a read returns the
+       value after the reset). In the last two ``reg_clk`` cycles before ``reg_ack`` rises the
+       acknowledge is already on its way, so the access is not repeated and a written register
+       keeps its reset value. Software rewrites its configuration after an engine reset in
+       any case.
    * - ``rst_n`` asserted after ``reg_ack`` rose
      - The handshake completes normally.
    * - ``reg_rst_n`` asserted during an access

@@ -294,7 +294,10 @@ from zero from its accumulator and saturated:
 
    tap_j = sat6(sign(acc_j) * ((|acc_j| + 2^21) >> 22))
 
-The new set is committed at phase 240 of frame 8m + 9 and is used from frame 8m + 10 on. A
+The new set is committed after the enabled cycle at phase 240 of frame 8m + 9 and is used
+from frame 8m + 10 on. Once started, a pass runs on every clock cycle, stalls included, so a
+register access never waits on a stalled engine. It needs about 145 cycles, so it is done
+long before phase 240 whatever the stalls. A
 pass runs with ``ADAPT_EN`` low too, so accumulator writes from the register port reach the
 taps at the next commit.
 
