@@ -9,6 +9,7 @@
     "rtl/dfe_ram_1p_256x128.sv",
     "rtl/dfe_ram_1p_64x28.sv",
     "rtl/dfe_tile_compressor.sv",
+    "rtl/dfe_tile_recoder.sv",
     "rtl/dfe_tile_matrix.sv",
     "rtl/dfe_tile_sample.sv",
     "rtl/dfe_tile_slicer.sv",

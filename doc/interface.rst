@@ -363,7 +363,12 @@ Every tile port is on the long edge that faces the spine. All are on ``clk``.
      - 2, 2
      - the tile's two chains
 
-Every strobe counts only in a cycle in which ``enable`` is high. A tile that has had no
+Every strobe, in and out, counts only in a cycle in which ``enable`` is high. The outputs
+come from registers on the gated clock, so ``soft_valid`` and ``sample_valid`` hold their
+value through a cycle with ``enable`` low, and the top qualifies them with the same enable.
+Symbol s of a row loaded in enabled cycle X leaves on ``soft_data`` in enabled cycle X + 9 + s,
+and the sample beats leave in enabled cycles S + 138 to S + 141 after the ``row_start``
+cycle S. A tile that has had no
 ``row_start`` since ``rst`` ignores ``row_load`` and ``row_next`` and keeps ``soft_valid``
 and ``sample_valid`` low. After a ``row_start`` the tile emits exactly 256 soft symbols and
 four sample beats for that sub-block, in order and in enabled cycles only, with a fixed
