@@ -27,24 +27,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dfe_tb",
-    "files": ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x28.sv", "tb/dfe_tb.sv"],
+    "files": [
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram7_64x28.sv",
+      "tb/dfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/dfe_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_64x28", "dfe_tile"],
+  "model": "model/dfe.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "dfe_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dfe_top/config.mk", "sdc": ["constraints/dfe_top_func.sdc"]},
-  "goal": {"figure": "bench_rows_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dfe_top/config.mk",
+    "sdc": [
+      "constraints/dfe_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,79 @@
+{
+  "top": "dfe_tile",
+  "files": [
+    "rtl/dfe_pkg.sv",
+    "rtl/dfe_clock_gate.sv",
+    "rtl/dfe_tile_compressor.sv",
+    "rtl/dfe_tile_recoder.sv",
+    "rtl/dfe_tile_matrix.sv",
+    "rtl/dfe_tile_sample.sv",
+    "rtl/dfe_tile_slicer.sv",
+    "rtl/dfe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "dfe_tb",
+    "files": [
+      "rtl/dfe_pkg.sv",
+      "rtl/dfe_clock_gate.sv",
+      "rtl/dfe_sync.sv",
+      "rtl/dfe_reset_sync.sv",
+      "rtl/dfe_ram_2p_128x64.sv",
+      "rtl/dfe_ram_1p_256x128.sv",
+      "rtl/dfe_ram_1p_64x28.sv",
+      "rtl/dfe_input_buffer.sv",
+      "rtl/dfe_feeder.sv",
+      "rtl/dfe_reorder.sv",
+      "rtl/dfe_adapt_capture.sv",
+      "rtl/dfe_adapt_gradient.sv",
+      "rtl/dfe_adapt_history.sv",
+      "rtl/dfe_adapt.sv",
+      "rtl/dfe_ctrl_port.sv",
+      "rtl/dfe_ctrl.sv",
+      "rtl/dfe_top.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram7_64x28.sv",
+      "tb/dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dfe.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dfe_tile/config.mk",
+    "sdc": [
+      "constraints/dfe_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
