@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors in tests/cases/ from the reference model."""
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+from dfe import (CENTRE_DIAGONAL, CHAINS, FRAME_CYCLES, ROWS_PER_SUBBLOCK, SYMBOLS_PER_ROW, Control,
+                 StreamModel, noise_shift, pack_row, pack_tap_set, sample_subblock, tap_set_words)
+from feeder import READY_EDGE, InputSide, last_read_time
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROW_MARGIN = 48
+TAIL_CYCLES = 128
+STEADY_CYCLES = 640
+NO_VALUE = 0xFFFFFFFF
+ACC_UNIT = 1 << 22
+FIRST_ROW_EDGE = READY_EDGE + 7
+
+
+# channel
+
+def round_ratio(value, divisor):
+    magnitude = (abs(value) + divisor // 2) // divisor
+    return magnitude if value >= 0 else -magnitude
+
+
+@dataclass
+class Channel:
+    """Dual-polarization channel in real form, in 1/64 of an input step. The noise on each
+    component is the sum of four uniform draws within its spread."""
+
+    levels: tuple
+    main: tuple = ((64, 3, 5, -2), (-3, 64, 2, 5), (4, -1, 64, 3), (1, 4, -3, 64))
+    post: tuple = ((8, 3, 3, 0), (-3, 8, 0, 3), (2, 0, 12, 2), (0, 2, -2, 12))
+    noise: tuple = (22, 22, 52, 52)
+
+    def symbols(self, rng, count):
+        previous = (0, 0, 0, 0)
+        result = []
+        for _ in range(count):
+            current = tuple(rng.choice(self.levels) for _ in range(4))
+            samples = []
+            for output in range(4):
+                total = sum(self.main[output][i] * current[i] + self.post[output][i] * previous[i]
+                            for i in range(4))
+                spread = self.noise[output]
+                total += sum(rng.randint(-spread, spread) for _ in range(4))
+                samples.append(max(-32, min(31, round_ratio(total, 64))))
+            result.append(tuple(samples))
+            previous = current
+        return result
+
+    def rows(self, rng, count):
+        symbols = self.symbols(rng, SYMBOLS_PER_ROW * count)
+        return [symbols[SYMBOLS_PER_ROW * row:SYMBOLS_PER_ROW * (row + 1)] for row in range(count)]
+
+
+SIXTEEN_QAM = (-21, -7, 7, 21)
+NO_ISI = ((0, 0, 0, 0),) * 4
+
+
+# input patterns
+
+def nominal_edges(start_edge, count):
+    edges = []
+    step = 0
+    while len(edges) < count:
+        if (step + 1) * 15 // 32 > step * 15 // 32:
+            edges.append(start_edge + step)
+        step += 1
+    return edges
+
+
+def in_order(edges):
+    result = []
+    for edge in edges:
+        result.append(max(edge, result[-1] + 1) if result else edge)
+    return result
+
+
+def valid_list(edges):
+    valid = [0] * (edges[-1] + 1)
+    for edge in edges:
+        valid[edge] = 1
+    return valid
+
+
+# case runs
+
+@dataclass
+class Case:
+    name: str
+    description: str
+    seed: int
+    control: Control
+    edges: list
+    rows: list
+    accumulator_writes: tuple = ()
+    check: object = None
+
+
+@dataclass
+class Result:
+    side: InputSide
+    model: StreamModel
+    registers: dict
+    meta: list
+    compare: int
+    stalls_before_end: int
+    window: tuple
+
+
+def certain_rows(engine_time, rows_in, extra):
+    count = 0
+    while count < rows_in and last_read_time(count) + SYMBOLS_PER_ROW + extra <= engine_time:
+        count += 1
+    return count
+
+
+def throughput_window(side):
+    """Longest run of whole frames in which the engine has been running without a stall for a while."""
+    stops = [cycle for cycle in side.stall_cycles() if cycle < side.final_stall_cycle]
+    earliest = side.start_edge + 1 + 2 * FRAME_CYCLES
+    best = (0, 0)
+    for begin, end in zip([side.start_edge] + stops, stops + [side.final_stall_cycle]):
+        start = max(earliest, begin + 1 + STEADY_CYCLES)
+        length = (end - start) // FRAME_CYCLES * FRAME_CYCLES
+        if length > best[1]:
+            best = (start, length)
+    return best
+
+
+def unsafe_end(side):
+    """The engine stops next to a history write or a commit, where the final registers would
+    depend on pipeline details that the specification leaves open."""
+    return 188 <= side.final_engine_time % FRAME_CYCLES <= 252
+
+
+def run(case, ff_taps):
+    side = InputSide(valid_list(case.edges), case.control.start_threshold)
+    while unsafe_end(side):
+        case.edges = case.edges[:-1]
+        case.rows = case.rows[:-1]
+        side = InputSide(valid_list(case.edges), case.control.start_threshold)
+    presented = dict(zip(case.edges, case.rows))
+    accepted = [presented[edge] for edge in side.accepted_edges]
+    model = StreamModel(accepted, case.control, ff_taps, case.accumulator_writes)
+    lines = case.edges[-1] + 1
+    engine_time = side.final_engine_time
+    registers = model.registers_at(engine_time)
+    compare = certain_rows(engine_time, side.rows_in, ROW_MARGIN)
+    possible = certain_rows(engine_time, side.rows_in, 1)
+    if compare > len(model.soft_rows):
+        raise ValueError("%s: model has fewer rows than the engine completes" % case.name)
+    tail = max(0, side.final_stall_cycle - (lines - 1)) + TAIL_CYCLES
+    read_edge = lines - 1 + tail
+    window = throughput_window(side)
+
+    meta = [
+        case.control.word,
+        lines,
+        compare,
+        int(side.overflow),
+        side.stalls_after(read_edge),
+        registers["tap_updates"],
+        side.rows_in,
+        tail,
+        ff_taps,
+        registers["noise_x"],
+        registers["noise_y"],
+    ]
+    meta += tap_set_words(registers["tap_set"])
+    meta += [
+        side.start_edge,
+        side.final_stall_cycle,
+        side.stalls_after(side.final_stall_cycle),
+        side.occupancy_after(read_edge),
+        possible,
+        window[0],
+        window[1],
+        window[1] * 120 // FRAME_CYCLES,
+    ]
+    if case.accumulator_writes:
+        meta += [len(case.accumulator_writes), side.cycle_at_engine_time(9 * FRAME_CYCLES)]
+        for index, value in case.accumulator_writes:
+            meta += [index, value & 0xFFFFFFFF]
+    else:
+        meta += [0, 0]
+    result = Result(side, model, registers, meta, compare, side.stalls_after(side.final_stall_cycle), window)
+    if case.check:
+        case.check(case, result)
+    return result
+
+
+def write_case(case, result, directory):
+    rng = random.Random(case.seed + 1)
+    presented = dict(zip(case.edges, case.rows))
+    lines = []
+    for edge in range(case.edges[-1] + 1):
+        if edge in presented:
+            lines.append("1%096x" % pack_row(presented[edge]))
+        else:
+            lines.append("0%096x" % rng.getrandbits(384))
+    (directory / (case.name + "_in.hex")).write_text("\n".join(lines) + "\n")
+    rows = result.model.soft_rows[:result.compare]
+    (directory / (case.name + "_out.hex")).write_text("".join("%080x\n" % row for row in rows))
+    (directory / (case.name + "_meta.hex")).write_text("".join("%08x\n" % word for word in result.meta))
+    sets = "".join("%096x\n" % pack_tap_set(taps) for taps in result.registers["committed_sets"])
+    (directory / (case.name + "_taps.hex")).write_text(sets)
+
+
+# checks
+
+def expect(condition, case, text):
+    if not condition:
+        raise AssertionError("%s: %s" % (case.name, text))
+
+
+def check_steady(case, result):
+    expect(not result.side.overflow, case, "rows dropped")
+    expect(result.stalls_before_end == 0, case, "engine stalled")
+    expect(result.window[1] >= 8 * FRAME_CYCLES, case, "no throughput window")
+
+
+def check_gaps(case, result):
+    expect(not result.side.overflow, case, "rows dropped")
+    expect(result.stalls_before_end > 1000, case, "too few stalls")
+    rich = [subblock for subblock, index in enumerate(result.model.subblock_sets) if index > 0]
+    expect(len(rich) >= 32, case, "too few sub-blocks with the written taps")
+
+
+def check_late(lateness):
+    def check(case, result):
+        expect(result.stalls_before_end == lateness, case, "expected %d stalls" % lateness)
+    return check
+
+
+def check_overflow(dropped):
+    def check(case, result):
+        expect(len(result.side.dropped_edges) == dropped, case, "expected %d dropped rows" % dropped)
+        expect(max(result.side.occupancy) == 128, case, "occupancy does not reach 128")
+        expect(result.stalls_before_end == 0, case, "engine stalled")
+    return check
+
+
+def check_frame0(case, result):
+    expect(result.stalls_before_end == 0, case, "engine stalled")
+    expect(not result.side.overflow, case, "rows dropped")
+
+
+def check_dr2(case, result):
+    expect(result.stalls_before_end == 0, case, "engine stalled")
+    model = result.model
+    starts = 0
+    for subblock in range(10 * CHAINS, len(model.subblock_results)):
+        previous = model.subblock_results[subblock - CHAINS]
+        expect(any(abs(value) == 24 for value in previous[-1][1]), case,
+               "sub-block %d starts after a decision without +-24" % subblock)
+        starts += 1
+    expect(starts >= 24, case, "too few sub-blocks with the written set")
+    faulty = StreamModel(model.rows, case.control, model.ff_taps, case.accumulator_writes, keep_feedback=True)
+    differing = sum(1 for good, bad in zip(model.soft_rows[:result.compare], faulty.soft_rows) if good != bad)
+    expect(differing >= 100, case, "a kept feedback state changes only %d rows" % differing)
+
+
+def check_saturate(case, result):
+    expect(result.stalls_before_end == 0, case, "engine stalled")
+    taps = result.registers["tap_set"]
+    expect(all(taps[index] == 31 for index in CENTRE_DIAGONAL), case, "centre taps not saturated")
+    saturated = [update for update in result.model.updates
+                 if all(update.taps[index] == 31 for index in CENTRE_DIAGONAL)]
+    expect(len(saturated) >= 2, case, "centre taps saturated in fewer than two updates")
+
+
+# case definitions
+
+def workload():
+    seed = 101
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 26 + 31)
+    rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
+    return Case("workload", "sustained 15-in-32 input, 16-QAM with post-cursor ISI, three updates",
+                seed, Control(1, 9, 4), edges, rows, check=check_steady)
+
+
+# Nonzero look-ahead, previous-symbol, cross and feedback taps, so that every delay register in
+# the tiles shows in the output while the enable drops. The fractions exercise the rounding.
+GAPS_TAPS = ((0, 2), (5, -2), (10, 3), (15, -1), (4, 1), (17, 2), (27, -2), (32, -3),
+             (37, -2), (42, -4), (47, -3), (48, -2), (53, -1), (58, -2), (63, -2), (50, 1))
+
+
+def gaps():
+    seed = 202
+    rng = random.Random(seed)
+    delay = 0
+    edges = []
+    for edge in nominal_edges(READY_EDGE + 3, 1720):
+        if rng.random() < 0.06:
+            delay += rng.randint(4, 40)
+        jitter = rng.randint(1, 24) if rng.random() < 0.12 else 0
+        edges.append(edge + delay + jitter)
+    edges = in_order(edges)
+    writes = tuple((index, tap * ACC_UNIT + rng.randint(-ACC_UNIT // 2 + 1, ACC_UNIT // 2 - 1))
+                   for index, tap in GAPS_TAPS)
+    channel = Channel(SIXTEEN_QAM, noise=(14, 14, 90, 90))
+    return Case("gaps", "late input with random pauses and single late rows, never early",
+                seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), accumulator_writes=writes,
+                check=check_gaps)
+
+
+def late(lateness):
+    seed = 303
+    rng = random.Random(seed)
+    base = nominal_edges(FIRST_ROW_EDGE, 360)
+    row = ROWS_PER_SUBBLOCK * (CHAINS + 1)
+    deadline = InputSide(valid_list(base), 4).read_cycles[row][0] - 3
+    edges = in_order(base[:row] + [deadline + lateness] + base[row + 1:])
+    rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
+    text = "row %d arrives %d cycle%s after the last edge that avoids a stall" % (
+        row, lateness, "" if lateness == 1 else "s")
+    return Case("late%d" % lateness, text, seed, Control(1, 9, 4), edges, rows, check=check_late(lateness))
+
+
+def overflow_edges(lead):
+    base = nominal_edges(FIRST_ROW_EDGE, 560)
+    first = 250
+    return in_order(base[:first] + [base[row - lead] for row in range(first, len(base))])
+
+
+def overflow(dropped):
+    """Input ahead of the nominal pattern from row 250; both cases accept the same rows."""
+    seed = 404
+    rng = random.Random(seed)
+    lead = 1
+    while not InputSide(valid_list(overflow_edges(lead)), 4).overflow:
+        lead += 1
+    edges = overflow_edges(lead)
+    drop = InputSide(valid_list(edges), 4).dropped_edges[0]
+    kept = [edge for edge in edges if edge != drop]
+    channel = Channel(SIXTEEN_QAM)
+    rows = channel.rows(rng, len(kept))
+    if not dropped:
+        text = "input %d rows ahead of the nominal pattern, one row less than overflow_over" % lead
+        return Case("overflow_in", text, seed, Control(1, 9, 4), kept, rows, check=check_overflow(0))
+    position = edges.index(drop)
+    rows = rows[:position] + channel.rows(rng, 1) + rows[position:]
+    text = "input %d rows ahead of the nominal pattern from row 250, row at edge %d dropped" % (lead, drop)
+    return Case("overflow_over", text, seed, Control(1, 9, 4), edges, rows, check=check_overflow(1))
+
+
+def frame0(start_rows):
+    seed = 500 + start_rows
+    rng = random.Random(seed)
+    start = READY_EDGE - 20 if start_rows == 1 else READY_EDGE
+    edges = nominal_edges(start, 400)
+    rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
+    text = "start-up at START_ROWS %d with nominal input" % start_rows
+    if start < READY_EDGE:
+        text += ", rows before edge 200 ignored"
+    return Case("frame0_start%d" % start_rows, text, seed, Control(1, 9, start_rows), edges, rows,
+                check=check_frame0)
+
+
+# Feedback diagonal of 1.5, a few rounding corners, and one look-ahead and one previous-symbol tap.
+DR2_WRITES = (
+    (48, 24 * ACC_UNIT),
+    (53, 24 * ACC_UNIT),
+    (58, 24 * ACC_UNIT),
+    (63, 24 * ACC_UNIT),
+    (49, 5 * ACC_UNIT // 2),
+    (52, -5 * ACC_UNIT // 2),
+    (59, 3 * ACC_UNIT // 2 - 1),
+    (62, -3 * ACC_UNIT // 2 + 1),
+    (0, ACC_UNIT),
+    (37, -ACC_UNIT),
+)
+
+
+def dr2():
+    seed = 606
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 14 + 40)
+    rows = []
+    for _ in edges:
+        row = [tuple(rng.randint(-3, 3) for _ in range(4)) for _ in range(SYMBOLS_PER_ROW - 1)]
+        row.append(tuple(rng.choice((-24, 24)) for _ in range(4)))
+        rows.append(row)
+    text = "feedback diagonal of 1.5 written through ACC_DATA, decisions of +-24 before every sub-block"
+    return Case("dr2", text, seed, Control(0, 8, 4), edges, rows, accumulator_writes=DR2_WRITES,
+                check=check_dr2)
+
+
+HADAMARD = [[(-1) ** bin(row & column).count("1") for column in range(8)] for row in range(8)]
+
+
+def saturate():
+    # The sampled symbols follow a Hadamard pattern across each update's eight samples, which
+    # keeps the gradients of the other taps near zero while the centre taps run into saturation.
+    seed = 707
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 34 + 31)
+    level = 2
+    channel = Channel((-level, level), post=NO_ISI, noise=(16, 16, 16, 16))
+    rows = channel.rows(rng, len(edges))
+    for frame in range(len(rows) // (CHAINS * ROWS_PER_SUBBLOCK)):
+        pattern = HADAMARD[frame % 8]
+        first = ROWS_PER_SUBBLOCK * sample_subblock(frame)
+        if first + 8 > len(rows):
+            break
+        rows[first + 6][15] = tuple(level * pattern[(5, 6, 7, 0)[component]] for component in range(4))
+        rows[first + 7][0] = tuple(level * pattern[1 + component] for component in range(4))
+        rows[first + 7][1] = tuple(level * pattern[(6, 7, 0, 5)[component]] for component in range(4))
+    text = "QPSK at +-%d with STEP_SHIFT 15 drives the centre taps into saturation" % level
+    return Case("saturate", text, seed, Control(1, 15, 4), edges, rows, check=check_saturate)
+
+
+def history():
+    """Fresh stream after the workload is cut by rst_n. Y is far noisier than X, so its errors are
+    weighted down by a shift of 2, which the workload's energy sums would change."""
+    seed = 909
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 26 + 31)
+    channel = Channel((-24, -8, 8, 24),
+                      main=((64, 2, 0, 0), (-2, 64, 0, 0), (2, -1, 56, 3), (1, 2, -3, 56)),
+                      post=((6, 0, 0, 0), (0, 6, 0, 0), (2, 0, 12, 2), (0, 2, -2, 12)),
+                      noise=(30, 30, 60, 60))
+    return Case("history", "fresh stream after rst_n cuts the workload, Y error shift of 2, three updates",
+                seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), check=check_steady)
+
+
+def all_cases():
+    return [workload(), gaps(), late(1), late(2), late(3), dr2(), overflow(0), overflow(1),
+            saturate(), frame0(1), frame0(21), history()]
+
+
+def check_history_after_reset(results):
+    """The testbench cuts the workload by rst_n somewhere in its last two fifths and then plays
+    history. A design that kept the energy sums across that reset must pick other noise shifts."""
+    workload = results["workload"]
+    after = results["history"].model.updates[0]
+    lines = workload.meta[1]
+    for cut in range(lines * 3 // 5, lines * 19 // 20, 64):
+        before = workload.model.registers_at(workload.side.engine_times[cut])
+        energy_x = after.energy_x + before["noise_x"]
+        energy_y = after.energy_y + before["noise_y"]
+        kept = (noise_shift(energy_x, energy_y), noise_shift(energy_y, energy_x))
+        if kept == (after.shift_x, after.shift_y):
+            raise AssertionError("a cut at workload edge %d leaves no trace in the shifts of history" % cut)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ff-taps", type=int, choices=(2, 3), default=3)
+    parser.add_argument("--directory", type=Path, default=CASES_DIRECTORY)
+    arguments = parser.parse_args()
+    arguments.directory.mkdir(parents=True, exist_ok=True)
+
+    results = {}
+    for case in all_cases():
+        result = run(case, arguments.ff_taps)
+        results[case.name] = result
+        write_case(case, result, arguments.directory)
+        cycles = result.meta[1] + result.meta[7]
+        print("%-15s %6d cycles %5d rows  %s" % (case.name, cycles, result.compare, case.description))
+    check_history_after_reset(results)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
