@@ -130,8 +130,8 @@ Input rows
 dropped as the specification's input buffer section says. Rows are ignored while ``READY`` is
 low: during reset and for the first 200 ``clk`` edges after it (edge 0 being the first at
 which ``rst_n`` is sampled high). The first row accepted after that is stream row 0. The engine stalls, without losing rows, when input is late.
-Input may run at most 21 rows ahead of the nominal 15-in-32 pattern, start threshold
-included. A row beyond that is dropped and sets ``OVERFLOW``. The output then continues with
+Input may run at most 21 - ``START_ROWS`` rows ahead of the nominal 15-in-32
+pattern. A row beyond that is dropped and sets ``OVERFLOW``. The output then continues with
 the accepted rows, numbered as accepted.
 
 Output rows
@@ -140,7 +140,7 @@ Output rows
 ``out_valid`` is high for one cycle for each output row, and rows come in stream order. Only
 new rows are sent, 15 for each sub-block. Output is never held back by the consumer. In
 steady state with input at the nominal rate the block sends 15 rows every 32 cycles on
-average. The first output row appears about 300 cycles after the engine starts.
+average. The first output row appears about 60 cycles after the engine starts.
 
 Register port
 -------------

@@ -200,11 +200,12 @@ is tried again in cycle X + 1. If W reaches ``START_ROWS`` at edge S, the engine
 cycle, at phase 252 of frame -1 and enabled, is cycle S + 1.
 
 Sizing. The oldest row still needed is chain 7's last new row, read at phase 478 of its
-sub-block's frame 224 cycles after it arrived, while 105 more rows arrive. With uniform input
-the span from that row to the newest written is therefore at least 106 rows at a start
-threshold of 1, which leaves 22 rows of the 128 for input that runs ahead of the nominal
-pattern. The start threshold is part of that lead, so it is capped at 21, and input may run at
-most 21 rows ahead of the nominal 15-in-32 pattern. Late input only stalls the engine.
+sub-block's frame 224 cycles after it arrived, while 105 more rows arrive. With input at the
+nominal 15-in-32 pattern the occupancy therefore peaks at 107 + ``START_ROWS``, and each row
+that arrives ahead of that pattern raises the peak by one. A start threshold of 21 with
+nominal input fills the 128 rows exactly, which is why the threshold is capped at 21, and in
+general input may run at most 21 - ``START_ROWS`` rows ahead of the nominal pattern. Late
+input only stalls the engine.
 
 Output reorder
 --------------
@@ -217,8 +218,8 @@ symbol arrives, which saves about 1,900 flops against eight row registers. The e
 own different phases of the 16-cycle slot, so each macro takes at most one write a cycle.
 
 The read side is not frozen. It emits rows in stream order on ``out_row`` with ``out_valid``
-as soon as the next row has been written, at most one row a cycle. The reorder holds between
-50 and 60 rows in steady state, well inside its 128.
+as soon as the next row has been written, at most one row a cycle. The reorder holds about
+35 to 50 rows in steady state, well inside its 128.
 
 Adaptation
 ----------
