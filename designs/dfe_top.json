@@ -64,7 +64,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=late",
+      "+test=dr2",
+      "+test=overflow",
+      "+test=frame0",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=regs +seed=2",
+      "+test=saturate",
+      "+test=history +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -253,7 +253,7 @@ Accesses that meet
    * - ``ACC_DATA`` access while the initialization or an update pass uses the accumulators
      - The access waits until the pass has finished with the accumulator macro, then takes
        place. A write therefore replaces the pass's result for that index and reaches the taps
-       at the next commit. A read returns the value after the pass.
+       at that pass's own commit, since the rounded set waiting for commit is updated too. A read returns the value after the pass.
    * - ``ACC_DATA`` access between passes
      - Takes place at once. A write reaches the taps at the next commit.
    * - ``TAP_SET`` read in the cycle of a commit
@@ -275,7 +275,8 @@ Accesses that meet
    * - ``rst_n`` asserted after ``reg_ack`` rose
      - The handshake completes normally.
    * - ``reg_rst_n`` asserted during an access
-     - ``reg_ack`` falls and stays low while ``reg_rst_n`` is low. A write that had already
+     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls (the
+       reset passes a two-flop synchronizer) and stays low until the reset ends. A write that had already
        reached the engine side is carried out, one that had not is lost. The port is idle
        and ready when the reset ends.
    * - ``reg_req`` held high across ``reg_rst_n``

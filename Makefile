@@ -1,0 +1,128 @@
+# Latacunga-DFE build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+NUM_CORES ?= 6
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the ORFS flow directory)
+endif
+
+# ----------------------------------------------------------------------------
+# dfe_tile
+# ----------------------------------------------------------------------------
+
+TILE_VARIANT ?= base
+TILE_WORK = build/dfe_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/dfe_tile/$(TILE_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the tile's list is given here. It
+# adds DFFHQx4, which has no scan twin, and leaves out the platform's ICG* so
+# that the root clock gate can be sized.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+
+TILE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/dfe_tile/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+.PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-check tile-ci
+
+# Stages rerun when the project's own scripts for them change, which the ORFS
+# makefile does not track.
+TILE_RTL = rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(wildcard rtl/dfe_tile*.sv designs/dfe_tile.json)
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) constraints/dfe_tile_func.sdc flow/dfe_tile/config.mk \
+		flow/common/clock_gate.tcl flow/common/clock_gate_map.v
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb \
+		flow/dfe_tile/floorplan.tcl flow/common/scan_swap.tcl flow/dfe_tile/pdn.tcl
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
+		flow/dfe_tile/pins_and_chains.tcl flow/common/scan_stitch.tcl
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-place: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Constraints in both modes, then legality and supplies, on the placed tile.
+tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    CHECK_DB=$< CHECK_SDC=constraints/dfe_tile_$$mode.sdc; \
+	done
+	$(TILE_ORFS) run RUN_SCRIPT=flow/common/check_layout.tcl RUN_LOG_NAME_STEM=check_layout CHECK_DB=$<
+
+tile-ci: tile-check
+
+# ----------------------------------------------------------------------------
+# dfe_top
+# ----------------------------------------------------------------------------
+
+TOP_VARIANT ?= base
+TOP_CORES ?= 4
+TOP_WORK = build/dfe_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_VARIANT)
+
+# The top sees each tile through the tile flow's abstract and timing views, and its
+# die follows from the tile outline.
+TOP_TILE_VIEWS ?= $(TILE_RESULTS)
+TOP_TILE_FILES = $(addprefix $(TOP_TILE_VIEWS)/,dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/dfe_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' TILE_RESULTS=$(abspath $(TOP_TILE_VIEWS))
+
+.PHONY: top-synth top-floorplan top-place-gp top-check top-feed-points top-picture top-ci
+
+TOP_RTL = $(filter-out rtl/dfe_tile%,$(wildcard rtl/*.sv))
+
+$(TOP_TILE_FILES):
+	@echo "dfe_top: $@ is missing; the tile flow writes it" >&2
+	@exit 1
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/dfe_top_func.sdc flow/dfe_top/config.mk \
+		flow/common/clock_gate.tcl flow/common/clock_gate_map.v $(TOP_TILE_FILES)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/common/scan_swap.tcl \
+		flow/dfe_top/outline.tcl flow/dfe_top/pins.tcl flow/dfe_top/floorplan.tcl \
+		flow/dfe_top/pdn.tcl flow/dfe_top/m7_reserve.tcl flow/dfe_top/layer_rc.tcl
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
+		flow/dfe_top/scan_chains.tcl flow/common/scan_stitch.tcl
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Constraints in both modes, then the floorplan and scan targets, on the placed top.
+top-check: $(TOP_RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    CHECK_DB=$< CHECK_SDC=constraints/dfe_top_$$mode.sdc; \
+	done
+	openroad -python -no_splash scripts/floorplan_check.py $< flow/dfe_top/config.mk
+
+# Bump feed points for the [power] sources of the sign-off configuration.
+top-feed-points: $(TOP_RESULTS)/2_floorplan.odb
+	FEED_DB=$< FEED_OUT=$(TOP_WORK)/feed_points.toml openroad -exit -no_splash flow/dfe_top/feed_points.tcl
+
+top-picture: $(TOP_RESULTS)/3_3_place_gp.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(TOP_WORK)/dfe_top_place_gp.png \
+	  openroad -gui -no_splash flow/dfe_top/picture.tcl
+
+top-ci: top-check

@@ -1,0 +1,16 @@
+// dfe_clock_gate onto the kit's integrated clock gate
+module dfe_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
