@@ -25,7 +25,7 @@ TILE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/dfe_tile/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-check tile-ci
+.PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-cts tile-views tile-check tile-ci
 
 # Stages rerun when the project's own scripts for them change, which the ORFS
 # makefile does not track.
@@ -50,8 +50,30 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 tile-place-gp: $(TILE_RESULTS)/3_3_place_gp.odb
 
-tile-place: $(TILE_RESULTS)/3_3_place_gp.odb
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/clock_wires.tcl flow/common/post_cts.tcl
+	$(TILE_ORFS) do-cts
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# Liberty for each corner in a session of its own, and the abstract, from the
+# database named by TILE_VIEW_SOURCE. The top's section names these files.
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_CLOCKS = $(if $(filter 3_%,$(TILE_VIEW_SOURCE)),ideal,propagated)
+TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.spef)
+
+tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/common/write_views.tcl
+	lef=$(TILE_RESULTS)/dfe_tile.lef; \
+	for corner in slow fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=$(TILE_VIEW_CLOCKS) \
+	    VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_DIR=$(TILE_RESULTS) VIEW_LEF=$$lef; \
+	  lef=; \
+	done
 
 # Constraints in both modes, then legality and supplies, on the placed tile.
 tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
@@ -100,7 +122,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/common/scan_swap
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
-		flow/dfe_top/scan_chains.tcl flow/common/scan_stitch.tcl
+		flow/dfe_top/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/global_connect.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -126,3 +148,38 @@ top-picture: $(TOP_RESULTS)/3_3_place_gp.odb
 	  openroad -gui -no_splash flow/dfe_top/picture.tcl
 
 top-ci: top-check
+
+# ----------------------------------------------------------------------------
+# project checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-tile-views model-test cases function early early-tile early-top fourstate
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# The committed cases must be exactly what the model writes.
+cases:
+	python3 model/make_cases.py --directory build/cases_check
+	diff -r --exclude=README.rst tests/cases build/cases_check
+
+function:
+	signoff run signoff/dfe_tile.toml --only lock,design,bench,mutants --out build/signoff_ci_tile
+	signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
+
+early-tile: $(TILE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dfe_tile.toml --early $< --out build/signoff_early_tile
+
+early-top: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/dfe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff_early_top
+
+early: early-tile early-top
+
+fourstate:
+	scripts/fourstate.sh
+
+# CI places only the tile, so the top synthesizes against views of the placed tile.
+ci-tile-views: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=3_3_place_gp
+
+ci: model-test cases function tile-ci ci-tile-views early fourstate
