@@ -25,7 +25,8 @@ TILE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/dfe_tile/config.mk WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-cts tile-views tile-check tile-ci
+.PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-cts tile-grt tile-route tile-final tile-report \
+	tile-views tile-check tile-ci
 
 # Stages rerun when the project's own scripts for them change, which the ORFS
 # makefile does not track.
@@ -55,10 +56,37 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place: $(TILE_RESULTS)/3_place.odb
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/clock_wires.tcl flow/common/post_cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/common/pre_cts.tcl flow/common/clock_wires.tcl \
+		flow/common/post_cts.tcl
 	$(TILE_ORFS) do-cts
 
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) do-gds
+
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+# Setup and hold at each corner, and clock pin slew at the typical one, on the
+# final database and its SPEF.
+tile-report: $(TILE_RESULTS)/6_final.odb
+	for corner in slow fast typical; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/report_corner.tcl RUN_LOG_NAME_STEM=report_$$corner \
+	    CORNERS=$$corner REPORT_DB=$< REPORT_SPEF=$(TILE_RESULTS)/6_final.spef; \
+	done
 
 # Liberty for each corner in a session of its own, and the abstract, from the
 # database named by TILE_VIEW_SOURCE. The top's section names these files.
@@ -161,6 +189,7 @@ model-test:
 # The committed cases must be exactly what the model writes.
 cases:
 	python3 model/make_cases.py --directory build/cases_check
+	python3 model/make_tile_cases.py --directory build/cases_check
 	diff -r --exclude=README.rst tests/cases build/cases_check
 
 function:

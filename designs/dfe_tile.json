@@ -24,48 +24,20 @@
     "sync": true
   },
   "bench": {
-    "top": "dfe_tb",
+    "top": "dfe_tile_tb",
     "files": [
-      "rtl/dfe_pkg.sv",
-      "rtl/dfe_clock_gate.sv",
-      "rtl/dfe_sync.sv",
-      "rtl/dfe_reset_sync.sv",
-      "rtl/dfe_ram_2p_128x64.sv",
-      "rtl/dfe_ram_1p_256x128.sv",
-      "rtl/dfe_ram_1p_64x28.sv",
-      "rtl/dfe_input_buffer.sv",
-      "rtl/dfe_feeder.sv",
-      "rtl/dfe_reorder.sv",
-      "rtl/dfe_adapt_capture.sv",
-      "rtl/dfe_adapt_gradient.sv",
-      "rtl/dfe_adapt_history.sv",
-      "rtl/dfe_adapt.sv",
-      "rtl/dfe_ctrl_port.sv",
-      "rtl/dfe_ctrl.sv",
-      "rtl/dfe_top.sv",
-      "tb/macros/fakeregfile_128x64.sv",
-      "tb/macros/fakeram_256x128.sv",
-      "tb/macros/fakeram7_64x28.sv",
-      "tb/dfe_tb.sv"
+      "tb/dfe_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_tile0",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=gaps",
-      "+test=late",
-      "+test=dr2",
-      "+test=overflow",
-      "+test=frame0",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=regs +seed=2",
-      "+test=saturate",
-      "+test=history +seed=3"
+      "+test=tile_all",
+      "+test=tile_random +seed=1",
+      "+test=tile_random +seed=2",
+      "+test=tile_random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
@@ -79,7 +51,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_rows_per_kcycle",
+    "figure": "setup_slack_ns",
     "claimed": null
   },
   "lineage": {

@@ -1,14 +1,34 @@
 include = "signoff/dfe_tile.limits.toml"
 design = "designs/dfe_tile.json"
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
+[[mode]]
+name = "func"
+sdc = ["constraints/dfe_tile_func.sdc"]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfe_tile_shift.sdc"]
 
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/macros/fakeram7_64x28.sv"]
+# tile port budgets, counted from the mean clock arrival at the tile's registers
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
