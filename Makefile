@@ -26,7 +26,7 @@ TILE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tile-synth tile-floorplan tile-place-gp tile-place tile-cts tile-grt tile-route tile-final tile-report \
-	tile-views tile-check tile-ci
+	tile-views tile-handoff tile-picture tile-check tile-ci
 
 # Stages rerun when the project's own scripts for them change, which the ORFS
 # makefile does not track.
@@ -103,6 +103,16 @@ tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/common/write_views.tcl
 	  lef=; \
 	done
 
+# GDS, netlist (6_final.v) and SPEF (6_final.spef) come with the final stage.
+tile-handoff: tile-final
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=6_final
+
+# Routed layout for runs/, cut to 32 colours to keep the committed file small.
+tile-picture: $(TILE_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(TILE_WORK)/dfe_tile_route.png \
+	  openroad -gui -no_splash flow/dfe_tile/picture.tcl
+	convert $(TILE_WORK)/dfe_tile_route.png -colors 32 PNG8:runs/dfe_tile_route.png
+
 # Constraints in both modes, then legality and supplies, on the placed tile.
 tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
@@ -146,7 +156,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/dfe_top_func.sdc flow/dfe_top
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/common/scan_swap.tcl \
 		flow/dfe_top/outline.tcl flow/dfe_top/pins.tcl flow/dfe_top/floorplan.tcl \
-		flow/dfe_top/pdn.tcl flow/dfe_top/m7_reserve.tcl flow/dfe_top/layer_rc.tcl
+		flow/dfe_top/pdn.tcl flow/dfe_top/m7_reserve.tcl flow/dfe_top/layer_rc.tcl \
+		flow/dfe_top/fastroute.tcl
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \

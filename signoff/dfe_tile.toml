@@ -1,6 +1,11 @@
 include = "signoff/dfe_tile.limits.toml"
 design = "designs/dfe_tile.json"
 
+[files]
+synth = "build/dfe_tile/results/asap7/dfe_tile/base/1_2_yosys.v"
+odb = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.odb"
+gds = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfe_tile_func.sdc"]

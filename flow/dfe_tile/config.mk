@@ -48,3 +48,19 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
 # The placer counts 63% with its allowance for pin area, so the density target
 # sits just above that.
 export PLACE_DENSITY = 0.65
+
+# clock tree from the root gate, on LVT buffers to keep insertion under the
+# 250 ps share, with repair against the built tree in the hook
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone,
+# so hold is repaired to 10 ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# typical corner, read only by the report of clock pin slew
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,0 +1,30 @@
+# Port budgets against the built tree, then timing repair at both corners
+
+# The SDC gives port delays a reference pin only once the tree is built.
+# ORFS has unset SDC_FILE by this stage, so the flow passes it as FLOW_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] clock_wires.tcl]
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 1
+report_clock_latency -include_internal_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design_helper
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

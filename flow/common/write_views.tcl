@@ -1,0 +1,55 @@
+# Liberty and abstract views of a hardened block, one corner a session
+
+# Run with CORNERS set to a single corner. With both loaded, the fast model
+# would get the slow clock-to-output and hide hold misses at the top.
+if {[llength $::env(CORNERS)] != 1} {
+  error "write_views: give exactly one corner, not '$::env(CORNERS)'"
+}
+set view_corner $::env(CORNERS)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_DB)
+
+# The clock port's driving cell would be counted into every arc of the model
+# (about 25 ps), so the views are written from a copy of the SDC without
+# set_driving_cell.
+set sdc_text [read [open $::env(VIEW_SDC)]]
+set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\s}]
+set view_sdc [file join $::env(OBJECTS_DIR) views_[file tail $::env(VIEW_SDC)]]
+set channel [open $view_sdc w]
+puts $channel [join $kept "\n"]
+close $channel
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty VIEW_SPEF]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Port budgets follow the built tree only if the SDC is read after it.
+set propagated [expr {$::env(VIEW_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+read_sdc $view_sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# The SDC sets output loads, which the timer takes in only from a SPEF read
+# after them, so the parasitics are read once more.
+if {[env_var_exists_and_non_empty VIEW_SPEF]} {
+  read_spef $::env(VIEW_SPEF)
+}
+set_clock_latency -source 0 [all_clocks]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if {[env_var_exists_and_non_empty VIEW_LEF]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+puts "write_views: $view_corner views of $::env(VIEW_DB) written"

@@ -1,0 +1,65 @@
+# dfe_top: eight hardened tiles around the memory spine
+
+export DESIGN_NAME = dfe_top
+export DESIGN_NICKNAME = dfe_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# tile views, written by the tile flow
+TILE_RESULTS ?= $(PROJECT_DIR)/build/dfe_tile/results/asap7/dfe_tile/base
+export TILE_LEF ?= $(TILE_RESULTS)/dfe_tile.lef
+TILE_LIB_SLOW ?= $(TILE_RESULTS)/dfe_tile_slow.lib
+TILE_LIB_FAST ?= $(TILE_RESULTS)/dfe_tile_fast.lib
+
+MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram7_64x28
+MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis, at the slow corner; dfe_tile and the memories are black boxes from their
+# Liberty, so the tile's RTL stays out
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/dfe_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/dfe_pkg.sv $(PROJECT_DIR)/rtl/dfe_tile%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dfe_top_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/common/clock_gate.tcl
+
+# timing repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(MEMORY_LIBS)
+
+# floorplan: the die follows from the tile outline
+ifneq ($(wildcard $(TILE_LEF)),)
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(TILE_LEF))
+export CORE_AREA := $(DIE_AREA)
+endif
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/m7_reserve.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# placement
+# The placer's routability mode reads the tiles' blocked M1 to M6 as congestion that
+# moving cells cannot relieve, inflates cells for minutes and reverts. Global routing
+# overflow at placement came out lower without it.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
