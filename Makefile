@@ -170,12 +170,14 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 
-# Constraints in both modes, then the floorplan and scan targets, on the placed top.
+# Constraints in both modes, legality and supplies, then the floorplan and scan targets,
+# on the placed top.
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
 	    CHECK_DB=$< CHECK_SDC=constraints/dfe_top_$$mode.sdc; \
 	done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/dfe_top/check_grid.tcl RUN_LOG_NAME_STEM=check_grid CHECK_DB=$<
 	openroad -python -no_splash scripts/floorplan_check.py $< flow/dfe_top/config.mk
 
 # Bump feed points for the [power] sources of the sign-off configuration.

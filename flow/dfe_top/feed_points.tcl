@@ -7,10 +7,9 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating like a
-# chessboard, so that every bump has four of the other rail 50 um away and each rail's
-# own bumps are at most 100 um apart. A bump covers a 16 um pad, and every M9 strap of
-# its net under the pad feeds the grid.
+# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating along every row
+# and column, so that each rail's own bumps are at most 100 um apart. A bump covers a
+# 16 um pad, and every M9 strap of its net under the pad feeds the grid.
 set bump_pitch 50.0
 set pad_size 16.0
 set point_step 4.0

@@ -49,8 +49,6 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # spine
-set spine_bottom $tile_height
-set spine_top [expr {$die_height - $tile_height}]
 set spine_middle [expr {$die_height / 2.0}]
 set centre [expr {$die_width / 2.0}]
 
@@ -102,5 +100,15 @@ place_macro -macro_name $accumulators -location [list $accumulators_x $accumulat
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# The core fills the die, so the first and last rows put half a supply rail outside it,
+# and the grid drops the rail's vias there. Those rows lie in the channels only and are
+# removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
   }
 }

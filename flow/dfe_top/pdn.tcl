@@ -11,8 +11,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# The spine's east-west buses cross the history macro on M6 alone, so M6 keeps half the
-# usual strap density. The top's own cells draw little current.
+# The spine's east-west buses run on M6 over every memory, so the core's M6 straps come
+# at half the usual density. The top's own cells draw little current.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # M7 straps are single wires on the two free tracks between reserved ones, VSS then VDD,
