@@ -15,8 +15,9 @@ read_db $::env(VIEW_DB)
 # The clock port's driving cell would be counted into every arc of the model
 # (about 25 ps), so the views are written from a copy of the SDC without
 # set_driving_cell.
-set sdc_text [read [open $::env(VIEW_SDC)]]
-set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\s}]
+set channel [open $::env(VIEW_SDC)]
+set kept [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
+close $channel
 set view_sdc [file join $::env(OBJECTS_DIR) views_[file tail $::env(VIEW_SDC)]]
 set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]

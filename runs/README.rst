@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run of the tile is made with ``NUM_CORES=6``. Setup figures are at the slow corner
+(SS, 0.63 V, 100 C) and hold figures at the fast corner, both in ps. Up to placement the
+clocks are ideal, and from the clock tree on they are propagated, with the port budgets
+taken from the mean clock arrival. Runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``dfe_tile`` placement, starting point
+     - detailed placement
+     - +1.6 (ideal clocks)
+     - 0
+     - +15.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 3,016
+     -
+   * - ``dfe_tile`` clock tree, ``scan_enable`` left free
+     - clock tree, stopped
+     - -96.7
+     - -45,716
+     - +9.7
+     - not routed
+     - not routed
+     - not recorded
+     - Tile clock tree
+   * - ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Tile route to sign-off
+   * - ``dfe_tile`` base, repeated from synthesis
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Tile route to sign-off
+
+The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
+the base run are the sign-off figures on extracted parasitics, one corner at a time.
