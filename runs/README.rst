@@ -18,6 +18,15 @@ taken from the mean clock arrival. Runs that decided something have a record of 
      - DRC
      - Cell area (um2)
      - Record
+   * - ``dfe_tile`` synthesis, FF_TAPS 3 and 2
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2,805 and 2,167
+     - Tile synthesis and FF_TAPS
    * - ``dfe_tile`` placement, starting point
      - detailed placement
      - +1.6 (ideal clocks)
