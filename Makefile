@@ -128,7 +128,7 @@ tile-ci: tile-check
 # ----------------------------------------------------------------------------
 
 TOP_VARIANT ?= base
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_WORK = build/dfe_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_VARIANT)
 
@@ -141,7 +141,8 @@ TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/dfe_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' TILE_RESULTS=$(abspath $(TOP_TILE_VIEWS))
 
-.PHONY: top-synth top-floorplan top-place-gp top-check top-feed-points top-picture top-ci
+.PHONY: top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route top-final top-report \
+	top-tile-typical top-check top-feed-points top-picture top-route-picture top-ci
 
 TOP_RTL = $(filter-out rtl/dfe_tile%,$(wildcard rtl/*.sv))
 
@@ -170,6 +171,50 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl flow/dfe_top/post_cts.tcl \
+		flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+# The tile's GDS is merged in, and the memories stay empty cells.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_VIEWS)/6_final.gds
+	$(TOP_ORFS) do-gds
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# Sign-off reads every macro at the typical corner too, so the tile gets a typical view
+# beside the two that the tile flow writes.
+top-tile-typical: $(TOP_TILE_VIEWS)/6_final.odb
+	$(TILE_ORFS) WORK_HOME=$(TOP_WORK)/tile_typical run RUN_SCRIPT=flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc \
+	  VIEW_CLOCKS=propagated VIEW_SPEF=$(TOP_TILE_VIEWS)/6_final.spef VIEW_DIR=$(TOP_TILE_VIEWS)
+
+# setup and hold at each corner on the final database and its SPEF
+top-report: $(TOP_RESULTS)/6_final.odb
+	for corner in slow fast; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/common/report_corner.tcl RUN_LOG_NAME_STEM=report_$$corner \
+	    CORNERS=$$corner REPORT_DB=$< REPORT_SPEF=$(TOP_RESULTS)/6_final.spef; \
+	done
+
 # Constraints in both modes, legality and supplies, then the floorplan and scan targets,
 # on the placed top.
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -187,6 +232,12 @@ top-feed-points: $(TOP_RESULTS)/2_floorplan.odb
 top-picture: $(TOP_RESULTS)/3_3_place_gp.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(TOP_WORK)/dfe_top_place_gp.png \
 	  openroad -gui -no_splash flow/dfe_top/picture.tcl
+
+# Routed layout for runs/, cut to 32 colours to keep the committed file small.
+top-route-picture: $(TOP_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$(TOP_WORK)/dfe_top_route.png \
+	  openroad -gui -no_splash flow/dfe_top/route_picture.tcl
+	convert $(TOP_WORK)/dfe_top_route.png -resize 1400x -colors 32 PNG8:runs/dfe_top_route.png
 
 top-ci: top-check
 
@@ -206,8 +257,8 @@ cases:
 	diff -r --exclude=README.rst tests/cases build/cases_check
 
 function:
-	signoff run signoff/dfe_tile.toml --only lock,design,bench,mutants --out build/signoff_ci_tile
-	signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
+	signoff run signoff/dfe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_tile
+	signoff run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_top
 
 early-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dfe_tile.toml --early $< --out build/signoff_early_tile

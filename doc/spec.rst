@@ -442,3 +442,29 @@ neighbouring blocks are clocked by the same balanced chip clock.
      - 15 rows every 32 cycles, 468.75 rows per 1000 cycles
 
 The tile output budget leaves the top 0.75 ns for the return route of about 330 um.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first routed tile on. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and the frozen outlines below change only
+with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um2)
+     - Basis
+   * - ``dfe_tile``
+     - 91.044
+     - 60.480
+     - 5,506
+     - 3:2, 58% utilization of 3,016 um2 of cells with scan
+   * - ``dfe_top``
+     - 423.36
+     - 211.68
+     - 89,617
+     - 2:1, four tiles a row with 11.9 um channels and a 90.7 um spine
