@@ -2,14 +2,17 @@
 """Writes the testbench vectors in tests/cases/ from the reference model."""
 
 import argparse
+import bisect
 import random
 import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from dfe import (CENTRE_DIAGONAL, CHAINS, FRAME_CYCLES, ROWS_PER_SUBBLOCK, SYMBOLS_PER_ROW, Control,
-                 StreamModel, noise_shift, pack_row, pack_tap_set, sample_subblock, tap_set_words)
-from feeder import READY_EDGE, InputSide, last_read_time
+from dfe import (ACC_BITS, CENTRE_DIAGONAL, CHAINS, COMPONENTS, FRAME_CYCLES, HISTORY_DEPTH,
+                 ROWS_PER_SUBBLOCK, SYMBOLS_PER_ROW, TAPS, Control, StreamModel, decide, error_value,
+                 noise_shift, pack_row, pack_tap_set, sample_subblock, saturate as saturate_value,
+                 tap_set_words, to_unsigned)
+from feeder import READY_EDGE, InputSide, last_read_time, slot_at
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ROW_MARGIN = 48
@@ -100,6 +103,9 @@ class Case:
     rows: list
     accumulator_writes: tuple = ()
     check: object = None
+    accumulators: bool = False
+    trace: bool = False
+    short_idle: bool = False
 
 
 @dataclass
@@ -111,6 +117,8 @@ class Result:
     compare: int
     stalls_before_end: int
     window: tuple
+    accumulators: list = None
+    trace: list = None
 
 
 def certain_rows(engine_time, rows_in, extra):
@@ -131,6 +139,34 @@ def throughput_window(side):
         if length > best[1]:
             best = (start, length)
     return best
+
+
+def final_accumulators(model, engine_time):
+    """Accumulators after every pass that started before engine_time. A pass runs to its end
+    even when the engine stalls."""
+    passes = 0
+    while FRAME_CYCLES * (8 * passes + 9) < engine_time:
+        passes += 1
+    if len(model.updates) > passes:
+        raise ValueError("model has more updates than the engine starts passes")
+    while len(model.updates) < passes:
+        if not model.update(len(model.updates)):
+            raise ValueError("samples missing for pass %d" % len(model.updates))
+    return list(model.updates[-1].accumulators) if passes else list(model.accumulators)
+
+
+def energy_trace(model, engine_time):
+    """E_X and E_Y as they stand from phase 0 to phase 200 of every frame that the engine reaches.
+    Sample k is written at phase 201 of frame k + 1, so frame F holds samples 0 to F - 2."""
+    trace = []
+    frame = 0
+    while FRAME_CYCLES * frame + 200 < engine_time:
+        written = max(0, frame - 1)
+        if written > len(model.samples):
+            raise ValueError("model has no sample %d" % (written - 1))
+        trace.append(model.energies(written))
+        frame += 1
+    return trace
 
 
 def unsafe_end(side):
@@ -190,6 +226,10 @@ def run(case, ff_taps):
     else:
         meta += [0, 0]
     result = Result(side, model, registers, meta, compare, side.stalls_after(side.final_stall_cycle), window)
+    if case.accumulators:
+        result.accumulators = final_accumulators(model, engine_time)
+    if case.trace:
+        result.trace = energy_trace(model, engine_time)
     if case.check:
         case.check(case, result)
     return result
@@ -202,6 +242,8 @@ def write_case(case, result, directory):
     for edge in range(case.edges[-1] + 1):
         if edge in presented:
             lines.append("1%096x" % pack_row(presented[edge]))
+        elif case.short_idle:
+            lines.append("0")
         else:
             lines.append("0%096x" % rng.getrandbits(384))
     (directory / (case.name + "_in.hex")).write_text("\n".join(lines) + "\n")
@@ -210,6 +252,12 @@ def write_case(case, result, directory):
     (directory / (case.name + "_meta.hex")).write_text("".join("%08x\n" % word for word in result.meta))
     sets = "".join("%096x\n" % pack_tap_set(taps) for taps in result.registers["committed_sets"])
     (directory / (case.name + "_taps.hex")).write_text(sets)
+    if result.accumulators is not None:
+        words = "".join("%07x\n" % to_unsigned(value, ACC_BITS) for value in result.accumulators)
+        (directory / (case.name + "_acc.hex")).write_text(words)
+    if result.trace is not None:
+        words = "".join("%06x%06x\n" % energies for energies in result.trace)
+        (directory / (case.name + "_noise.hex")).write_text(words)
 
 
 # checks
@@ -251,6 +299,64 @@ def check_frame0(case, result):
     expect(not result.side.overflow, case, "rows dropped")
 
 
+def check_frame0_late(lateness):
+    def check(case, result):
+        expect(not result.side.overflow, case, "rows dropped")
+        expect(result.stalls_before_end == lateness, case, "expected %d stalls" % lateness)
+        for cycle in result.side.stall_cycles():
+            if cycle < result.side.final_stall_cycle:
+                subblock, slot, _ = slot_at(result.side.engine_times[cycle])
+                expect(slot == 0 and subblock < CHAINS, case, "stall at a slot other than a first warm-up")
+    return check
+
+
+def pass_accumulators(accumulators, samples, shift_x, shift_y, step_shift):
+    shifts = (shift_x, shift_x, shift_y, shift_y)
+    result = list(accumulators)
+    for tap in range(TAPS):
+        output = (tap // 4) % COMPONENTS
+        gradient = sum((sample.errors[output] >> shifts[output]) * sample.regressor(tap)
+                       for sample in samples)
+        result[tap] = saturate_value(result[tap] - (gradient << step_shift), ACC_BITS)
+    return result
+
+
+def check_noise(case, result):
+    expect(result.stalls_before_end == 0, case, "engine stalled")
+    model = result.model
+    written = list(model.initial_taps)
+    for index, tap in NOISE_CROSS:
+        written[index] = tap
+    expect(all(taps == written for taps in model.tap_sets[1:]), case, "taps moved")
+    updates = model.updates
+    expect(len(updates) >= 1 + 2 * len(NOISE_THRESHOLDS), case, "too few updates")
+    for position, (own, factor) in enumerate(NOISE_THRESHOLDS):
+        others = []
+        for offset, update in ((1, updates[1 + 2 * position]), (0, updates[2 + 2 * position])):
+            energies = {"X": update.energy_x, "Y": update.energy_y}
+            other = energies["Y" if own == "X" else "X"]
+            others.append(other)
+            expect(energies[own] == factor * other + offset, case,
+                   "update %d off its threshold" % update.index)
+
+            # the shift on the other side of the threshold must change the accumulators
+            before = updates[update.index - 1].accumulators
+            samples = model.samples[8 * update.index:8 * update.index + 8]
+            shifts = [update.shift_x, update.shift_y]
+            step = case.control.step_shift
+            expect(pass_accumulators(before, samples, *shifts, step) == update.accumulators, case,
+                   "update %d not reproduced" % update.index)
+            shifts[0 if own == "X" else 1] += -1 if offset else 1
+            expect(pass_accumulators(before, samples, *shifts, step) != update.accumulators, case,
+                   "update %d does not depend on its noise shift" % update.index)
+        expect(others[0] & ~others[1] == 0, case, "%s %dx: a bit of the other energy is lost" % (own, factor))
+
+
+def check_wrap(case, result):
+    check_steady(case, result)
+    expect(cut_frame(result.trace) >= HISTORY_DEPTH + 2, case, "no update pass after the history wraps")
+
+
 def check_dr2(case, result):
     expect(result.stalls_before_end == 0, case, "engine stalled")
     model = result.model
@@ -283,7 +389,7 @@ def workload():
     edges = nominal_edges(FIRST_ROW_EDGE, 120 * 26 + 31)
     rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
     return Case("workload", "sustained 15-in-32 input, 16-QAM with post-cursor ISI, three updates",
-                seed, Control(1, 9, 4), edges, rows, check=check_steady)
+                seed, Control(1, 9, 4), edges, rows, check=check_steady, accumulators=True)
 
 
 # Nonzero look-ahead, previous-symbol, cross and feedback taps, so that every delay register in
@@ -308,7 +414,7 @@ def gaps():
     channel = Channel(SIXTEEN_QAM, noise=(14, 14, 90, 90))
     return Case("gaps", "late input with random pauses and single late rows, never early",
                 seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), accumulator_writes=writes,
-                check=check_gaps)
+                check=check_gaps, accumulators=True)
 
 
 def late(lateness):
@@ -390,7 +496,7 @@ def dr2():
         rows.append(row)
     text = "feedback diagonal of 1.5 written through ACC_DATA, decisions of +-24 before every sub-block"
     return Case("dr2", text, seed, Control(0, 8, 4), edges, rows, accumulator_writes=DR2_WRITES,
-                check=check_dr2)
+                check=check_dr2, accumulators=True)
 
 
 HADAMARD = [[(-1) ** bin(row & column).count("1") for column in range(8)] for row in range(8)]
@@ -414,12 +520,13 @@ def saturate():
         rows[first + 7][0] = tuple(level * pattern[1 + component] for component in range(4))
         rows[first + 7][1] = tuple(level * pattern[(6, 7, 0, 5)[component]] for component in range(4))
     text = "QPSK at +-%d with STEP_SHIFT 15 drives the centre taps into saturation" % level
-    return Case("saturate", text, seed, Control(1, 15, 4), edges, rows, check=check_saturate)
+    return Case("saturate", text, seed, Control(1, 15, 4), edges, rows, check=check_saturate,
+                accumulators=True)
 
 
 def history():
-    """Fresh stream after the workload is cut by rst_n. Y is far noisier than X, so its errors are
-    weighted down by a shift of 2, which the workload's energy sums would change."""
+    """Fresh stream after wrap is cut by rst_n. Y is far noisier than X, so its errors are
+    weighted down by a shift of 2, which the energy sums of wrap would change."""
     seed = 909
     rng = random.Random(seed)
     edges = nominal_edges(FIRST_ROW_EDGE, 120 * 26 + 31)
@@ -427,28 +534,169 @@ def history():
                       main=((64, 2, 0, 0), (-2, 64, 0, 0), (2, -1, 56, 3), (1, 2, -3, 56)),
                       post=((6, 0, 0, 0), (0, 6, 0, 0), (2, 0, 12, 2), (0, 2, -2, 12)),
                       noise=(30, 30, 60, 60))
-    return Case("history", "fresh stream after rst_n cuts the workload, Y error shift of 2, three updates",
-                seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), check=check_steady)
+    return Case("history", "fresh stream after rst_n cuts wrap, Y error shift of 2, three updates",
+                seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), check=check_steady,
+                accumulators=True)
+
+
+def frame0_late():
+    """The warm-up rows of the first sub-blocks of chains 1 and 7 come late, so the engine stalls
+    at the first slot of a chain that has not started yet."""
+    seed = 530
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 400)
+    stalls = 0
+    for chain, lateness in ((1, 12), (7, 9)):
+        row = ROWS_PER_SUBBLOCK * chain - 1
+        deadline = InputSide(valid_list(edges), 4).read_cycles[row][0] - 3
+        edges = in_order(edges[:row] + [deadline + lateness] + edges[row + 1:])
+        stalls += lateness
+    rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
+    text = "warm-up rows of the first sub-blocks of chains 1 and 7 late, %d stalls in frame 0" % stalls
+    return Case("frame0_late", text, seed, Control(1, 9, 4), edges, rows, check=check_frame0_late(stalls))
+
+
+# noise weight thresholds
+
+# Cross taps of 3/16 and -2/16 inside each polarization, written through ACC_DATA. Every other
+# tap outside the centre diagonal stays zero and STEP_SHIFT is 0, so the taps never move and the
+# errors of a sample follow from its own x[128]. That lets us place the energy sums exactly.
+NOISE_CROSS = ((17, 3), (20, -2), (27, 3), (30, -2))
+NOISE_THRESHOLDS = (("X", 8), ("X", 4), ("X", 2), ("Y", 2), ("Y", 4), ("Y", 8))
+NOISE_SET_FRAME = 10
+
+
+def energy_levels(cross_first, cross_second):
+    """Energy of one polarization's errors at x[128] for each pair of its components."""
+    table = {}
+    for first in range(-32, 32):
+        for second in range(-32, 32):
+            energy = 0
+            for z in (16 * first + cross_first * second, 16 * second + cross_second * first):
+                energy += error_value(z, decide(z)) ** 2
+            table.setdefault(energy, []).append((first, second))
+    return table, sorted(value for value in table if value > 0)
+
+
+def split_energy(total, levels, rng):
+    """Nonzero sample energies, one from each table of levels, that add up to total."""
+    for _ in range(1000):
+        values = []
+        rest = total
+        for index, (_, sorted_levels) in enumerate(levels[:-2]):
+            share = rest // (len(levels) - index)
+            low = bisect.bisect_left(sorted_levels, share // 3)
+            high = bisect.bisect_right(sorted_levels, 2 * share)
+            if low == high:
+                break
+            values.append(sorted_levels[rng.randrange(low, high)])
+            rest -= values[-1]
+        else:
+            pairs = [(value, rest - value) for value in levels[-2][1] if rest - value in levels[-1][0]
+                     and rest - value > 0]
+            if pairs:
+                return values + list(rng.choice(pairs))
+    return None
+
+
+def noise_plan(rng, coarse, fine):
+    """Sample energies for thirteen passes. Pass 0 only opens the sums. Then every compare of the
+    noise weight gets a pass just above its threshold, followed by one exactly on it whose other
+    energy keeps every bit of the one before, so each bit of that energy decides one of them."""
+    def tables(update):
+        return [coarse if 8 * update + sample < NOISE_SET_FRAME else fine for sample in range(8)]
+
+    energy = {"X": 64 * 120, "Y": 64 * 12}
+    plan = [list(zip(split_energy(energy["X"], tables(0), rng), split_energy(energy["Y"], tables(0), rng)))]
+    for own, factor in NOISE_THRESHOLDS:
+        other = "Y" if own == "X" else "X"
+        above = None
+        for offset in (1, 0):
+            update = len(plan)
+            for attempt in range(10000):
+                if offset:
+                    least = max(energy[other] + 40, -(-(energy[own] + 159) // factor))
+                    target = least + rng.randint(0, 40 + attempt)
+
+                    # The pass on the threshold adds bits where this energy has zeros.
+                    if bin(target >> 6 & 63).count("1") > 4:
+                        continue
+                else:
+                    zeros = [bit for bit in range(above.bit_length()) if not above >> bit & 1]
+                    target = above | sum(1 << bit for bit in zeros if rng.random() < 0.5)
+                    if target - above < 40 or factor * (target - above) > 40000:
+                        continue
+                own_energies = split_energy(factor * target + offset - energy[own], tables(update), rng)
+                other_energies = split_energy(target - energy[other], tables(update), rng)
+                if own_energies and other_energies:
+                    break
+            else:
+                raise ValueError("no sample energies for the %s %dx threshold" % (own, factor))
+            above = target
+            energy[own] = factor * target + offset
+            energy[other] = target
+            pairs = zip(own_energies, other_energies)
+            plan.append([(mine, theirs) if own == "X" else (theirs, mine) for mine, theirs in pairs])
+    return [energies for update in plan for energies in update]
+
+
+def noise():
+    seed = 808
+    rng = random.Random(seed)
+    coarse = energy_levels(0, 0)
+    fine = energy_levels(3, -2)
+    plan = noise_plan(rng, coarse, fine)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 106 + 31)
+    rows = Channel(SIXTEEN_QAM).rows(rng, len(edges))
+    for sample, energies in enumerate(plan):
+        table = coarse[0] if sample < NOISE_SET_FRAME else fine[0]
+        first, second = (rng.choice(table[energy]) for energy in energies)
+        rows[ROWS_PER_SUBBLOCK * sample_subblock(sample) + 7][0] = first + second
+    writes = tuple((index, tap * ACC_UNIT) for index, tap in NOISE_CROSS)
+    text = "energy sums on and just above each noise weight threshold, STEP_SHIFT 0"
+    return Case("noise", text, seed, Control(1, 0, 4), edges, rows, accumulator_writes=writes,
+                check=check_noise, accumulators=True, short_idle=True)
+
+
+def wrap():
+    """Nominal input for 266 frames, so that the history wraps and the energy sums drop the
+    overwritten samples. X has the larger noise and Y the larger post-cursor, so the two sums
+    stay close, unlike those of history."""
+    seed = 1010
+    rng = random.Random(seed)
+    edges = nominal_edges(FIRST_ROW_EDGE, 120 * 266 + 31)
+    channel = Channel(SIXTEEN_QAM, noise=(52, 52, 22, 22))
+    return Case("wrap", "266 frames of nominal input, the history wraps after frame 256", seed,
+                Control(1, 9, 4), edges, channel.rows(rng, len(edges)), check=check_wrap, trace=True,
+                short_idle=True)
 
 
 def all_cases():
     return [workload(), gaps(), late(1), late(2), late(3), dr2(), overflow(0), overflow(1),
-            saturate(), frame0(1), frame0(21), history()]
+            saturate(), frame0(1), frame0(21), history(), frame0_late(), noise(), wrap()]
+
+
+def cut_frame(trace):
+    """Frame of the last update pass in the trace, where the testbench cuts wrap by rst_n."""
+    last = len(trace) - 1
+    return last - (last - 9) % 8
 
 
 def check_history_after_reset(results):
-    """The testbench cuts the workload by rst_n somewhere in its last two fifths and then plays
-    history. A design that kept the energy sums across that reset must pick other noise shifts."""
-    workload = results["workload"]
+    """The testbench cuts wrap by rst_n in the update pass of its last traced frame 8m + 9 and
+    then plays history. A design that kept the energy sums across that reset must pick other
+    noise shifts."""
+    wrap = results["wrap"]
     after = results["history"].model.updates[0]
-    lines = workload.meta[1]
-    for cut in range(lines * 3 // 5, lines * 19 // 20, 64):
-        before = workload.model.registers_at(workload.side.engine_times[cut])
+    frame = cut_frame(wrap.trace)
+    for phase in range(16, 112, 8):
+        before = wrap.model.registers_at(FRAME_CYCLES * frame + phase)
         energy_x = after.energy_x + before["noise_x"]
         energy_y = after.energy_y + before["noise_y"]
         kept = (noise_shift(energy_x, energy_y), noise_shift(energy_y, energy_x))
         if kept == (after.shift_x, after.shift_y):
-            raise AssertionError("a cut at workload edge %d leaves no trace in the shifts of history" % cut)
+            raise AssertionError("a cut at phase %d of wrap frame %d leaves no trace in history"
+                                 % (phase, frame))
 
 
 def main():
