@@ -141,8 +141,8 @@ TOP_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/dfe_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' TILE_RESULTS=$(abspath $(TOP_TILE_VIEWS))
 
-.PHONY: top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route top-final top-report \
-	top-tile-typical top-check top-feed-points top-picture top-route-picture top-ci
+.PHONY: top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route top-final top-eco top-report \
+	top-tile-snapshot top-tile-typical top-check top-feed-points top-picture top-route-picture top-ci
 
 TOP_RTL = $(filter-out rtl/dfe_tile%,$(wildcard rtl/*.sv))
 
@@ -201,6 +201,31 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# ECO on the routed top, timed on its extracted parasitics. It writes the routed database
+# of the eco variant, which is then finished and streamed as usual.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/eco
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# The routed top is built and signed off against a copy of the routed tile's views and of
+# the tile's passing sign-off report, so that a later tile run cannot change them under the
+# top's layout. Build the top with TOP_TILE_VIEWS=$(TOP_WORK)/tile_views after this.
+TILE_SIGNOFF ?= build/signoff_tile_full
+top-tile-snapshot: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(TOP_WORK)/tile_views
+	cp -p $(addprefix $(TILE_RESULTS)/,dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
+	  6_final.gds 6_final.odb 6_final.v 6_final.spef 6_final.sdc) $(TOP_WORK)/tile_views/
+	cp -p $(TILE_SIGNOFF)/report.json $(TOP_WORK)/tile_views/tile_signoff_report.json
+
 # Sign-off reads every macro at the typical corner too, so the tile gets a typical view
 # beside the two that the tile flow writes.
 top-tile-typical: $(TOP_TILE_VIEWS)/6_final.odb
@@ -245,7 +270,7 @@ top-ci: top-check
 # project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-tile-views model-test cases function early early-tile early-top fourstate
+.PHONY: ci ci-tile-views ci-early-top model-test cases function early early-tile early-top fourstate
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -271,8 +296,20 @@ early: early-tile early-top
 fourstate:
 	scripts/fourstate.sh
 
-# CI places only the tile, so the top synthesizes against views of the placed tile.
+# CI places only the tile, so the top synthesizes and is checked against views of the
+# placed tile, kept apart from the routed tile's snapshot.
+CI_TILE_VIEWS = build/ci_tile_views
 ci-tile-views: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=3_3_place_gp
+	mkdir -p $(CI_TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=ideal \
+	  VIEW_SPEF= VIEW_DIR=$(abspath $(CI_TILE_VIEWS))
+	cp $(addprefix $(TILE_RESULTS)/,dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib) $(CI_TILE_VIEWS)/
 
-ci: model-test cases function tile-ci ci-tile-views early fourstate
+ci-early-top: ci-tile-views
+	$(MAKE) --no-print-directory top-synth TOP_TILE_VIEWS=$(CI_TILE_VIEWS)
+	signoff run signoff/dfe_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff_early_top
+
+ci: model-test cases function tile-ci early-tile ci-early-top fourstate

@@ -17,6 +17,7 @@ MEMORIES = fakeregfile_128x64 fakeram_256x128 fakeram7_64x28
 MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(MEMORY_LIBS)
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis, at the slow corner; dfe_tile and the memories are black boxes from their
@@ -63,3 +64,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
+
+# Clock tree from the south pin, with the tiles balanced on their Liberty insertion delay.
+# The memory clock pins are taken off before the tree is built and hung on the register
+# tree afterwards, so that the tree builder does not give them a macro tree of their own.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# The stage reports are not read, and skipping them saves about half a minute a stage.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,24 @@
+# Scan enable tree and memory clock pins, before the clock tree
+source [file join [file dirname [info script]] .. common pre_cts.tcl]
+
+# The tree builder would give the memories a macro tree of their own, clocked well
+# ahead of the registers and with no control over how far. Their clock pins come off
+# the clock net here, and the hook after the tree hangs them on the register tree.
+set ::memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend ::memory_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+if {[llength $::memory_clock_pins] != 24} {
+  utl::error FLW 931 "expected 24 memory clock pins, found [llength $::memory_clock_pins]"
+}
+utl::info FLW 932 "[llength $::memory_clock_pins] memory clock pins taken off the clock net"
