@@ -313,3 +313,53 @@ ci-early-top: ci-tile-views
 	  --out build/signoff_early_top
 
 ci: model-test cases function tile-ci early-tile ci-early-top fourstate
+
+# ----------------------------------------------------------------------------
+# hand-off and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: views signoff own-checks
+
+VIEWS = build/views
+TOP_SNAPSHOT = $(TOP_WORK)/tile_views
+TOP_FINAL = $(TOP_WORK)/results/asap7/dfe_top/eco
+
+# GDS, LEF, Liberty (slow and fast, each from a session of its own), netlist, SPEF and SDC of
+# both levels. The top's come from its ECO database, which is the one signed off.
+views: tile-handoff top-eco
+	mkdir -p $(VIEWS)/dfe_tile $(VIEWS)/dfe_top
+	cp $(addprefix $(TILE_RESULTS)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
+	  6_final.v 6_final.spef 6_final.sdc) $(VIEWS)/dfe_tile/
+	lef=$(abspath $(VIEWS))/dfe_top/dfe_top.lef; \
+	for corner in slow fast; do \
+	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb \
+	    VIEW_SDC=constraints/dfe_top_func.sdc VIEW_CLOCKS=propagated VIEW_SPEF=$(abspath $(TOP_FINAL))/6_final.spef \
+	    VIEW_DIR=$(abspath $(VIEWS))/dfe_top VIEW_LEF=$$lef; \
+	  lef=; \
+	done
+	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(VIEWS)/dfe_top/
+
+# Own checks of the targets that signoff does not measure, on the final files.
+own-checks:
+	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.odb
+	python3 scripts/vt_share.py $(TOP_FINAL)/6_final.odb
+	python3 scripts/m7_tracks.py $(TOP_FINAL)/6_final.odb
+	scripts/flat_timing.sh paths build/own_checks $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+	  $(TOP_SNAPSHOT)/6_final.v $(TOP_SNAPSHOT)/6_final.spef
+	scripts/flat_timing.sh clock build/own_checks $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+	  $(TOP_SNAPSHOT)/6_final.v $(TOP_SNAPSHOT)/6_final.spef
+	scripts/scan_shift.sh tile build/own_checks/scan_tile $(TILE_RESULTS)/6_final.v
+	scripts/scan_shift.sh top build/own_checks/scan_top $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
+	scripts/fourstate.sh
+
+# From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
+# tile, its ECO, its sign-off, and the own checks.
+signoff:
+	$(MAKE) --no-print-directory tile-handoff
+	signoff run signoff/dfe_tile.toml --out build/signoff_tile_full
+	$(MAKE) --no-print-directory top-tile-snapshot
+	$(MAKE) --no-print-directory top-tile-typical TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
+	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
+	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full
+	$(MAKE) --no-print-directory views own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
