@@ -106,7 +106,8 @@ Top ports
      - 1
      - ``clk``, ``reg_clk``
      - south
-     - shift enable, 0 in functional mode
+     - shift enable, 0 in functional mode, when ``scan_in`` is ignored and ``scan_out``
+       carries no defined value
    * - ``scan_in``
      - in
      - 21
