@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run of the tile is made with ``NUM_CORES=6``. Setup figures are at the slow corner
+Every run of the tile is made with ``NUM_CORES=6``, and every run of the top with
+``NUM_CORES=8``. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) and hold figures at the fast corner, both in ps. Up to placement the
 clocks are ideal, and from the clock tree on they are propagated, with the port budgets
 taken from the mean clock arrival. Runs that decided something have a record of their own.
@@ -63,6 +64,25 @@ taken from the mean clock arrival. Runs that decided something have a record of 
      - 0
      - 3,128
      - Tile route to sign-off
+
+   * - ``dfe_top`` clock tree, memory pins on tree nets
+     - clock tree, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - Top clock tree
+   * - ``dfe_top`` base
+     - GDS, sign-off FAIL
+     - +59.6
+     - 0
+     - -11.3
+     - 0
+     - 22
+     - 4,142
+     - Top route to sign-off
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base run are the sign-off figures on extracted parasitics, one corner at a time.
