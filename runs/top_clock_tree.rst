@@ -65,3 +65,16 @@ tile's full 250 ps budget. With the tile's measured tree, a 250 ps lead would cl
 flops about 90 ps ahead of the top's and use most of the 100 ps skew limit, and it would take
 90 ps from the row bus into the tiles. We kept the builder's balance. The enable still has
 about 820 ps from the top's enable register to the tiles' root gates.
+
+After routing
+-------------
+
+On the routed top with extracted parasitics, the flat clock check puts every flop of ``clk``
+between 346 and 438 ps at SS, with 92.3 ps of skew across the tiles and the top against the
+limit of 100. The tile flops come out between 362 and 438 ps and the top's between 346 and
+414 ps. The margin on skew is small, and most of the spread is among the top's own flops (68 ps),
+with the reorder's output registers earliest at 346 ps.
+
+The tile clock pins see about 190 ps of slew at SS (``make top-report``). No check limits it,
+since the SDC sets no clock path transition, and we did not check how well the tile's views
+cover an edge that slow at the tile's root gate.
