@@ -278,8 +278,10 @@ done <"$work/chains.txt"
 
 # The kit's models exist for RVT only, and the flavours share their function.
 sources=()
+index=0
 for netlist in "${netlists[@]}"; do
-  copy=$work/$(basename "$netlist" .v)_rvt.v
+  index=$((index + 1))
+  copy=$work/netlist${index}_rvt.v
   sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" >"$copy"
   sources+=("$copy")
 done
