@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run of the tile is made with ``NUM_CORES=6``, and every run of the top with
-``NUM_CORES=8``. Setup figures are at the slow corner
-(SS, 0.63 V, 100 C) and hold figures at the fast corner, both in ps. Up to placement the
-clocks are ideal, and from the clock tree on they are propagated, with the port budgets
-taken from the mean clock arrival. Runs that decided something have a record of their own.
+``NUM_CORES=8``. Setup figures are at the slow corner (SS, 0.63 V, 100 C) and hold figures at
+the fast corner, both in ps. Up to placement the clocks are ideal, and from the clock tree on
+they are propagated, with the port budgets taken from the mean clock arrival. Runs that
+decided something have a record of their own.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,17 @@ taken from the mean clock arrival. Runs that decided something have a record of 
      - 22
      - 4,142
      - Top route to sign-off
+   * - ``dfe_top`` eco, from the base run's routed database
+     - GDS, sign-off FAIL
+     - +80.6
+     - 0
+     - +5.2
+     - 0
+     - 22
+     - 4,147
+     - Top route to sign-off
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
-the base run are the sign-off figures on extracted parasitics, one corner at a time.
+the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC
+column of the top counts the deck's markers in the 190 of 946 windows that it checks, and the
+router left no violation in either top run.

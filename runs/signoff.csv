@@ -11,3 +11,21 @@ dfe_tile,setup_slack_ns,0.01151
 dfe_tile,synth_cells,21398
 dfe_tile,timed_endpoints,11702
 dfe_tile,wire_length_um,96590.6
+dfe_top,bench_cycles,17484
+dfe_top,bench_rows_per_kcycle,468.75
+dfe_top,bench_window_end_ns,6761.5
+dfe_top,bench_window_start_ns,873.5
+dfe_top,cell_area_um2,4147.15
+dfe_top,core_area_um2,89616.8
+dfe_top,die_area_um2,89616.8
+dfe_top,excepted_endpoints,364
+dfe_top,exceptions,20
+dfe_top,hold_slack_ns,0.005176
+dfe_top,max_delays_ns,11
+dfe_top,multicycles,19
+dfe_top,period_ns,1
+dfe_top,power_mw,204.705
+dfe_top,setup_slack_ns,0.080624
+dfe_top,synth_cells,22192
+dfe_top,timed_endpoints,29724
+dfe_top,wire_length_um,652071

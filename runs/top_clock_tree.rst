@@ -15,14 +15,15 @@ control over how far ahead of the registers it runs. The hook before the tree
 (``flow/dfe_top/post_cts.tcl``) hangs them on the register tree again.
 
 Our first try put each pin straight on the tree net that drives the nearest flop's path at
-the right arrival. The memories then arrived between 410 and 720 ps, well behind the register
-leaves at 425 ps, because a memory clock pin loads 25 fF, about as much as a dozen tree
-buffers, and six long branches on one level-2 net slowed the whole subtree below it. The hook
-now gives each memory a ``BUFx12f`` beside its pins, and hangs the buffers of one unit (input
-buffer, reorder, adaptation) on one unit buffer at their centre. Each unit buffer is fed from
-the clock path of the flop nearest the unit, at the tree buffer that puts the pins about
-60 ps ahead of the mean leaf, and the tap is moved once along that path by the error that the
-first choice left.
+the right arrival. The memories then arrived between 402 and 721 ps, mostly well behind the
+register leaves at 425 ps, because a memory clock pin loads 25 fF, about as much as a dozen
+tree buffers. A second try gave each memory a buffer beside its pins, fed from such a net.
+The pins then arrived between 388 and 446 ps, and the six input buffer branches on one
+level-2 net slowed the level-3 buffers below it from 339 to 377 ps. The hook now hangs the
+memory buffers of one unit (input buffer, reorder, adaptation) on one unit buffer at their
+centre. Each unit buffer is fed from the clock path of the flop nearest the unit, at the tree
+buffer that puts the pins about 60 ps ahead of the mean leaf, and the tap is moved once along
+that path by the error that the first choice left.
 
 .. list-table::
    :header-rows: 1
@@ -31,19 +32,19 @@ first choice left.
      - Pins on tree nets
      - Unit and memory buffers
    * - Input buffer pins (ps)
-     - 414 to 720
+     - 413 to 692
      - 369 to 370
    * - Reorder pins (ps)
-     - 612 to 721
+     - 515 to 721
      - 381 to 384
    * - Adaptation pins (ps)
-     - 402 to 436
+     - 402 to 421
      - 354 to 355
    * - Mean register leaf (ps)
      - 425.0
      - 429.7
    * - Lead of the memories on the mean leaf (ps)
-     - -296 to +24
+     - -296 to +23
      - 46 to 76
 
 The hook's own lines for the chosen version::

@@ -19,8 +19,9 @@ Flow
 
 The clock tree is described in the record on the top clock tree. After it, the hook reads the
 functional SDC again with the tree built and repairs setup and hold at both corners with a
-margin of 10 ps. It inserted 2,474 hold buffers, most of them on the 384 input row bits at the
-west edge, whose 0 ps minimum input delay counts from the mean clock arrival.
+margin of 10 ps. It inserted 2,474 hold buffers for 684 endpoints. Most of the 20 ns of hold
+TNS was at the input row registers by the west edge, which missed by up to 76 ps, because
+their 0 ps minimum input delay counts from the mean clock arrival.
 
 Global routing kept the platform's layer derates and the 10% derate on M6
 (``flow/dfe_top/fastroute.tcl``). The first pass overflowed over the east edge of the history
@@ -63,9 +64,9 @@ equivalence, crossings, gate simulation and power pass::
     FAIL  structure    5 of 6 items passed
             fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1], reg_wdata[28], ...
 
-The slew misses are the row bus buffers that placement put in, each driving three tiles over
-about 100 um of M6. The flow's estimates kept them under the limit, and only the extracted
-wires show them over. The hold misses are a few scan paths into the history block that the
+The slew misses are buffers that placement put on the row and tap buses, which drive
+several tiles over long M6 runs (``place11701`` drives ``row_data[93]`` to three tiles). The
+flow's estimates kept them under the limit, and only the extracted wires show them over. The hold misses are a few scan paths into the history block that the
 repair after global routing left. Both are repaired in the ECO below.
 
 The six unread inputs are the ignored address bits [1:0] and data bits [31:28] of the
@@ -115,3 +116,118 @@ and the top's between 346 and 414 ps::
 
 ``scripts/vt_share.py`` on the final database counts 1,375 SLVT cells of 30,044 (4.6%, VT
 SHARE PASS).
+
+ECO on the routed top
+---------------------
+
+``make top-eco`` runs ``flow/dfe_top/eco.tcl`` on the routed database with the base run's
+extracted parasitics at both corners. It takes the fillers out, repairs slew and capacitance
+with a 10% margin and hold with a 5 ps margin, legalizes, removes the wires of every net
+whose cells or pins changed, and routes those nets again before the fillers go back. The
+result is the ``eco`` variant, which ``make signoff`` signs off
+(``signoff run signoff/dfe_top.toml -D variant=eco``)::
+
+    [INFO RSZ-0034] Found 250 slew violations.
+    [INFO RSZ-0039] Resized 152 instances.
+    [INFO RSZ-0038] Inserted 16 buffers in 188 nets.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    [INFO FLW-0941] 443 nets rerouted after the repair
+    [INFO DRT-0199]   Number of violations = 0.
+
+The router visits the whole die in its first pass even for 443 nets, and with the sign-off
+run of the base layout sharing the machine the ECO's detailed route took 35 minutes. The session then stopped with a Tcl
+error after it had written its database, because we edited the comment block of
+``eco.tcl`` while it ran and the interpreter read the rest of the file at shifted offsets.
+The fillers, the supply connection and the database had been written before the error, and
+the sign-off's placement, grid, routing and LVS checks pass on that database, so it was
+finished and streamed as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - base
+     - eco
+   * - Setup slack, func at SS (ps)
+     - +59.6
+     - +80.6
+   * - Hold slack, func at FF (ps)
+     - -11.3
+     - +5.2
+   * - Pins over the 320 ps slew limit at SS
+     - 170, worst 438.8 ps
+     - 39, worst 353.4 ps
+   * - Router violations
+     - 0
+     - 0
+   * - DRC markers (190 of 946 windows)
+     - 22
+     - 22
+   * - IR drop, VDD / VSS
+     - 7.64% / 6.57%
+     - 7.64% / 6.57%
+   * - Cell area (um2)
+     - 4,142
+     - 4,147
+   * - Clock latency / skew at the top's flops (ps)
+     - 365 / 66
+     - 365 / 64
+
+The sign-off verdict of the ``eco`` variant is FAIL. Besides the open IR drop, DRC and slew
+rows in ``signoff/pending``, the gate simulation of the final netlist failed one run from
+one of its random starts::
+
+    fail final/test=regs,seed=2: fails from seed3: BENCH FAIL at 763.7 ns: ACC_INDEX after reset: read 00000021 at 24, expected 00000000
+
+The same bench passed on the base layout, and ``equiv`` proves the ECO netlist equal to the
+synthesized one, so the random start decides whether this run fails. We have not found the
+cause. The run with ``--record`` wrote the top's rows into ``runs/signoff.csv``.
+
+Own checks on the ECO database
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``flat_timing.sh paths``
+     - FAIL. Func met at both corners (enable +214.1 and +189.6 ps, row bus +68.6 and
+       +1.0 ps, tap bus +165.3 and +47.1 ps, returns at least +17.2 ps). The shift sessions
+       have no path across the tile edge, as on the base run.
+   * - ``flat_timing.sh clock``
+     - PASS. Latest flop 438.8 ps (460.7 derated) against 595, skew 90.6 ps against 100.
+   * - ``m7_tracks.py``
+     - PASS. 2,205 of 6,615 M7 tracks reserved, none used, 726 signal shapes on M7.
+   * - ``vt_share.py``
+     - PASS. 1,376 SLVT cells of 30,085 (4.6%).
+
+The top scan shift ran on the base layout's netlist with the routed tile's netlist
+(``scan_shift.sh top``, 44 minutes in Icarus) and passed every chain::
+
+    chain 18: 1171 flops, inverting, 1761 bits checked, 0 wrong
+    chain 19: 1171 flops, inverting, 1761 bits checked, 0 wrong
+    chain 20: 76 flops, not inverting, 2856 bits checked, 0 wrong
+    SCAN PASS
+
+It was not run on the ECO netlist, and the four-state run covers the RTL only.
+
+A second round
+--------------
+
+To see whether another round would clear the slew, we ran the same ``eco.tcl`` once more by
+hand on the ``eco`` database with its own extraction (variant ``eco2``, not built by the
+Makefile). It resized 10 cells, added 2 buffers and rerouted 40 nets, which took the slew
+misses from 39 pins to 29, worst 334.0 ps, with setup at +80.6 ps and hold at +5.2 ps. Only
+the placement, routing, slack and electrical checks were run on it, and ``eco`` stays the
+signed-off variant. A repair that resizes the cells on already-routed wires gains little per
+round here, so these drivers want a fix before routing.
+
+What is left
+------------
+
+The IR drop and the V7 markers both need a change of the power grid and a new run from the
+floorplan. Of the 39 slew misses left in ``eco``, 35 are placement buffers on the row bus (31) and the
+tap bus (4), and a rule that gives these buses stronger drivers or shorter branches at
+placement should clear them. The row bus holds by only 1.0 ps at FF in flat timing, which the tile's Liberty
+does not show, so any faster row bus driver needs a flat hold check before it is kept.
