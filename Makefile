@@ -352,6 +352,8 @@ own-checks:
 	scripts/scan_shift.sh tile build/own_checks/scan_tile $(TILE_RESULTS)/6_final.v
 	scripts/scan_shift.sh top build/own_checks/scan_top $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
 	scripts/fourstate.sh
+	python3 scripts/exception_check.py tile $(TILE_RESULTS)/6_final.v
+	python3 scripts/exception_check.py top $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
 
 # From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
 # tile, its ECO, its sign-off, and the own checks.
