@@ -37,7 +37,8 @@
       "+test=tile_all",
       "+test=tile_random +seed=1",
       "+test=tile_random +seed=2",
-      "+test=tile_random +seed=3"
+      "+test=tile_random +seed=3",
+      "+test=tile_stray"
     ]
   },
   "spec": "doc/spec.rst",
