@@ -1,5 +1,5 @@
-# Clock insertion delay and skew across dfe_top and its tiles, and clock slew
-# where the constraints limit it, for one mode and one corner
+# Clock slew at every clock tree pin, and insertion delay and skew across dfe_top and
+# its tiles, for one mode and one corner; dfe_tile alone for its own tree
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,10 +18,17 @@ proc fail {message} {
 set insertion_limit 595.0
 set skew_limit 100.0
 
+set level [setting FLAT_LEVEL]
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set report [setting FLAT_REPORT]
-foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
+set inputs {FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC}
+if {$level eq "dfe_top"} {
+  lappend inputs FLAT_TOP_NETLIST FLAT_TOP_SPEF
+} elseif {$level ne "dfe_tile"} {
+  fail "unknown level $level"
+}
+foreach name $inputs {
   set path [setting $name]
   if {![file isfile $path] || [file size $path] == 0} {
     fail "$name: no file at $path"
@@ -33,26 +40,63 @@ foreach library [setting FLAT_LIBS] {
   read_liberty $library
 }
 
-# the top, with the tile as a module from its own netlist
+# the top with the tile as a module from its own netlist, or the tile alone
 read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design dfe_top
-
-set tiles [lsort -dictionary [lmap cell [get_cells u_tile*] {get_full_name $cell}]]
-if {[llength $tiles] != 8} {
-  fail "expected eight tiles, found [llength $tiles]: $tiles"
+if {$level eq "dfe_top"} {
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design dfe_top
+  set tiles [lsort -dictionary [lmap cell [get_cells u_tile*] {get_full_name $cell}]]
+  if {[llength $tiles] != 8} {
+    fail "expected eight tiles, found [llength $tiles]: $tiles"
+  }
+} else {
+  link_design dfe_tile
+  set tiles {}
 }
 
-# Every clock-path transition limit that the SDC sets is noted on its way in.
+# Every clock-path transition limit that the SDC sets is noted on its way in,
+# for each clock and edge.
 set clock_slew_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
-  if {"-clock_path" in $args} {
-    set value [lindex $args end-1]
-    foreach clock [lindex $args end] {
-      set name [get_name $clock]
-      if {![dict exists $::clock_slew_limits $name] || $value < [dict get $::clock_slew_limits $name]} {
-        dict set ::clock_slew_limits $name $value
+  set flags {}
+  set values {}
+  foreach arg $args {
+    if {$arg in {-clock_path -data_path -rise -fall}} {
+      lappend flags $arg
+    } elseif {[string match -* $arg] && ![string is double -strict $arg]} {
+      error "clock_check reads no set_max_transition $arg"
+    } else {
+      lappend values $arg
+    }
+  }
+  if {"-clock_path" in $flags} {
+    if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]} {
+      error "clock_check cannot read set_max_transition $args"
+    }
+    lassign $values value objects
+    set edges {}
+    foreach edge {rise fall} {
+      if {"-$edge" in $flags || ("-rise" ni $flags && "-fall" ni $flags)} {
+        lappend edges $edge
+      }
+    }
+    foreach object $objects {
+      if {[sta::is_object $object] && [sta::object_type $object] eq "Clock"} {
+        set clocks [list $object]
+      } else {
+        set clocks [get_clocks -quiet $object]
+      }
+      if {[llength $clocks] == 0} {
+        error "set_max_transition -clock_path names $object, which is no clock"
+      }
+      foreach clock $clocks {
+        foreach edge $edges {
+          set key [list [get_name $clock] $edge]
+          if {![dict exists $::clock_slew_limits $key] || $value < [dict get $::clock_slew_limits $key]} {
+            dict set ::clock_slew_limits $key $value
+          }
+        }
       }
     }
   }
@@ -62,12 +106,29 @@ proc set_max_transition {args} {
 # The layouts have their trees, so the port budgets count from the clock arrival
 # at the registers.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  fail "reading $::env(FLAT_SDC): $message"
+}
 set_propagated_clock [all_clocks]
 
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+# Shift leaves scan_enable free, as in the flat path sessions. Held at 1, it makes
+# OpenSTA drop the clock gates' rising CLK to GCLK arc, so no rising clock edge
+# would reach the branches behind a gate.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_enable]
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "1"} {
+    fail "the shift constraints no longer hold scan_enable at 1, so this session needs a new look"
+  }
+  unset_case_analysis $scan_enable
+}
+
+if {$level eq "dfe_top"} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  }
+} else {
+  read_spef $::env(FLAT_TILE_SPEF)
 }
 
 # Drivers that the SPEF files leave out are tolerated only on nets without loads.
@@ -84,53 +145,82 @@ foreach line [split $annotation "\n"] {
 }
 
 set channel [open $report w]
-puts $channel "Clock tree of dfe_top with its tiles, mode $mode, $corner"
+puts $channel "Clock tree of $level[expr {$level eq "dfe_top" ? " with its tiles" : ""}], mode $mode, $corner"
 set failures 0
 
 # clock slew at every pin of the clock tree
-puts $channel ""
-if {[llength $clock_slew_limits] == 0} {
-  puts $channel "The constraints set no set_max_transition -clock_path, so clock slew is not checked."
-} else {
-  set pins 0
-  set over 0
-  set worst {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    if {![dict exists $clock_slew_limits [list [get_name $clock] $edge]]} {
+      fail "the constraints set no set_max_transition -clock_path for the $edge edge of [get_name $clock]"
+    }
+  }
+}
+set pins 0
+set memory_pins 0
+set measured {}
+set over {}
+set worst {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    fail "no clock reaches [get_full_name $pin], which lies on a clock tree"
+  }
+  incr pins
+  dict set measured [get_full_name $pin] 1
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr memory_pins
+  }
+  set pin_worst {}
+  foreach edge {rise fall} {
     set limit ""
-    foreach clock [get_property $pin clocks] {
-      set name [get_name $clock]
-      if {[dict exists $clock_slew_limits $name]} {
-        set value [dict get $clock_slew_limits $name]
-        if {$limit eq "" || $value < $limit} {
-          set limit $value
-        }
+    foreach clock $clocks {
+      set value [dict get $clock_slew_limits [list [get_name $clock] $edge]]
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
       }
     }
-    if {$limit eq ""} continue
-    set slew [get_property $pin slew_max]
-    incr pins
-    if {$worst eq "" || $slew - $limit > [lindex $worst 0] - [lindex $worst 1]} {
-      set worst [list $slew $limit [get_full_name $pin]]
+    set slew [get_property $pin slew_max_$edge]
+    if {![string is double -strict $slew]} {
+      fail "no $edge slew at [get_full_name $pin]"
     }
-    if {$slew > $limit} {
-      if {$over < 10} {
-        puts $channel [format "clock slew %.1f ps over %.1f at %s" $slew $limit [get_full_name $pin]]
-      }
-      incr over
+    if {$pin_worst eq "" || $slew - $limit > [lindex $pin_worst 0] - [lindex $pin_worst 1]} {
+      set pin_worst [list $slew $limit [get_full_name $pin] $edge]
     }
   }
-  if {$pins == 0} {
-    puts $channel "No clock pin is under a clock-path transition limit."
-    incr failures
-  } else {
-    puts $channel [format "Clock slew at %d clock tree pins, worst %.1f ps against %.1f at %s" \
-      $pins {*}$worst]
-    puts $channel "$over pins over their limit"
+  lassign $pin_worst slew limit
+  if {$worst eq "" || $slew - $limit > [lindex $worst 0] - [lindex $worst 1]} {
+    set worst $pin_worst
   }
-  if {$over > 0} {
-    incr failures
+  if {$slew > $limit} {
+    lappend over $pin_worst
   }
+}
+# Every register clock pin must have been measured.
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
+  if {![dict exists $measured [get_full_name $pin]]} {
+    fail "the register clock pin [get_full_name $pin] lies on no clock tree"
+  }
+}
+
+puts $channel ""
+if {$pins == 0} {
+  puts $channel "no pin lies on a clock tree"
+  incr failures
+} else {
+  puts $channel [format "clock slew at %d clock tree pins, worst %.1f ps against %.1f at %s (%s)" \
+    $pins {*}$worst]
+  puts $channel "among them $memory_pins memory pins and [llength $register_pins] register clock pins"
+  puts $channel "[llength $over] pins over their limit"
+}
+if {[llength $over] > 0} {
+  set over [lsort -real -decreasing -index 0 $over]
+  foreach entry [lrange $over 0 9] {
+    puts $channel [format "  %.1f ps against %.1f at %s (%s)" {*}$entry]
+  }
+  incr failures
 }
 
 # Latest and earliest clock arrival at the flops of clk, for the top and each tile.
@@ -146,10 +236,10 @@ proc flop_arrivals {levels} {
     set name [get_full_name $pin]
     set level [lindex [split $name /] 0]
     if {$level ni $levels} {
-      set level top
+      set level [lindex $levels 0]
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival] || $arrival < -1e20} {
       fail "no clock arrival at $name"
     }
     lassign [dict get $result $level] count low low_pin high high_pin
@@ -169,8 +259,9 @@ proc flop_arrivals {levels} {
 
 # Insertion delay and skew are judged at SS without the 5% OCV derate, which is
 # a margin on paths rather than part of the tree. The derated figures are shown.
+# The limits hold for the whole tree, so the tile alone is shown, not judged.
 if {$mode eq "func" && $corner eq "SS"} {
-  set levels [concat top $tiles]
+  set levels [concat [expr {$level eq "dfe_top" ? "top" : "tile"}] $tiles]
   set derated [flop_arrivals $levels]
   unset_timing_derate
   set nominal [flop_arrivals $levels]
@@ -181,13 +272,13 @@ if {$mode eq "func" && $corner eq "SS"} {
   set low 1e9
   set high -1e9
   set derated_high -1e9
-  foreach level $levels {
-    lassign [dict get $nominal $level] count first first_pin last last_pin
+  foreach part $levels {
+    lassign [dict get $nominal $part] count first first_pin last last_pin
     if {$count == 0} {
-      fail "$level has no flop on clk"
+      fail "$part has no flop on clk"
     }
-    set late [lindex [dict get $derated $level] 3]
-    puts $channel [format "%-8s %7d %9.1f %9.1f %7.1f %9.1f" $level $count $first $last \
+    set late [lindex [dict get $derated $part] 3]
+    puts $channel [format "%-8s %7d %9.1f %9.1f %7.1f %9.1f" $part $count $first $last \
       [expr {$last - $first}] $late]
     if {$first < $low} {
       set low $first
@@ -201,17 +292,24 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
   set spread [expr {$high - $low}]
   puts $channel ""
-  puts $channel [format "latest   %7.1f ps at %s, limit %.0f (%.1f derated)" $high $high_pin \
-    $insertion_limit $derated_high]
-  puts $channel [format "earliest %7.1f ps at %s" $low $low_pin]
-  puts $channel [format "skew     %7.1f ps across tiles and top, limit %.0f" $spread $skew_limit]
-  if {$high > $insertion_limit} {
-    puts $channel "insertion delay over the limit"
-    incr failures
-  }
-  if {$spread > $skew_limit} {
-    puts $channel "skew over the limit"
-    incr failures
+  if {$level eq "dfe_top"} {
+    puts $channel [format "latest   %7.1f ps at %s, limit %.0f (%.1f derated)" $high $high_pin \
+      $insertion_limit $derated_high]
+    puts $channel [format "earliest %7.1f ps at %s" $low $low_pin]
+    puts $channel [format "skew     %7.1f ps across tiles and top, limit %.0f" $spread $skew_limit]
+    if {$high > $insertion_limit} {
+      puts $channel "insertion delay over the limit"
+      incr failures
+    }
+    if {$spread > $skew_limit} {
+      puts $channel "skew over the limit"
+      incr failures
+    }
+  } else {
+    puts $channel [format "latest   %7.1f ps at %s (%.1f derated), from the tile's clock pin" $high \
+      $high_pin $derated_high]
+    puts $channel [format "earliest %7.1f ps at %s" $low $low_pin]
+    puts $channel [format "spread   %7.1f ps" $spread]
   }
 }
 close $channel

@@ -17,11 +17,15 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 KIT_OUTPUTS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 TILE = "dfe_tile"
 
-# reset pin, its synchronizer instance and that synchronizer's clock, as dfe_top.sv wires them
+# Reset pin to its synchronizers as dfe_top.sv wires them: instance, clock and the pin the
+# reset enters by. D is the first stage's D alone, RESETN the asynchronous reset of both stages.
 RESET_SYNCHRONIZERS = {
-    "rst_n": ("u_engine_reset_sync", "clk"),
-    "reg_rst_n": ("u_register_reset_sync", "reg_clk"),
+    "rst_n": (("u_engine_reset_sync", "clk", "D"),
+              ("u_engine_reset_to_port", "reg_clk", "RESETN")),
+    "reg_rst_n": (("u_register_reset_sync", "reg_clk", "D"),
+                  ("u_register_reset_to_engine", "clk", "D")),
 }
+TIE_HIGH = re.compile(r"^TIEHI\w*_ASAP7_75t_")
 
 EXCEPTION_COMMANDS = ("set_multicycle_path", "set_false_path", "set_max_delay", "set_min_delay",
                       "set_case_analysis", "set_disable_timing", "set_clock_groups", "set_data_check")
@@ -454,46 +458,112 @@ def clock_root(netlist, instance):
     return pin, None
 
 
+def stage_pattern(synchronizer, stage):
+    return re.compile(rf"^{re.escape(synchronizer)}\.{stage}(\$.*)?$")
+
+
+def tied_high(netlist, instance, pin):
+    found, _ = driver(netlist, netlist.net_of(instance, pin))
+    if found is None or found[0] == "port":
+        return False
+    return bool(TIE_HIGH.match(netlist.instances[found[0]][0])) and found[1] == "H"
+
+
 def check_reset(netlist, port):
-    """The synchronizer's first stage that the reset pin reaches, or None."""
-    synchronizer, clock = RESET_SYNCHRONIZERS[port]
-    stage_name = {stage: re.compile(rf"^{re.escape(synchronizer)}\.{stage}(\$.*)?$") for stage in ("stage1", "stage2")}
+    """Per synchronizer of the reset pin, the stages it reaches and their loads, or None."""
     endpoints, problems = fanout(netlist, netlist.port_bits(port)[0])
-    if problems or len(endpoints) != 1:
-        loads = ", ".join(describe(endpoint) for endpoint in endpoints) or "nothing"
-        fail(f"{netlist.name}: {port} reaches {loads}" + (f" ({'; '.join(problems)})" if problems else ""))
-        return None
-    first, master, pin, _, depth = endpoints[0]
-    if not (FLOP.match(master) and pin == "D" and stage_name["stage1"].match(first)):
-        fail(f"{netlist.name}: {port} reaches {describe(endpoints[0])}, not D of {synchronizer}.stage1")
+    loads = ", ".join(describe(endpoint) for endpoint in endpoints) or "nothing"
+    if problems:
+        fail(f"{netlist.name}: {port} reaches {loads} ({'; '.join(problems)})")
         return None
 
+    # each load must be one entry pin of the pin's synchronizers, each entry pin reached once
+    entries = {}
+    for synchronizer, _, entry in RESET_SYNCHRONIZERS[port]:
+        for stage in ("stage1",) if entry == "D" else ("stage1", "stage2"):
+            entries[(synchronizer, stage)] = entry
+    reached = defaultdict(list)
+    extra = []
+    for endpoint in endpoints:
+        instance, master, pin = endpoint[:3]
+        for (synchronizer, stage), entry in entries.items():
+            if pin == entry and FLOP.match(master) and stage_pattern(synchronizer, stage).match(instance):
+                reached[(synchronizer, stage)].append(endpoint)
+                break
+        else:
+            extra.append(endpoint)
+    missing = [f"{entry} of {synchronizer}.{stage}" for (synchronizer, stage), entry in entries.items()
+               if len(reached[(synchronizer, stage)]) != 1]
+    if extra or missing:
+        fail(f"{netlist.name}: {port} reaches {loads}"
+             + (f"; not reached exactly once: {', '.join(missing)}" if missing else "")
+             + (f"; {plural(len(extra), 'pin')} beyond its synchronizers" if extra else ""))
+        return None
+    inverted = [endpoint for endpoint in endpoints if endpoint[2] == "RESETN" and endpoint[3]]
+    if inverted:
+        fail(f"{netlist.name}: {port} reaches {', '.join(describe(endpoint) for endpoint in inverted)} inverted")
+        return None
+
+    results = []
+    for synchronizer, clock, entry in RESET_SYNCHRONIZERS[port]:
+        first = reached[(synchronizer, "stage1")][0][0]
+        second = reached[(synchronizer, "stage2")][0][0] if entry == "RESETN" else None
+        result = check_synchronizer(netlist, synchronizer, clock, entry, first, second)
+        if result is None:
+            return None
+        result["depth"] = max(endpoint[4] for (name, _), found in reached.items() if name == synchronizer
+                              for endpoint in found)
+        results.append(result)
+    return results
+
+
+def check_synchronizer(netlist, synchronizer, clock, entry, first, second):
+    """Clocks and loads of one synchronizer behind a reset pin, or None."""
     root, problem = clock_root(netlist, first)
     if root != clock:
         fail(f"{netlist.name}: {first} is not clocked from {clock}: {problem or 'clocked from ' + root}")
         return None
 
-    # The first stage may feed the second stage's D and the next scan flop's SI, nothing else.
+    # The first stage feeds the second stage's D and, in the scanned form, the next SI, nothing else.
     output_pin = "QN" if netlist.net_of(first, "QN") else "Q"
     output = netlist.net_of(first, output_pin)
     if output is None:
         fail(f"{netlist.name}: {first} has no output")
         return None
     endpoints, problems = fanout(netlist, output, (first, output_pin))
-    second = [endpoint for endpoint in endpoints if endpoint[2] == "D"]
+    stage2 = [endpoint for endpoint in endpoints if endpoint[2] == "D" and FLOP.match(endpoint[1])
+              and stage_pattern(synchronizer, "stage2").match(endpoint[0])]
     scan = [endpoint for endpoint in endpoints if endpoint[2] == "SI" and SCAN_FLOP.match(endpoint[1])]
-    others = [endpoint for endpoint in endpoints if endpoint not in second and endpoint not in scan]
-    if problems or others or len(second) != 1 or len(scan) > 1 \
-            or not (FLOP.match(second[0][1]) and stage_name["stage2"].match(second[0][0])):
+    others = [endpoint for endpoint in endpoints if endpoint not in stage2 and endpoint not in scan]
+    allowed_scan = 1 if entry == "D" else 0
+    if problems or others or len(stage2) != 1 or len(scan) > allowed_scan \
+            or (second is not None and stage2[0][0] != second):
         loads = ", ".join(describe(endpoint) for endpoint in endpoints) or "nothing"
-        fail(f"{netlist.name}: {first} feeds {loads}, not only D of {synchronizer}.stage2 and one SI"
+        fail(f"{netlist.name}: {first} feeds {loads}, not only D of {second or synchronizer + '.stage2'}"
+             + (" and one SI" if allowed_scan else "")
              + (f" ({'; '.join(problems)})" if problems else ""))
         return None
-    root, problem = clock_root(netlist, second[0][0])
+    second = stage2[0][0]
+    root, problem = clock_root(netlist, second)
     if root != clock:
-        fail(f"{netlist.name}: {second[0][0]} is not clocked from {clock}: {problem or 'clocked from ' + root}")
+        fail(f"{netlist.name}: {second} is not clocked from {clock}: {problem or 'clocked from ' + root}")
         return None
-    return {"first": first, "depth": depth, "clock": clock, "scan": len(scan)}
+
+    # The asynchronously asserted form is safe to release only with a constant D on its first
+    # stage, and it holds no scan flop because none in the kit has an asynchronous reset.
+    if entry == "RESETN":
+        for stage in (first, second):
+            if SCAN_FLOP.match(netlist.instances[stage][0]):
+                fail(f"{netlist.name}: {stage} is a scan flop ({netlist.instances[stage][0]})")
+                return None
+            if not tied_high(netlist, stage, "SETN"):
+                fail(f"{netlist.name}: SETN of {stage} is not tied high")
+                return None
+        if not tied_high(netlist, first, "D"):
+            fail(f"{netlist.name}: D of {first} is not tied high")
+            return None
+    return {"synchronizer": synchronizer, "clock": clock, "entry": entry, "first": first, "second": second,
+            "scan": len(scan)}
 
 
 # constraints
@@ -590,10 +660,19 @@ def report(sdc, number, command, results, chains):
             if found is None:
                 fail(f"{where}: {label} from {port} rests on a reset path that fails above")
                 return
-            lines.append(f"{port} reaches only D of {found['first']} through {plural(found['depth'], 'buffer')}, "
-                         f"on {found['clock']}, which feeds stage2 and {found['scan']} scan SI")
-        print(f"{where}: {label} from {' '.join(ports)}, inside {' and '.join(RESET_SYNCHRONIZERS[p][1] for p in ports)}: "
-              + "; ".join(lines))
+            reaches = []
+            for synchronizer in found:
+                buffers = plural(synchronizer["depth"], "buffer")
+                if synchronizer["entry"] == "D":
+                    reaches.append(f"D of {synchronizer['first']} on {synchronizer['clock']} through {buffers} "
+                                   f"(its output feeds stage2 and {synchronizer['scan']} scan SI)")
+                else:
+                    reaches.append(f"RESETN of {synchronizer['first']} and {synchronizer['second']} on "
+                                   f"{synchronizer['clock']}, uninverted, through at most {buffers} "
+                                   f"(no scan flops, stage1 D and both SETN tied high)")
+            lines.append(f"{port} reaches only " + ", and ".join(reaches))
+        clocks = sorted({synchronizer["clock"] for port in ports for synchronizer in results["reset"][port]})
+        print(f"{where}: {label} from {' '.join(ports)}, into {' and '.join(clocks)}: " + "; ".join(lines))
         return
 
     label = "set_max_delay " + match["bound"] if match["bound"] else "set_false_path -hold"

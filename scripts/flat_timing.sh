@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Flat sessions of dfe_top with its tiles, one for each mode and corner
+# Flat sessions of dfe_top with its tiles, and of the tile alone, one for each mode and corner
 #
-#   scripts/flat_timing.sh paths WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
-#   scripts/flat_timing.sh clock WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
+#   scripts/flat_timing.sh paths      WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
+#   scripts/flat_timing.sh clock      WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
+#   scripts/flat_timing.sh clock-tile WORK_DIR TILE_NETLIST TILE_SPEF
 set -euo pipefail
 
 check=${1:-}
-verdict=$([ "$check" = clock ] && echo "CLOCK CHECK" || echo "FLAT TIMING")
+verdict=$([ "$check" = paths ] && echo "FLAT TIMING" || echo "CLOCK CHECK")
 
 fail() {
   echo "flat_timing: $*" >&2
@@ -14,23 +15,38 @@ fail() {
   exit 1
 }
 
-[ $# -eq 6 ] && [ "$check" = paths -o "$check" = clock ] ||
-  fail "usage: flat_timing.sh paths|clock WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF"
+usage="usage: flat_timing.sh paths|clock WORK_DIR TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF, or clock-tile WORK_DIR TILE_NETLIST TILE_SPEF"
+case "$check" in
+  paths | clock) [ $# -eq 6 ] || fail "$usage" ;;
+  clock-tile) [ $# -eq 4 ] || fail "$usage" ;;
+  *) fail "$usage" ;;
+esac
 shift
 project=$(cd "$(dirname "$0")/.." && pwd)
 work=$1
-for input in "$2" "$3" "$4" "$5"; do
+shift
+for input in "$@"; do
   [ -s "$input" ] || fail "no file at $input"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 command -v sta >/dev/null || fail "sta is not installed"
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 absolute() { echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"; }
-export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF
-FLAT_TOP_NETLIST=$(absolute "$2")
-FLAT_TOP_SPEF=$(absolute "$3")
-FLAT_TILE_NETLIST=$(absolute "$4")
-FLAT_TILE_SPEF=$(absolute "$5")
+export FLAT_LEVEL FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF
+if [ "$check" = clock-tile ]; then
+  FLAT_LEVEL=dfe_tile
+  FLAT_TOP_NETLIST=
+  FLAT_TOP_SPEF=
+  FLAT_TILE_NETLIST=$(absolute "$1")
+  FLAT_TILE_SPEF=$(absolute "$2")
+else
+  FLAT_LEVEL=dfe_top
+  FLAT_TOP_NETLIST=$(absolute "$1")
+  FLAT_TOP_SPEF=$(absolute "$2")
+  FLAT_TILE_NETLIST=$(absolute "$3")
+  FLAT_TILE_SPEF=$(absolute "$4")
+fi
 
 # Liberty of every flavour at each corner, as the platform lists it for the tile
 cd "$project"
@@ -44,33 +60,23 @@ fast_libraries=$(orfs_variable BC_NLDM_LIB_FILES)
 
 # The memories have a typical view only, which serves both corners.
 memory_libraries=""
-for memory in $(grep -oE '^ *fake(ram|regfile)[0-9a-z_]+ ' "$FLAT_TOP_NETLIST" | sort -u); do
-  library=$FLOW_HOME/platforms/asap7/lib/NLDM/$memory.lib
-  [ -f "$library" ] || fail "no Liberty for $memory"
-  memory_libraries+=" $library"
-done
+if [ -n "$FLAT_TOP_NETLIST" ]; then
+  for memory in $(grep -oE '^ *fake(ram|regfile)[0-9a-z_]+ ' "$FLAT_TOP_NETLIST" | sort -u); do
+    library=$FLOW_HOME/platforms/asap7/lib/NLDM/$memory.lib
+    [ -f "$library" ] || fail "no Liberty for $memory"
+    memory_libraries+=" $library"
+  done
+fi
 
 # A copy of the constraints can stand in for constraints/ (FLAT_CONSTRAINTS).
 constraints=${FLAT_CONSTRAINTS:-constraints}
 
-# Paths are timed in every mode and corner. The clock tree is measured in func
-# at SS, and in the other sessions only where the constraints limit clock slew.
 sessions="func:SS func:FF shift:SS shift:FF"
-script=scripts/flat_timing.tcl
-if [ "$check" = clock ]; then
-  script=scripts/clock_check.tcl
-  limit='^[^#]*set_max_transition.*-clock_path'
-  if grep -qE "$limit" "$constraints"/dfe_top_*.sdc; then
-    echo "the constraints limit clock slew, so every mode and corner is measured"
-  elif grep -qE "$limit" "$constraints"/*.sdc; then
-    fail "only the tile constraints limit clock slew, and the flat sessions read the top's"
-  else
-    sessions="func:SS"
-  fi
-fi
+script=$([ "$check" = paths ] && echo scripts/flat_timing.tcl || echo scripts/clock_check.tcl)
 
-# three sessions at a time
+# three sessions at a time, four at most
 jobs=${FLAT_JOBS:-3}
+[ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] || fail "FLAT_JOBS must lie between 1 and 4"
 for session in $sessions; do
   mode=${session%:*}
   corner=${session#*:}
@@ -79,7 +85,7 @@ for session in $sessions; do
   done
   libraries=$([ $corner = SS ] && echo "$slow_libraries" || echo "$fast_libraries")
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libraries$memory_libraries" \
-    FLAT_SDC=$constraints/dfe_top_$mode.sdc FLAT_REPORT=$work/${check}_${mode}_$corner.rpt \
+    FLAT_SDC=$constraints/${FLAT_LEVEL}_$mode.sdc FLAT_REPORT=$work/${check}_${mode}_$corner.rpt \
     sta -no_init -exit $script >"$work/${check}_${mode}_$corner.log" 2>&1 &
 done
 wait || true
@@ -89,50 +95,72 @@ for session in $sessions; do
   grep -q "^$verdict PASS\$" "$work/${check}_${session/:/_}.log" || failed=1
 done
 
-if [ "$check" = clock ]; then
+# clock trees: every session's report in one
+if [ "$check" != paths ]; then
+  report=$work/${check/-/_}.rpt
   for session in $sessions; do
-    cat "$work/${check}_${session/:/_}.rpt" 2>/dev/null || echo "no report for $session, see $work/${check}_${session/:/_}.log"
-  done
+    rpt=$work/${check}_${session/:/_}.rpt
+    [ -s "$rpt" ] && cat "$rpt" || echo "no report for $session, see ${rpt%.rpt}.log"
+    grep -h "^clock_check: " "${rpt%.rpt}.log" || true
+    echo
+  done >"$report"
+  cat "$report"
   [ "$failed" -eq 0 ] || fail "the clock tree misses a limit, or a session failed"
   echo "$verdict PASS"
   exit 0
 fi
 
-# worst of the eight tiles for each group and session
+# worst of the eight tiles for each group and session, then the broadcast paths in full
 report=$work/flat_timing.rpt
 {
-  printf '%-6s %-6s %-6s %-14s %9s %12s\n' mode corner check group endpoints "slack (ps)"
+  printf '%-6s %-6s %-6s %-14s %5s %8s %9s %11s  %s\n' mode corner check group pins untimed endpoints \
+    "slack (ps)" "worst endpoint"
   for session in $sessions; do
     mode=${session%:*}
     corner=${session#*:}
     rpt=$work/${check}_${mode}_$corner.rpt
     kind=$([ $corner = SS ] && echo setup || echo hold)
+    grep -h "^flat_timing: " "${rpt%.rpt}.log" | sed "s/^flat_timing: /$mode $corner: /" || true
     if [ ! -s "$rpt" ]; then
       printf '%-6s %-6s %-6s no report, see %s\n' "$mode" "$corner" "$kind" "${rpt%.rpt}.log"
       continue
     fi
     awk -v mode="$mode" -v corner="$corner" -v kind="$kind" '
-      /^(enable|row_bus|tap_bus|soft_return|sample_return|scan_in|scan_out) / {
-        if (!($1 in endpoints)) {
-          names[++count] = $1
-          worst[$1] = ""
+      /^Worst path of/ { exit }
+      /^(enable|row_bus|row_strobes|tap_bus|soft_return|sample_return|scan_in|scan_out) / {
+        group = $1
+        if (!(group in endpoints)) {
+          names[++count] = group
+          worst[group] = ""
         }
-        endpoints[$1] += $3
-        if ($4 == "-") missing[$1] = 1
-        else if (worst[$1] == "" || $4 + 0 < worst[$1] + 0) worst[$1] = $4
+        pins[group] += $3
+        untimed[group] += $4
+        endpoints[group] += $5
+        if ($6 == "-") missing[group] = 1
+        else if (worst[group] == "" || $6 + 0 < worst[group] + 0) {
+          worst[group] = $6
+          split($0, sides, " -> ")
+          end[group] = sides[2]
+        }
       }
       END {
         for (i = 1; i <= count; i++) {
           group = names[i]
-          printf "%-6s %-6s %-6s %-14s %9d %12s\n", mode, corner, kind, group, endpoints[group],
-            (group in missing) ? "no path" : worst[group]
+          printf "%-6s %-6s %-6s %-14s %5d %8d %9d %11s  %s\n", mode, corner, kind, group, pins[group],
+            untimed[group], endpoints[group], (group in missing) ? "no path" : worst[group], end[group]
         }
       }' "$rpt"
-    grep '^no rising clock edge' "$rpt" | sed "s/^/$mode $corner: /" || true
+    grep '^note: ' "$rpt" | sed "s/^note: /$mode $corner: /" || true
+  done
+  for session in $sessions; do
+    rpt=$work/${check}_${session/:/_}.rpt
+    if [ -s "$rpt" ]; then
+      sed -n '/^Worst path of/,$p' "$rpt" | sed 's/^./    &/; s/^    Worst path/\nWorst path/'
+    fi
   done
 } >"$report"
-cat "$report"
-echo "each tile and the worst paths: $work/paths_{func,shift}_{SS,FF}.rpt, logs beside them"
+sed -n '/^Worst path of/q; p' "$report"
+echo "the worst enable, row bus and tap bus paths in full: $report"
 
-[ "$failed" -eq 0 ] || fail "a group has a negative slack or no path, or a session failed"
+[ "$failed" -eq 0 ] || fail "a group has a negative slack, an untimed pin or no path, or a session failed"
 echo "$verdict PASS"

@@ -25,6 +25,7 @@ foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FL
 }
 set check [dict get {SS setup FF hold} $corner]
 set delay [dict get {setup max hold min} $check]
+set slack_property [dict get {setup slack_max hold slack_min} $check]
 
 # libraries of this corner
 foreach library [setting FLAT_LIBS] {
@@ -47,6 +48,19 @@ if {[llength $tiles] != 8} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# Shift leaves scan_enable free here. Held at 1, it makes OpenSTA drop the ICG's
+# only rising CLK to GCLK arc, so no flop behind a clock gate would be timed.
+# Free, every arc and check of shift stays in, and the D legs come on top.
+set notes {}
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_enable]
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "1"} {
+    fail "the shift constraints no longer hold scan_enable at 1, so this session needs a new look"
+  }
+  unset_case_analysis $scan_enable
+  lappend notes "scan_enable left free: the constraints' case analysis of 1 was removed for this session"
+}
 
 read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
@@ -72,69 +86,87 @@ if {$unannotated > 0} {
   fail "$unannotated loaded nets have no parasitics"
 }
 
-# Groups of paths across the tile edge, by the tile pins they pass. In shift the
-# SDFH flops check D only while SE is low, so the row bus, tap bus and return
-# paths carry no check there, and the scan paths across the edge are timed instead.
-if {$mode eq "func"} {
-  set groups {
-    enable        {enable}
-    row_bus       {row_data* row_load row_start row_next}
-    tap_bus       {tap_data* tap_beat* tap_load}
-    soft_return   {soft_valid soft_data*}
-    sample_return {sample_valid sample_data*}
+set failures 0
+
+# A rising clock edge must leave every clock gate, or the checks on the flops
+# behind it vanish without a word.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates] < [llength $tiles]} {
+  fail "found [llength $gates] clock gates for [llength $tiles] tiles"
+}
+foreach gate $gates {
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set arrival [get_property $output arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e20} {
+    lappend notes "no rising clock edge leaves [get_full_name $output], so no flop behind it is timed"
+    incr failures
   }
-} else {
-  set groups {
-    enable   {enable}
-    scan_in  {scan_in*}
-    scan_out {scan_out*}
+}
+
+# Groups of paths across the tile edge, by the tile pins they pass. The scan
+# groups exist in shift only, since func holds every SDFH flop on D.
+set groups {
+  enable        {enable}
+  row_bus       {row_data*}
+  row_strobes   {row_load row_start row_next}
+  tap_bus       {tap_data* tap_beat* tap_load}
+  soft_return   {soft_valid soft_data*}
+  sample_return {sample_valid sample_data*}
+}
+if {$mode eq "shift"} {
+  lappend groups scan_in {scan_in*} scan_out {scan_out*}
+}
+set full_paths {enable row_bus tap_bus}
+
+proc crossing_slack {pin tile property} {
+  set inside [expr {[get_property $pin direction] eq "input"}]
+  set worst ""
+  foreach load [sta::net_connected_pins [get_nets -of_objects $pin]] {
+    if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+    if {[string match $tile/* [get_full_name $load]] != $inside} continue
+    set slack [get_property $load $property]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
+  return $worst
 }
 
 set rows {}
 set worst_paths {}
-set notes {}
-set failures 0
-
-# A rising clock edge must leave every tile's root gate, or the checks on the
-# tile's flops vanish without a word.
-foreach tile $tiles {
-  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" $tile/*] {
-    set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
-    set arrival [get_property $output arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < -1e20} {
-      lappend notes "no rising clock edge leaves [get_full_name $output], so no flop behind it is timed"
-      incr failures
-    }
-  }
-}
 foreach {group patterns} $groups {
   foreach tile $tiles {
     set through [get_pins [lmap pattern $patterns {string cat $tile / $pattern}]]
-    set options [list -through $through -path_delay $delay]
 
-    # The enable path ends at the tile's root clock gate.
-    set targets {}
-    if {$group eq "enable"} {
-      set gates [get_cells -quiet -filter "ref_name =~ ICG*" $tile/*]
-      if {[llength $gates] == 0} {
-        fail "$tile has no clock gate"
+    # Every pin of the group must carry a timed path. A tile pin has no timing node
+    # of its own, so the leaf loads across it stand for it: inside the tile for an
+    # input, at the top for an output.
+    set untimed {}
+    foreach pin $through {
+      set slack [crossing_slack $pin $tile $slack_property]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        lappend untimed [get_full_name $pin]
       }
-      set targets [list -to [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]]
     }
 
-    set ends [find_timing_paths {*}$options {*}$targets -group_path_count 1000000 -endpoint_path_count 1 \
+    set options [list -through $through -path_delay $delay]
+    set ends [find_timing_paths {*}$options -group_path_count 1000000 -endpoint_path_count 1 \
       -sort_by_slack]
     if {[llength $ends] == 0} {
-      lappend rows [list $group $tile 0 - "no path"]
+      lappend rows [list $group $tile [llength $through] [llength $untimed] 0 - "no path"]
       incr failures
       continue
+    }
+    if {[llength $untimed] > 0} {
+      lappend notes "$group: no timed path through [join [lrange $untimed 0 3] {, }][expr {[llength $untimed] > 4 ? " and more" : ""}]"
+      incr failures
     }
     set worst [lindex $ends 0]
     set slack [get_property $worst slack]
     set start [get_full_name [get_property $worst startpoint]]
     set end [get_property $worst endpoint]
-    lappend rows [list $group $tile [llength $ends] [format %.1f $slack] "$start -> [get_full_name $end]"]
+    lappend rows [list $group $tile [llength $through] [llength $untimed] [llength $ends] \
+      [format %.1f $slack] "$start -> [get_full_name $end]"]
     if {$slack < 0} {
       incr failures
     }
@@ -144,24 +176,42 @@ foreach {group patterns} $groups {
   }
 }
 
-# summary, then the worst path of each group in full
+# The eight tiles share one netlist, so each group must end at as many
+# endpoints in every tile. This also catches an exception on one tile's pins,
+# which OpenSTA's pin slack does not show.
+foreach {group patterns} $groups {
+  set counts [lsort -unique [lmap row $rows {
+    if {[lindex $row 0] ne $group} continue
+    lindex $row 4
+  }]]
+  if {[llength $counts] > 1} {
+    lappend notes "$group: the tiles differ in endpoints ([join $counts {, }])"
+    incr failures
+  }
+}
+
+# summary, then the worst path of the broadcast groups in full
 set channel [open $report w]
 puts $channel "Flat timing of dfe_top, mode $mode, $corner, $check"
 puts $channel ""
-puts $channel [format "%-14s %-8s %9s %12s  %s" group tile endpoints "slack (ps)" "worst path"]
+puts $channel [format "%-14s %-8s %5s %8s %9s %12s  %s" group tile pins untimed endpoints "slack (ps)" \
+  "worst path"]
 foreach row $rows {
-  puts $channel [format "%-14s %-8s %9s %12s  %s" {*}$row]
+  puts $channel [format "%-14s %-8s %5s %8s %9s %12s  %s" {*}$row]
 }
 if {[llength $notes] > 0} {
   puts $channel ""
-  puts $channel [join $notes "\n"]
+  foreach note $notes {
+    puts $channel "note: $note"
+  }
 }
 close $channel
 
-foreach {group worst} $worst_paths {
-  lassign $worst slack options end
+foreach group $full_paths {
+  if {![dict exists $worst_paths $group]} continue
+  lassign [dict get $worst_paths $group] slack options end
   set channel [open $report a]
-  puts $channel "\nWorst path of $group\n"
+  puts $channel "\nWorst path of $group, mode $mode, $corner, $check\n"
   close $channel
   report_checks {*}$options -to $end -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 }
@@ -170,6 +220,6 @@ set channel [open $report r]
 puts [read $channel]
 close $channel
 if {$failures > 0} {
-  fail "$failures groups or clock gates fail"
+  fail "$failures tile rows, pins or clock gates fail"
 }
 puts "FLAT TIMING PASS"
