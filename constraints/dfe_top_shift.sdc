@@ -51,6 +51,9 @@ set_case_analysis 1 [ports_matching scan_enable]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# clock tree slew, derived in the specification from the tile's clock pin
+set_max_transition -clock_path 100 [all_clocks]
 set_load 5 [all_outputs]
 
 # every port, half the shift period each way, from the mean clock arrival

@@ -1,10 +1,14 @@
 include = "signoff/dfe_tile.limits.toml"
 design = "designs/dfe_tile.json"
 
+# The flow's variant (signoff run ... -D variant=NAME), base for make signoff
+[vars]
+variant = "base"
+
 [files]
-synth = "build/dfe_tile/results/asap7/dfe_tile/base/1_2_yosys.v"
-odb = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.odb"
-gds = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.gds"
+synth = "build/dfe_tile/results/asap7/dfe_tile/$variant/1_2_yosys.v"
+odb = "build/dfe_tile/results/asap7/dfe_tile/$variant/6_final.odb"
+gds = "build/dfe_tile/results/asap7/dfe_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

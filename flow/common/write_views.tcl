@@ -45,6 +45,14 @@ if {[env_var_exists_and_non_empty VIEW_SPEF]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Without a driving cell the clock port would see an ideal edge, and the tile's latency
+# depends on it, so the port gets the edge that the level above delivers.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition $::env(VIEW_CLOCK_TRANSITION) [get_ports [get_full_name $source]]
+  }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
