@@ -66,12 +66,13 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
+      "+test=enable_gaps",
       "+test=late",
       "+test=dr2",
       "+test=overflow",
       "+test=frame0",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_lengths +seed=3 +verilator+rand+reset+2 +verilator+seed+23",
       "+test=regs +seed=2",
       "+test=saturate",
       "+test=history +seed=3"

@@ -127,6 +127,35 @@ reading of the plan and from writing the specification.
      - The engine side's acknowledge is cleared by the reset, so it carries the write out
        again after the reset. Every register write is idempotent, so this is harmless.
      - bench run ``resets`` (reset swept over the cycles of an access)
+   * - DR-17
+     - The tile's ``started`` flag keeps a tile from taking ``row_load`` and ``row_next``
+       before its first ``row_start``. The feeder sends a chain no ``row_load`` but its start,
+       and no ``row_next``, until its own started flag for that chain is set, in the same
+       enabled cycle as the tile's, so in the top the tile's flag and its two gates change
+       nothing. At the tile's ports a tile without it differs only in ``soft_data`` while
+       ``soft_valid`` is low. The mutation check found this when the flag's reset value stuck
+       at 1 passed every run.
+     - minor
+     - None in the frozen RTL. The flag costs one flop and two AND terms a tile, and removing
+       it would also remove the tile interface's rule on strobes before the first
+       ``row_start``.
+     - tile bench run ``tile_stray`` (the rule at the tile's ports)
+   * - DR-18
+     - The gate simulation of the top's final netlist (signoff gatesim, ``+test=regs +seed=2``,
+       third random start) read ``ACC_INDEX`` as 0x21 after reset where 0 was expected. Both
+       resets were at their minimum lengths, so ``rst_n`` ended about 20 ns before the register
+       side's synchronizer cleared the request level and fields left from power-up, and the
+       engine side took them as a write. In the mirror case the port passed on, as ``reg_ack``,
+       an acknowledge that was still in its synchronizer when ``rst_n`` had already cleared the
+       engine side.
+     - serious
+     - Each end of the port keeps a copy of the other domain's reset. The copy of ``rst_n`` on
+       ``reg_clk`` is cleared asynchronously and released through two flops, and the copy of
+       ``reg_rst_n`` on ``clk`` is a two-flop synchronizer. The engine side takes no request
+       while its copy is asserted, and the port raises no request and no ``reg_ack`` while its
+       copy is asserted. After power-up ``reg_rst_n`` must fall at least two ``clk`` cycles
+       before ``rst_n`` rises.
+     - gatesim from random starts; bench runs ``resets`` and ``regs``
 
 The enable path to the tile root clock gates, the row and tap bus schedules, the reorder
 depth, the macro fits and the routing cut across the spine were worked through and close.

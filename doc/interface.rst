@@ -261,32 +261,36 @@ Accesses that meet
      - Returns the set before the commit.
    * - ``CONTROL`` write during an update pass
      - Takes place at once and is used from the next pass on.
-   * - configuration write that reaches the engine side while ``rst_n`` holds it in reset
-     - Waits and is carried out in the second cycle after the engine reset ends, so it is
-       not lost to the reset. ``reg_ack`` rises only after that.
-   * - ``rst_n`` asserted after the engine side has carried out an access but before
-       ``reg_ack`` rose
-     - ``reg_ack`` still rises. If the engine side's acknowledge had not yet entered the
-       port's synchronizer, it is cleared by the reset and the access is carried out a second
-       time when the reset ends (every register write is idempotent, and a read returns the
-       value after the reset). In the last two ``reg_clk`` cycles before ``reg_ack`` rises the
-       acknowledge is already on its way, so the access is not repeated and a written register
-       keeps its reset value. Software rewrites its configuration after an engine reset in
-       any case.
-   * - ``rst_n`` asserted after ``reg_ack`` rose
-     - The handshake completes normally.
+   * - request raised while ``rst_n`` is low, or raised earlier and not acknowledged when
+       ``rst_n`` falls
+     - The port holds it from the fall of ``rst_n`` to the second ``reg_clk`` edge after its
+       rise. It is then carried out after the reset, and ``reg_ack`` rises only after that, so
+       a written register keeps the written value and a read returns the value after the
+       reset. A write that the engine side had already carried out before the reset is
+       carried out a second time, which every register write allows.
+   * - ``rst_n`` falls after ``reg_ack`` rose
+     - The handshake completes normally. A write is cleared by the reset. If ``rst_n`` falls
+       at the ``reg_clk`` edge at which ``reg_ack`` would rise, either this outcome or the one
+       above occurs.
+   * - register request raised in the first ``reg_clk`` cycle after ``rst_n`` ends
+     - Held until the second ``reg_clk`` edge after ``rst_n`` rises, then carried out as usual.
+       ``ACC_DATA`` waits for the initialization to finish.
    * - ``reg_rst_n`` asserted during an access
      - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls (the
-       reset passes a two-flop synchronizer) and stays low until the reset ends. A write that had already
-       reached the engine side is carried out, one that had not is lost. The port is idle
-       and ready when the reset ends.
+       reset passes a two-flop synchronizer) and stays low until the reset ends. The engine
+       side takes no request from about two ``clk`` cycles after ``reg_rst_n`` falls until two
+       ``clk`` cycles after it rises. An access that the engine side had already taken is
+       finished without an acknowledge (an ``ACC_DATA`` access once the accumulators are free),
+       and one that it had not taken is lost. The port is idle and ready when the reset ends.
    * - ``reg_req`` held high across ``reg_rst_n``
      - The request is ignored during the reset and taken as a new request when the reset
-       ends, once the engine side has dropped its acknowledge. It is carried out once.
+       ends, once the engine side has dropped its acknowledge. It is carried out after the
+       reset, a second time if the engine side had already taken it before.
    * - ``reg_req`` raised in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
      - Accepted as usual.
-   * - register access in the first ``clk`` cycle after ``rst_n`` ends
-     - Carried out as usual. ``ACC_DATA`` waits for the initialization to finish.
+   * - resets after power-up
+     - Both are applied in the order that the specification's reset section gives, and no
+       request is raised before both have ended.
 
 Tile ports
 ----------

@@ -360,12 +360,54 @@ resets.
      - ``reg_ack``, the request level and the captured read data
      - the whole engine and register file
 
+No transfer on the register port starts while the logic at either end of it is in reset. For
+this, each end keeps a copy of the other domain's reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Asserted
+     - Released
+     - While it is asserted
+   * - ``rst_n`` on ``reg_clk``
+     - at once when ``rst_n`` falls
+     - at the second ``reg_clk`` edge after ``rst_n`` rises
+     - the port raises no new request toward the engine and does not raise ``reg_ack``
+   * - ``reg_rst_n`` on ``clk``
+     - at the second ``clk`` edge after ``reg_rst_n`` falls
+     - at the second ``clk`` edge after ``reg_rst_n`` rises
+     - the engine side takes no request
+
+The copy of ``rst_n`` clears its two flops directly, because an ``rst_n`` pulse of the minimum
+length is shorter than one ``reg_clk`` period and could otherwise fall between two edges. Since
+no ASAP7 scan flop has an asynchronous clear, these two flops are plain flops and stay off the
+scan chains. The copy of ``reg_rst_n`` is an ordinary two-flop synchronizer. It is asserted a
+few ``clk`` cycles after the pin, well before the port's own synchronizer clears the request
+level at the third ``reg_clk`` edge, and it is released only after that level is cleared. The
+fourth ``reg_clk`` cycle of ``reg_rst_n`` is the margin between the two.
+
+Only the copy's assertion is asynchronous on the register side, so at the ``reg_clk`` edge at
+which it lands the port may or may not take the step it was about to take. The port's state is
+therefore kept in two flops, the request level and the held acknowledge, and each step that
+reads the copy sets only one of them. Either result at that edge is one of the outcomes that
+the interface description lists.
+
+After power-up both resets must be asserted, and ``reg_rst_n`` must fall at least two ``clk``
+cycles before ``rst_n`` rises. Until ``reg_rst_n`` has acted, the register side holds its
+power-up state, and only the engine side's copy of ``reg_rst_n`` keeps the engine from taking a
+request out of it. Holding both pins low from power-up meets this rule. No other order is
+needed. Either reset may end first, ``rst_n`` may also start after ``reg_rst_n`` has ended,
+and afterwards each may be asserted alone at any time. The requester raises no request before
+both resets have ended once.
+
 A reset of ``rst_n`` alone stops the block within three cycles, clears ``out_valid``, and
-drops rows until the initial tap set is committed again. A register request that reaches the
-engine side while it is in reset waits and is carried out once the reset ends. A reset of
-``reg_rst_n`` alone never disturbs the engine; the engine side sees the request level fall and
-completes its half of the handshake by itself. The interface description gives the outcome of
-every access that meets a reset.
+drops rows until the initial tap set is committed again. A register request that has not been
+acknowledged when ``rst_n`` falls, or that is raised while ``rst_n`` is low, is carried out
+after the reset, and ``reg_ack`` rises only after that. A reset of ``reg_rst_n`` alone never
+disturbs the engine. The engine side finishes an access that it had already taken, without an
+acknowledge, and takes no new one until its copy of ``reg_rst_n`` is released. The interface
+description gives the outcome of every access that meets a reset.
 
 Scan
 ----
@@ -399,6 +441,111 @@ Power is fed at the chip's bumps on M9, with VDD and VSS feed points at most 100
 The static IR drop budget of 3% per rail is shared as 0.5% inside a tile and 2.5% at the top,
 with 4 mW for each two-port macro, 5 mW for the 256x128 and 1 mW for the 64x28.
 
+Power grid
+~~~~~~~~~~
+
+The bumps stand on a 50 um grid centred on the die, VDD and VSS alternating along every row
+and column, and each bump is a 16 um pad on the M9 straps below it. The grid is sized for the
+power that sign-off uses, which adds the macro figures above to each macro's simulated power
+(about 5.5 mW for a 128x64), so a 128x64 counts 9.5 mW. At 0.7 V the regions draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Load
+     - Power (mW)
+     - Current (mA)
+   * - spine, west end (x below 75 um)
+     - six 128x64, input registers
+     - 57 + 3
+     - 86
+   * - spine, east end (x above 325 um)
+     - five 128x64, output registers
+     - 48 + 3
+     - 72
+   * - spine, centre
+     - 256x128, 64x28, feeder, adaptation, control
+     - 12 + 7
+     - 27
+   * - tile rows
+     - eight tiles at 9.4 mW
+     - 75
+     - 107
+
+The ends of the spine draw four times the die's mean density, and a single 128x64 draws
+13.6 mA over its 8.36 x 33.6 um, about 48 uA/um2. The current reaches it through a stack whose
+resistances follow from the extraction rules' sheet and cut resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch per net in um)
+     - Resistance
+   * - M9, M8
+     - 2.0 at 6.0, the widest strap and closest spacing the rules allow
+     - 0.20 ohm/um; 1.2 ohm/sq as a mesh
+   * - V7
+     - 25 cuts at 80 nm under each M7 strap
+     - 0.33 ohm
+   * - M7
+     - 0.032, one VSS and VDD pair in every second free track pair (0.384 um)
+     - 12.5 ohm/um
+   * - V6
+     - 4 cuts
+     - 2.1 ohm
+   * - M6
+     - 0.288 at 10.8 in the core, at 5.4 over the memories
+     - 1.3 ohm/um
+   * - V5
+     - 5 bar cuts under a 0.312 um M5 strap
+     - 2.4 ohm
+   * - M5
+     - 0.12 at 5.4 in the core, 0.312 at 1.08 over the memories
+     - 3.9 and 1.5 ohm/um
+
+The largest share used to come from M7. Each M7 wire carries the current of a strip of the
+memory (M6 pitch by M7 pitch) from the nearest M8 strap to the M6 strap, and its 12.5 ohm/um
+over a quarter of the M8 pitch gives a drop that grows with the product of the M6, M7 and M8
+pitches. For the worst 128x64 at the west end we estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Old grid (mV)
+     - Grid above (mV)
+   * - M8 and M9 mesh from the bumps (about 25 mA a bump)
+     - 14.4
+     - 6.4
+   * - M7 wire and V6
+     - 42
+     - 2.1
+   * - V5
+     - 6.7
+     - 0.8
+   * - M5 along the memory, V4
+     - 5.8
+     - 0.6
+   * - total
+     - 69
+     - 9.9
+
+The sum for the old grid (M7 pair every 36 tracks, M8 and M9 at 1.6 um on a 10.8 um pitch,
+M5 of 0.12 um and M6 at 10.8 um over the memories) lies above the 53.5 mV that sign-off
+measured on it, so the method is on the safe side. The new grid's 9.9 mV is 1.4% of the
+supply against the top's 2.5%, which leaves 7.6 mV for what the estimate leaves out, such
+as the logic between the memories and the current that the tiles next to the spine ends
+draw from the same bumps.
+
+The memories get their own M6 straps over the macro and its 2 um halo only. They take about
+14% of the M6 tracks there, where the routed top used about 40% for the buses, so the
+spine's east-west wiring keeps its room. Power takes half of the free M7 track pairs, and
+signals keep a third of all M7 tracks. The outermost M8 straps lie at the die edge, where
+the M7 straps end flush with them, so the V7 arrays use an 80 nm cut pitch to leave 24 nm
+of M7 beyond the last cut, against the 11 nm that the rules need.
+
 Clock tree
 ----------
 
@@ -407,8 +554,31 @@ feeds the eight tile clock pins, the top's register groups and the memory clock 
 Insertion delay at every flop is at most 595 ps and skew across tiles and top at most 100 ps.
 Inside a tile the root clock gate and its tree take at most 250 ps, so the top delivers the
 tile clock pins at about 345 ps and its own registers at 595 ps. Memory clock pins hang on the
-register tree about 60 ps ahead of the register leaves, because their typical-only hold of
+register tree 60 to 80 ps ahead of the register leaves, because their typical-only hold of
 50 ps (55 ps derated) would otherwise fail at FF. The read side has about 600 ps to spare.
+The input row registers at the west edge are clocked at least 30 ps ahead of the mean leaf,
+since rows from the neighbour leave at the mean arrival with no minimum delay.
+
+Clock edges
+~~~~~~~~~~~
+
+The tile's latency depends on the edge at its clock pin. Measured on the routed tile, the
+mean register latency at SS is 161.3 ps with an ideal edge, 168.0 ps with 20 ps, 173.1 ps
+with 40 ps and 182.7 ps with 100 ps, and at FF 95.4, 99.6, 101.9 and 106.1 ps. The top
+therefore drives each tile clock pin from a buffer beside it, which gives 12 to 15 ps at
+SS, and the tile's timing views are written with a 15 ps edge at the clock port and no
+driving cell. Within 0 to 20 ps the views place the tile's registers within 5 ps of their
+flat arrival at SS and 4 ps at FF.
+
+Every other clock pin at both levels must see at most 100 ps at SS, a tenth of the period
+(``set_max_transition -clock_path 100`` in each SDC). A gate or buffer with that edge at its
+input adds about 20 ps over a sharp one, and a branch with such an edge stays within the
+100 ps skew budget.
+
+The first routed top had views written with an ideal edge while its tree delivered up to
+190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than
+the views did, which is why the row strobes held by only 1.0 ps flat with more margin in the
+hierarchical run.
 
 Every tile flop is clocked through one integrated clock gate at the tile's root, enabled by
 ``enable`` and forced on during reset and scan shift. The enable register at the top is
@@ -468,3 +638,20 @@ with it.
      - 211.68
      - 89,617
      - 2:1, four tiles a row with 11.9 um channels and a 90.7 um spine
+
+Changes after the freeze leave these outlines as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each end of the register port keeps a copy of the other domain's reset, and neither end
+       starts a transfer while its copy is asserted (``dfe_top``, ``dfe_ctrl``,
+       ``dfe_ctrl_port``, ``dfe_reset_sync``). The port's state now lives in its request level
+       and held acknowledge, so the change adds four flops and removes the two-bit port state.
+     - The gate simulation of the top's final netlist (signoff gatesim, ``+test=regs +seed=2``,
+       third random start) read ``ACC_INDEX`` as 0x21 after reset where 0 was expected. With
+       both resets at their minimum lengths, ``rst_n`` ended before ``reg_rst_n`` had cleared
+       the request level and fields left from power-up, and the engine side carried out that
+       write (design review DR-18).

@@ -9,10 +9,10 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from dfe import (ACC_BITS, CENTRE_DIAGONAL, CHAINS, COMPONENTS, FRAME_CYCLES, HISTORY_DEPTH,
-                 ROWS_PER_SUBBLOCK, SYMBOLS_PER_ROW, TAPS, Control, StreamModel, decide, error_value,
-                 noise_shift, pack_row, pack_tap_set, sample_subblock, saturate as saturate_value,
-                 tap_set_words, to_unsigned)
-from feeder import READY_EDGE, InputSide, last_read_time, slot_at
+                 ROWS_PER_SUBBLOCK, SYMBOLS_PER_ROW, TAPS, Control, StreamModel, commit_time, decide,
+                 error_value, noise_shift, pack_row, pack_tap_set, sample_subblock,
+                 saturate as saturate_value, subblock_start, tap_set_words, to_unsigned)
+from feeder import FIRST_ENGINE_TIME, PRESENT_EDGES, READY_EDGE, InputSide, last_read_time, slot_at
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ROW_MARGIN = 48
@@ -106,6 +106,8 @@ class Case:
     accumulators: bool = False
     trace: bool = False
     short_idle: bool = False
+    gap_list: bool = False
+    planned_gaps: list = None
 
 
 @dataclass
@@ -119,6 +121,7 @@ class Result:
     window: tuple
     accumulators: list = None
     trace: list = None
+    gaps: list = None
 
 
 def certain_rows(engine_time, rows_in, extra):
@@ -230,6 +233,8 @@ def run(case, ff_taps):
         result.accumulators = final_accumulators(model, engine_time)
     if case.trace:
         result.trace = energy_trace(model, engine_time)
+    if case.gap_list:
+        result.gaps = enable_gaps_of(side)
     if case.check:
         case.check(case, result)
     return result
@@ -258,6 +263,10 @@ def write_case(case, result, directory):
     if result.trace is not None:
         words = "".join("%06x%06x\n" % energies for energies in result.trace)
         (directory / (case.name + "_noise.hex")).write_text(words)
+    if result.gaps is not None:
+        words = "%08x%08x\n" % (case.seed, len(result.gaps))
+        words += "".join("%08x%08x\n" % (cycle, length) for cycle, length, _ in result.gaps)
+        (directory / (case.name + "_gaps.hex")).write_text(words)
 
 
 # checks
@@ -415,6 +424,251 @@ def gaps():
     return Case("gaps", "late input with random pauses and single late rows, never early",
                 seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), accumulator_writes=writes,
                 check=check_gaps, accumulators=True)
+
+
+# enable gaps at named points of the schedule
+
+GAP_BUCKETS = ((1, 1), (2, 2), (3, 3), (4, 15), (16, 63), (64, 255), (256, 767), (768, None))
+TAP_WINDOW_PHASES = frozenset((34 * chain - 4 + beat) % FRAME_CYCLES for chain in range(CHAINS)
+                              for beat in range(4))
+GAP_KINDS = ("sub-block start", "last warm-up symbol", "tap window", "after an update", "before an update")
+
+
+def enable_gaps_of(side):
+    """Runs of stalled cycles before the final stall: first cycle, length and engine time."""
+    stalls = set(side.stall_cycles())
+    gaps = []
+    for cycle in sorted(stalls):
+        if cycle >= side.final_stall_cycle or cycle - 1 in stalls:
+            continue
+        length = 1
+        while cycle + length in stalls:
+            length += 1
+        gaps.append((cycle, length, side.engine_times[cycle]))
+    return gaps
+
+
+def first_reads(rows):
+    """Engine time of the first read of rows 0 to rows, the last one included."""
+    first = {}
+    time = 0
+    while len(first) <= rows:
+        slot = slot_at(time)
+        if slot and slot[2] is not None and slot[2] <= rows:
+            first.setdefault(slot[2], time)
+        time += 1
+    return [first[row] for row in range(rows + 1)]
+
+
+def stall_points(first):
+    """Engine times at which late input can drop the enable, with the row that is missing there.
+    Rows arrive in order, so a late row holds back every row after it, and the enable drops
+    where the first of them is needed."""
+    points = {}
+    later = None
+    for row in range(len(first) - 1, -1, -1):
+        if later is None or first[row] < later:
+            points[first[row]] = row
+            later = first[row]
+    return points
+
+
+def update_points(points, updates):
+    """The stall points on either side of each commit. The cycle right after a commit carries
+    no row, so the first point after it is the nearest at which the enable can drop."""
+    after = {}
+    before = {}
+    for update in range(updates):
+        commit = commit_time(update)
+        after[min(time for time in points if time > commit)] = update
+        before[max(time for time in points if time < commit)] = update
+    return after, before
+
+
+def gap_kinds(time, after, before):
+    kinds = []
+    slot = slot_at(time)
+    if slot and slot[1] == 0:
+        kinds.append("sub-block start")
+    if slot and slot[1] == 1:
+        kinds.append("last warm-up symbol")
+    if time % FRAME_CYCLES in TAP_WINDOW_PHASES:
+        kinds.append("tap window")
+    if time in after:
+        kinds.append("after an update")
+    if time in before:
+        kinds.append("before an update")
+    return kinds
+
+
+def histogram(lengths):
+    counts = []
+    for low, high in GAP_BUCKETS:
+        counts.append(sum(1 for length in lengths if low <= length and (high is None or length <= high)))
+    return counts
+
+
+def histogram_text(lengths):
+    names = ["%d" % low if low == high else "%d+" % low if high is None else "%d-%d" % (low, high)
+             for low, high in GAP_BUCKETS]
+    return " ".join("%s:%d" % (name, count) for name, count in zip(names, histogram(lengths)))
+
+
+def gap_arrivals(first, points, planned, start_edges):
+    """Arrival edges that give exactly the planned gaps, each row at the last edge that keeps the
+    engine going. A gap row then holds back the rows after it, and where they cannot all arrive
+    one an edge before a later row's first read, the enable drops there too. Such gaps are added
+    to the plan until it is consistent. Returns the edges and the gap lengths by engine time."""
+    rows = len(first) - 1
+    lengths = dict(planned)
+    start_edge = start_edges[-1] + 1
+    while True:
+        cycle = start_edge
+        cycle_at = {}
+        for time in range(FIRST_ENGINE_TIME, max(first) + 1):
+            cycle += 1 + lengths.get(time, 0)
+            cycle_at[time] = cycle
+        deadline = [cycle_at[first[row]] - PRESENT_EDGES for row in range(rows)]
+        arrival = list(deadline)
+        for row in range(rows - 2, -1, -1):
+            arrival[row] = min(arrival[row], arrival[row + 1] - 1)
+        short = [(time, deadline[points[time]] - arrival[points[time]]) for time in sorted(lengths)]
+        short = [(time, missing) for time, missing in short if missing > 0]
+        if not short:
+            break
+        time, missing = short[0]
+        binding = points[time] + 1
+        while arrival[binding] != deadline[binding]:
+            binding += 1
+        lengths[first[binding]] = lengths.get(first[binding], 0) + missing
+    arrival[:len(start_edges)] = start_edges
+    return arrival, lengths
+
+
+def check_enable_gaps(case, result):
+    expect(not result.side.overflow, case, "rows dropped")
+    gaps = result.gaps
+    expect(gaps == case.planned_gaps, case, "gaps differ from the plan")
+    final = result.side.final_stall_cycle
+    expect(gaps[-1][0] + gaps[-1][1] + 300 <= final, case, "a gap ends within 300 cycles of the final stall")
+    expect(len(gaps) >= 150, case, "only %d gaps" % len(gaps))
+    expect(min(length for _, length, _ in gaps) == 1, case, "no one-cycle gap")
+    expect(max(length for _, length, _ in gaps) >= 3 * FRAME_CYCLES, case, "no gap of three sub-blocks")
+
+    commits = result.registers["tap_updates"] - 1
+    first = first_reads(result.side.rows_in)
+    after, before = update_points(stall_points(first), commits)
+    by_kind = {kind: [] for kind in GAP_KINDS}
+    chains = {kind: set() for kind in GAP_KINDS}
+    for _, length, time in gaps:
+        for kind in gap_kinds(time, after, before):
+            by_kind[kind].append(length)
+            if kind == "tap window":
+                chains[kind].add((time + 4) % FRAME_CYCLES // 34)
+            else:
+                chains[kind].add(slot_at(time)[0] % CHAINS)
+    for kind in GAP_KINDS:
+        print("  %-20s %3d gaps  %s" % (kind, len(by_kind[kind]), histogram_text(by_kind[kind])))
+        expect(by_kind[kind], case, "no gap of the kind '%s'" % kind)
+    for kind in GAP_KINDS[:3]:
+        expect(len(chains[kind]) == CHAINS, case, "%s gaps on chains %s only" % (kind, sorted(chains[kind])))
+        expect(min(by_kind[kind]) == 1, case, "no one-cycle gap at a %s" % kind)
+        expect(max(by_kind[kind]) >= 2 * FRAME_CYCLES, case, "no gap of two sub-blocks at a %s" % kind)
+    expect(commits >= 4 and len(by_kind["after an update"]) == commits, case,
+           "%d gaps after %d updates" % (len(by_kind["after an update"]), commits))
+    lengths = [length for _, length, _ in gaps]
+    print("  %-20s %3d gaps  %s, %d stalled cycles" % ("all", len(gaps), histogram_text(lengths), sum(lengths)))
+    rich = [subblock for subblock, index in enumerate(result.model.subblock_sets) if index > 0]
+    expect(len(rich) >= 64, case, "too few sub-blocks with the written taps")
+
+
+# Named points for each chain: sub-block start (slot 0), last warm-up symbol (slot 1, where the
+# tile holds symbol 15 while the first new row waits on the bus) and tap window (slot 2, two
+# cycles before the next chain's row_start, between its second and third beat). Chain 7's slot 2
+# falls after the next frame's chain 0 start, so its tap window point is its slot 1.
+NAMED_SLOTS = (("sub-block start", 0), ("last warm-up symbol", 1), ("tap window", 2))
+SHORT_GAPS = (1, 2, 3, 1, 2, 3, 1, 2)
+LONG_GAPS = {("sub-block start", 2): 900, ("last warm-up symbol", 5): 600, ("tap window", 4): 1050}
+UPDATE_GAPS = ((1, 2), (7, 30), (64, 1), (300, 150))
+
+
+def random_gap_length(rng):
+    pick = rng.random()
+    if pick < 0.4:
+        return rng.randint(1, 3)
+    if pick < 0.7:
+        return rng.randint(4, 20)
+    if pick < 0.92:
+        return rng.randint(21, 120)
+    return rng.randint(121, 255)
+
+
+def enable_gaps():
+    seed = 1212
+    rng = random.Random(seed)
+    rows = 120 * 37 + 31
+    first = first_reads(rows)
+    points = stall_points(first)
+    last_time = first[rows] - 3 * FRAME_CYCLES
+    start_edges = [READY_EDGE + 3 + 2 * row for row in range(4)]
+    eligible = sorted(time for time, row in points.items() if row >= len(start_edges) and time < last_time)
+
+    # named points, spread over the frames and chains
+    planned = {}
+    for kind_index, (kind, slot) in enumerate(NAMED_SLOTS):
+        for chain in range(CHAINS):
+            for turn in range(2):
+                frame = 1 + (11 * chain + 5 * kind_index + 17 * turn) % 32
+                subblock = CHAINS * frame + chain
+                time = subblock_start(subblock) + 16 * (1 if chain == CHAINS - 1 and slot == 2 else slot)
+                if turn == 0:
+                    length = SHORT_GAPS[(chain + kind_index) % len(SHORT_GAPS)]
+                else:
+                    length = LONG_GAPS.get((kind, chain), random_gap_length(rng))
+                if time in planned:
+                    time += FRAME_CYCLES
+                if time not in eligible:
+                    raise ValueError("enable_gaps: engine time %d is no stall point" % time)
+                planned[time] = length
+    after, before = update_points(points, 4)
+    for time, (length, _) in zip(sorted(after), UPDATE_GAPS):
+        planned[time] = length
+    for time, (_, length) in zip(sorted(before), UPDATE_GAPS):
+        planned[time] = length
+
+    # random points, each at least three engine times from every other gap
+    free = [time for time in eligible if all(abs(time - other) > 2 for other in planned)]
+    for time in rng.sample(free, 110):
+        if all(abs(time - other) > 2 for other in planned):
+            planned[time] = random_gap_length(rng)
+
+    arrival, lengths = gap_arrivals(first, points, planned, start_edges)
+
+    # rows come up to 24 edges ahead of their last edge, except those that make a gap
+    held = {points[time] for time in lengths}
+    edges = []
+    for row, latest in enumerate(arrival):
+        if row < len(start_edges) or row in held:
+            edges.append(latest)
+        else:
+            edges.append(max(latest - rng.choice((0, 0, rng.randint(1, 24))), edges[-1] + 1))
+
+    writes = tuple((index, tap * ACC_UNIT + rng.randint(-ACC_UNIT // 2 + 1, ACC_UNIT // 2 - 1))
+                   for index, tap in GAPS_TAPS)
+    channel = Channel(SIXTEEN_QAM, noise=(14, 14, 90, 90))
+    case = Case("enable_gaps", "late input drops the enable at named points of the schedule and at random",
+                seed, Control(1, 9, 4), edges, channel.rows(rng, len(edges)), accumulator_writes=writes,
+                check=check_enable_gaps, accumulators=True, gap_list=True, short_idle=True)
+
+    # the plan as the input side must see it
+    start_edge = start_edges[-1] + 1
+    cycle = start_edge
+    case.planned_gaps = []
+    for time in range(FIRST_ENGINE_TIME, max(lengths) + 1):
+        if time in lengths:
+            case.planned_gaps.append((cycle + 1, lengths[time], time))
+        cycle += 1 + lengths.get(time, 0)
+    return case
 
 
 def late(lateness):
@@ -672,7 +926,7 @@ def wrap():
 
 
 def all_cases():
-    return [workload(), gaps(), late(1), late(2), late(3), dr2(), overflow(0), overflow(1),
+    return [workload(), gaps(), enable_gaps(), late(1), late(2), late(3), dr2(), overflow(0), overflow(1),
             saturate(), frame0(1), frame0(21), history(), frame0_late(), noise(), wrap()]
 
 

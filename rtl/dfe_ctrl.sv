@@ -1,13 +1,15 @@
 // Register file and the clk side of the register port.
 // The request level from reg_clk is synchronized, and the agent takes the address, write flag
-// and data in the clock in which it sees the level high with its own acknowledge low. It then
-// performs the access, waiting for the adaptation on ACC_DATA, and raises its acknowledge with
-// the read data held until the level falls.
+// and data in the clock in which it sees the level high with its own acknowledge low, as long
+// as reg_rst_n is not asserted. It then performs the access, waiting for the adaptation on
+// ACC_DATA, and raises its acknowledge with the read data held until the level falls.
 module dfe_ctrl (
   input  logic         clk,
   input  logic         rst,
   input  logic         reg_clk,
   input  logic         reg_rst,
+  input  logic         reg_rst_on_clk,
+  input  logic         rst_on_reg_clk,
   input  logic         reg_req,
   input  logic         reg_write,
   input  logic [7:0]   reg_addr,
@@ -66,6 +68,7 @@ module dfe_ctrl (
   logic [7:0]   request_address;
   logic [31:0]  request_data;
   logic         request_sync;
+  logic         request_taken;
   logic         acknowledge_level;
   logic [31:0]  response_data;
   agent_state_t agent_state;
@@ -89,6 +92,7 @@ module dfe_ctrl (
   dfe_ctrl_port u_port (
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),
+    .engine_rst        (rst_on_reg_clk),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -103,14 +107,19 @@ module dfe_ctrl (
     .response_data     (response_data)
   );
 
-  // This synchronizer is never reset, so that a request raised while rst is high is carried out
-  // in the first clock after the reset ends.
+  // This synchronizer has no reset because it follows the level in every clock, so a request
+  // that was raised before rst is taken in the first clock after the reset ends.
   dfe_sync u_request_sync (
     .clk      (clk),
     .rst      (1'b0),
     .async_in (request_level),
     .sync_out (request_sync)
   );
+
+  // No level is taken while reg_rst_on_clk is high, so a level left over from power-up never
+  // starts an access. This copy of reg_rst_n rises two clk edges after the pin falls, long
+  // before the port's own synchronizer clears the level, and falls only after it is cleared.
+  assign request_taken = agent_state == AGENT_IDLE && request_sync && !reg_rst_on_clk;
 
   // agent
   always_ff @(posedge clk) begin
@@ -122,7 +131,7 @@ module dfe_ctrl (
     end else begin
       case (agent_state)
         AGENT_IDLE: begin
-          if (request_sync) begin
+          if (request_taken) begin
             agent_state <= AGENT_EXECUTE;
           end
         end
@@ -164,7 +173,7 @@ module dfe_ctrl (
 
   // The fields are taken only behind the synchronized level, as a qualified crossing.
   always_ff @(posedge clk) begin
-    if (agent_state == AGENT_IDLE && request_sync) begin
+    if (request_taken) begin
       command_write <= request_write;
       command_address <= request_address;
       command_data <= request_data;

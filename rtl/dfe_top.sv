@@ -1,7 +1,10 @@
 module dfe_top (
   input  logic         clk,
   input  logic         reg_clk,
+  // rst_n is sampled by its own synchronizer and clears the register side's copy directly
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         reg_rst_n,
 
   // input rows, west edge
@@ -46,6 +49,26 @@ module dfe_top (
   always_ff @(posedge clk) begin
     tile_rst <= engine_rst;
   end
+
+  // Each end of the register port also sees the other domain's reset, so that neither end
+  // starts a transfer while the other is in reset. An rst_n pulse can fall between two reg_clk
+  // edges, so the register side's copy is asserted asynchronously.
+  logic engine_rst_on_reg_clk;
+  logic register_rst_on_clk;
+
+  dfe_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_engine_reset_to_port (
+    .clk       (reg_clk),
+    .rst_n_pin (rst_n),
+    .rst       (engine_rst_on_reg_clk)
+  );
+
+  dfe_reset_sync u_register_reset_to_engine (
+    .clk       (clk),
+    .rst_n_pin (reg_rst_n),
+    .rst       (register_rst_on_clk)
+  );
 
   // input buffer
   logic         ready;
@@ -369,6 +392,8 @@ module dfe_top (
     .rst            (engine_rst),
     .reg_clk        (reg_clk),
     .reg_rst        (register_rst),
+    .reg_rst_on_clk (register_rst_on_clk),
+    .rst_on_reg_clk (engine_rst_on_reg_clk),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -39,7 +39,15 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set leftover [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
+# The engine reset's copy on reg_clk must assert without a clock, and ASAP7 has no scan
+# flop with an asynchronous reset, so its two flops stay off the chains.
+set leftover 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]] &&
+      ![string match u_engine_reset_to_port.* [$inst getName]]} {
+    incr leftover
+  }
+}
 if {$leftover > 0} {
   error "scan_swap: $leftover flops have no scan twin"
 }
