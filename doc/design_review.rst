@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements by reading only, with concrete cases worked
 through it step by step. Every finding that held is listed here with the fix that went into
 the specification and the test or run that covers it. Rows DR-12 to DR-16 came from a second
-reading of the plan and from writing the specification.
+reading of the plan and from writing the specification. Rows DR-19 to DR-28 came from a review
+of the register port's reset rules (DR-18) that read only the requirements, the specification
+and the interface description. Each of them was then checked against the RTL, which stays as
+it is, and the text was corrected where it was wrong or incomplete.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +159,110 @@ reading of the plan and from writing the specification.
        copy is asserted. After power-up ``reg_rst_n`` must fall at least two ``clk`` cycles
        before ``rst_n`` rises.
      - gatesim from random starts; bench runs ``resets`` and ``regs``
+   * - DR-19
+     - An ``ACC_DATA`` read taken early in an update pass waits about 145 ``clk`` cycles, past
+       a ``reg_rst_n`` pulse of 40 ns and the release of the engine side's copy of it. A
+       request raised after the reset is taken only when that access has finished without an
+       acknowledge, so its ``reg_ack`` comes up to one pass late, which neither document said.
+     - serious
+     - Fixed in the text. Both documents say that the taken access is finished however long it
+       waits, and that the next request waits for it.
+     - Open. The test: an ``ACC_DATA`` read raised at phase 5 of frame 8m + 9, ``reg_rst_n``
+       for 4 ``reg_clk`` cycles, then an ``ID`` read in the first ``reg_clk`` cycle after it,
+       which must return 0x44464531. No bench run has a reset meet a waiting ``ACC_DATA``
+       access.
+   * - DR-20
+     - The power-up rule let ``rst_n`` start after ``reg_rst_n`` had ended. In that order the
+       engine side runs from its power-up state until ``rst_n`` falls. A ``reg_ack`` without a
+       request was put forward as the failure. In the RTL the held acknowledge is set only
+       behind a raised request level, so that part does not follow, but the order serves no
+       purpose.
+     - serious
+     - Fixed in the text. Both reset pins are low from power-up while both clocks start and
+       until each has lasted its minimum length with its clock running, and ``rst_n`` rises
+       only after two ``clk`` edges with ``reg_rst_n`` low (both documents, the interface in
+       its port rows).
+     - bench run ``reset_lengths`` (first resets from random flop contents, ``rst_n`` falling
+       from 6 ``clk`` periods before ``reg_rst_n`` to 48 after it, which includes a start of
+       ``rst_n`` up to 8 ns after ``reg_rst_n`` has ended)
+   * - DR-21
+     - The interface said that ``reg_rst_n`` during an access loses an access that the engine
+       side had not taken, and in another row that a request held across the reset is
+       carried out. Both rows applied to one event, and whether the engine side had taken the
+       access is not visible at the ports.
+     - minor
+     - Fixed in the text. One row, keyed on ``reg_req`` when the reset ends. High: carried out
+       after the reset, a write possibly twice. Low: a read has no effect, and a write may or
+       may not have taken effect, with the bounds of that window.
+     - bench run ``resets`` (``reg_rst_n`` in every ``reg_clk`` cycle of a write with
+       ``reg_req`` dropped, and in every second cycle with it held); ``reset_lengths``
+       (``reg_rst_n`` in every ``clk`` cycle of a write and of a read, ``reg_req`` dropped)
+   * - DR-22
+     - No row covered ``rst_n`` and ``reg_rst_n`` meeting one access.
+     - minor
+     - Fixed in the text. The ``reg_rst_n`` outcome applies, judged when the later reset ends,
+       and ``rst_n`` clears whatever was carried out before it ended.
+     - bench runs ``resets`` and ``reset_lengths`` (both resets in every order and overlap,
+       ``reg_req`` dropped). Open with ``reg_req`` held across both. The test: hold a write
+       of ``ACC_INDEX`` across both resets in each order, and expect the written value and one
+       ``reg_ack`` after both have ended.
+   * - DR-23
+     - A request replayed after ``rst_n`` uses ``ACC_INDEX`` as it is after the reset (0), so
+       an ``ACC_DATA`` write meant for accumulator 21 lands in accumulator 0 and a replayed
+       read returns accumulator 0. The interface called every repeated write harmless.
+     - minor
+     - Fixed in the text. Checked against the RTL, the replayed write waits for the
+       initialization, which holds the macro until its commit, so the initial set stays as it
+       is and the write reaches tap 0 at the first pass's commit. The initialization row of
+       the interface now says this too.
+     - Open. The test: ``ACC_INDEX`` 21, an ``ACC_DATA`` write held across ``rst_n`` in each
+       ``clk`` cycle before ``reg_ack``, then ``ACC_INDEX`` 0, accumulator 0 the written
+       value, accumulator 21 at 2^26 and ``TAP_SET`` the initial set.
+   * - DR-24
+     - Edge counts were given as single edges where a synchronizer gives a window of two, for
+       example ``reg_ack`` low from the second ``reg_clk`` edge after ``reg_rst_n`` falls.
+     - minor
+     - Fixed in the text. Every count after a pin changes is now a window (second or third
+       edge), ``reg_ack`` is low no later than the third ``reg_clk`` edge of ``reg_rst_n``, and
+       after ``rst_n`` it rises no earlier than the third ``reg_clk`` edge.
+     - bench run ``resets`` (``reg_ack`` low from the third edge of ``reg_rst_n``, resets at a
+       random point in the cycle); ``reset_lengths`` (``reg_ack`` never rises while ``rst_n``
+       is low). Open: a sweep of each pin's phase in 100 ps steps against each window.
+   * - DR-25
+     - "``reg_rst_n`` must fall at least two ``clk`` cycles before ``rst_n`` rises" did not say
+       that ``clk`` must run, and holding both low from power-up did not meet it if
+       ``reg_rst_n`` ended before ``clk`` started.
+     - minor
+     - Fixed in the text, with DR-20. Both pins are low while the clocks start, their minimum
+       lengths are counted with the clocks running, and the two edges are ``clk`` edges (2 ns
+       in mode ``func``).
+     - bench run ``reset_lengths`` (``rst_n`` rising from exactly two ``clk`` periods after
+       ``reg_rst_n`` falls). The bench starts both clocks with both pins high and lowers the
+       pins later from random flop contents, so clocks that start under reset are not run.
+   * - DR-26
+     - Neither document said how a testbench reaches the register side's power-up state that
+       DR-18 needs.
+     - minor
+     - Fixed in the text. The specification says that a testbench starts every flop at a
+       random value.
+     - bench run ``reset_lengths`` (``+verilator+rand+reset+2``, first resets in random order
+       and phase at their minimum lengths, reset values and the initial ``TAP_SET`` checked)
+   * - DR-27
+     - The reset rules rest on ``clk`` being ten times as fast as ``reg_clk``, and neither
+       document said so. With both clocks at 100 MHz, as in mode ``shift``, the cleared
+       request level is no longer sure to reach ``clk`` before the engine side's copy of
+       ``reg_rst_n`` is released.
+     - note
+     - Fixed in the text. The reset rules and the port hold in mode ``func``, and after
+       ``shift`` both resets are applied again in the power-up order.
+     - None needed. The port has no defined behaviour in mode ``shift``, and every bench run
+       is in mode ``func``.
+   * - DR-28
+     - The two flops of the copy of ``rst_n`` on ``reg_clk`` are plain flops off the scan
+       chains, so no scan pattern tests them, and the scan section did not list them.
+     - note
+     - Fixed in the text. The scan section names them.
+     - Function only: bench runs ``resets`` and ``reset_lengths``
 
 The enable path to the tile root clock gates, the row and tap bus schedules, the reorder
 depth, the macro fits and the routing cut across the spine were worked through and close.

@@ -34,13 +34,17 @@ Top ports
      - 1
      - asynchronous
      - south
-     - engine reset, active low, at least 8 ``clk`` cycles
+     - engine reset, active low, at least 8 ``clk`` cycles. At power-up it is low while both
+       clocks start and stays low for 8 ``clk`` cycles with ``clk`` running. It rises only
+       after ``clk`` has had two rising edges with ``reg_rst_n`` low
    * - ``reg_rst_n``
      - in
      - 1
      - asynchronous
      - south
-     - register port reset, active low, at least 4 ``reg_clk`` cycles
+     - register port reset, active low, at least 4 ``reg_clk`` cycles with ``clk`` running.
+       At power-up it is low while both clocks start and stays low for 4 ``reg_clk`` cycles
+       with both clocks running
    * - ``in_valid``
      - in
      - 1
@@ -150,7 +154,9 @@ The register port is a four-phase handshake on ``reg_clk``. The requester raises
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises ``reg_ack`` (with
 ``reg_rdata`` for a read) when the access is done, the requester lowers ``reg_req``, and the
 block then lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Each access
-crosses to ``clk``, where all registers live, and takes about six ``reg_clk`` cycles.
+crosses to ``clk``, where all registers live, and takes about six ``reg_clk`` cycles. The
+port works in mode ``func`` only, and its reset outcomes below rely on ``clk`` running ten
+times as fast as ``reg_clk``.
 
 Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted addresses read
 0 and ignore writes. Bits not listed in a register read 0 and ignore writes.
@@ -254,7 +260,9 @@ Accesses that meet
    * - ``ACC_DATA`` access while the initialization or an update pass uses the accumulators
      - The access waits until the pass has finished with the accumulator macro, then takes
        place. A write therefore replaces the pass's result for that index and reaches the taps
-       at that pass's own commit, since the rounded set waiting for commit is updated too. A read returns the value after the pass.
+       at that pass's own commit, since the rounded set waiting for commit is updated too. A
+       read returns the value after the pass. The initialization holds the macro until its
+       commit, so a write that waited for it reaches the taps at the first pass's commit.
    * - ``ACC_DATA`` access between passes
      - Takes place at once. A write reaches the taps at the next commit.
    * - ``TAP_SET`` read in the cycle of a commit
@@ -263,34 +271,52 @@ Accesses that meet
      - Takes place at once and is used from the next pass on.
    * - request raised while ``rst_n`` is low, or raised earlier and not acknowledged when
        ``rst_n`` falls
-     - The port holds it from the fall of ``rst_n`` to the second ``reg_clk`` edge after its
-       rise. It is then carried out after the reset, and ``reg_ack`` rises only after that, so
-       a written register keeps the written value and a read returns the value after the
-       reset. A write that the engine side had already carried out before the reset is
-       carried out a second time, which every register write allows.
+     - The request is carried out after the reset, and ``reg_ack`` rises only after that, no
+       earlier than the third ``reg_clk`` edge after ``rst_n`` rises. A written register keeps
+       the written value and a read returns the value after the reset. A write that the engine
+       side had already carried out before the reset is carried out a second time, which every
+       register write but ``ACC_DATA`` allows. The access uses ``ACC_INDEX`` as it is after the
+       reset (0), so an ``ACC_DATA`` access waits for the initialization and then goes to
+       accumulator 0. A write there leaves the initial set as it is and reaches tap 0 at the
+       first pass's commit, and a read returns 0. A write that reached another accumulator
+       before the reset is overwritten by the initialization.
    * - ``rst_n`` falls after ``reg_ack`` rose
      - The handshake completes normally. A write is cleared by the reset. If ``rst_n`` falls
        at the ``reg_clk`` edge at which ``reg_ack`` would rise, either this outcome or the one
        above occurs.
    * - register request raised in the first ``reg_clk`` cycle after ``rst_n`` ends
-     - Held until the second ``reg_clk`` edge after ``rst_n`` rises, then carried out as usual.
-       ``ACC_DATA`` waits for the initialization to finish.
-   * - ``reg_rst_n`` asserted during an access
-     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls (the
-       reset passes a two-flop synchronizer) and stays low until the reset ends. The engine
-       side takes no request from about two ``clk`` cycles after ``reg_rst_n`` falls until two
-       ``clk`` cycles after it rises. An access that the engine side had already taken is
-       finished without an acknowledge (an ``ACC_DATA`` access once the accumulators are free),
-       and one that it had not taken is lost. The port is idle and ready when the reset ends.
-   * - ``reg_req`` held high across ``reg_rst_n``
-     - The request is ignored during the reset and taken as a new request when the reset
-       ends, once the engine side has dropped its acknowledge. It is carried out after the
-       reset, a second time if the engine side had already taken it before.
+     - Held until the port's copy of ``rst_n`` is released at the second or third ``reg_clk``
+       edge after ``rst_n`` rises, then carried out as usual. ``ACC_DATA`` waits for the
+       initialization to finish.
+   * - ``reg_rst_n`` asserted during an access, or a request raised while it is low
+     - ``reg_ack`` is low no later than the third ``reg_clk`` edge after ``reg_rst_n`` falls
+       (the reset passes a two-flop synchronizer) and stays low until the reset ends. The
+       engine side takes no new request after the second or third ``clk`` edge following the
+       fall, until the second or third ``clk`` edge following the rise. An access that it had
+       already taken is finished without an acknowledge, an ``ACC_DATA`` access once the
+       accumulators are free however long that takes, and the next request is taken only
+       after it. The next ``reg_ack`` can therefore come up to one update pass (about 145
+       ``clk`` cycles) late. The outcome depends on ``reg_req`` when the reset ends:
+
+       - High: the request is taken as a new one once the engine side has dropped its
+         acknowledge, and is carried out after the reset, a second time if the engine side
+         had already taken it.
+       - Low: no acknowledge. A read has no effect. A write has taken effect if the engine
+         side took it before its copy of ``reg_rst_n`` was asserted, and is lost otherwise. It
+         is lost if the reset falls before the port's first ``reg_clk`` edge with the request,
+         and takes effect if it falls four ``clk`` cycles or more after that edge.
+   * - ``rst_n`` and ``reg_rst_n`` both asserted during one access
+     - The ``reg_rst_n`` outcome applies, judged when the later reset ends, and ``rst_n``
+       clears whatever the engine side carried out before it ended. A request still held is
+       carried out once both have ended. A dropped write survives only if the engine side
+       took it after ``rst_n`` had ended, which needs ``rst_n`` to rise less than three ``clk``
+       cycles after ``reg_rst_n`` falls. Otherwise the reset values remain.
    * - ``reg_req`` raised in the first ``reg_clk`` cycle after ``reg_rst_n`` ends
-     - Accepted as usual.
+     - Accepted as usual, after any access that the engine side had taken before the reset.
    * - resets after power-up
-     - Both are applied in the order that the specification's reset section gives, and no
-       request is raised before both have ended.
+     - Both pins are low from power-up as the port table says. ``reg_ack`` has no defined
+       value until the second ``reg_clk`` edge with ``reg_rst_n`` low, and is low from then
+       on. No request is raised before both resets have ended once.
 
 Tile ports
 ----------

@@ -372,11 +372,11 @@ this, each end keeps a copy of the other domain's reset:
      - While it is asserted
    * - ``rst_n`` on ``reg_clk``
      - at once when ``rst_n`` falls
-     - at the second ``reg_clk`` edge after ``rst_n`` rises
+     - at the second or third ``reg_clk`` edge after ``rst_n`` rises
      - the port raises no new request toward the engine and does not raise ``reg_ack``
    * - ``reg_rst_n`` on ``clk``
-     - at the second ``clk`` edge after ``reg_rst_n`` falls
-     - at the second ``clk`` edge after ``reg_rst_n`` rises
+     - at the second or third ``clk`` edge after ``reg_rst_n`` falls
+     - at the second or third ``clk`` edge after ``reg_rst_n`` rises
      - the engine side takes no request
 
 The copy of ``rst_n`` clears its two flops directly, because an ``rst_n`` pulse of the minimum
@@ -384,8 +384,11 @@ length is shorter than one ``reg_clk`` period and could otherwise fall between t
 no ASAP7 scan flop has an asynchronous clear, these two flops are plain flops and stay off the
 scan chains. The copy of ``reg_rst_n`` is an ordinary two-flop synchronizer. It is asserted a
 few ``clk`` cycles after the pin, well before the port's own synchronizer clears the request
-level at the third ``reg_clk`` edge, and it is released only after that level is cleared. The
-fourth ``reg_clk`` cycle of ``reg_rst_n`` is the margin between the two.
+level at the third or fourth ``reg_clk`` edge after the fall. The cleared level reaches
+``clk`` about 33 ns after the fall at the latest, and the copy is released no earlier than
+two ``clk`` edges after the pin rises, over 41 ns after the fall, so the fourth ``reg_clk``
+cycle of ``reg_rst_n`` is the margin between the two. Edge counts here are windows, because
+the first edge after a pin changes may or may not see the change.
 
 Only the copy's assertion is asynchronous on the register side, so at the ``reg_clk`` edge at
 which it lands the port may or may not take the step it was about to take. The port's state is
@@ -393,21 +396,31 @@ therefore kept in two flops, the request level and the held acknowledge, and eac
 reads the copy sets only one of them. Either result at that edge is one of the outcomes that
 the interface description lists.
 
-After power-up both resets must be asserted, and ``reg_rst_n`` must fall at least two ``clk``
-cycles before ``rst_n`` rises. Until ``reg_rst_n`` has acted, the register side holds its
-power-up state, and only the engine side's copy of ``reg_rst_n`` keeps the engine from taking a
-request out of it. Holding both pins low from power-up meets this rule. No other order is
-needed. Either reset may end first, ``rst_n`` may also start after ``reg_rst_n`` has ended,
-and afterwards each may be asserted alone at any time. The requester raises no request before
-both resets have ended once.
+At power-up both reset pins must be low while ``clk`` and ``reg_clk`` start, and each must
+stay low until it has lasted its minimum length with its clock running (for ``reg_rst_n``,
+with ``clk`` running as well). ``rst_n`` must not rise before ``clk`` has had two rising edges
+(2 ns in mode ``func``) with ``reg_rst_n`` low, which the rule above always gives. Until
+``reg_rst_n`` has acted, the register side holds its power-up state, and only the engine side's
+copy of ``reg_rst_n`` keeps the engine from taking a request out of it. A testbench reaches
+that state by starting every flop at a random value. Either reset may end first, and after
+that each may be asserted alone at any time. The requester raises no request before both
+resets have ended once.
 
 A reset of ``rst_n`` alone stops the block within three cycles, clears ``out_valid``, and
 drops rows until the initial tap set is committed again. A register request that has not been
 acknowledged when ``rst_n`` falls, or that is raised while ``rst_n`` is low, is carried out
 after the reset, and ``reg_ack`` rises only after that. A reset of ``reg_rst_n`` alone never
 disturbs the engine. The engine side finishes an access that it had already taken, without an
-acknowledge, and takes no new one until its copy of ``reg_rst_n`` is released. The interface
+acknowledge, however long an ``ACC_DATA`` access waits for the accumulators. It takes the next
+request only after that access and after its copy of ``reg_rst_n`` is released, so the next
+``reg_ack`` can come up to one update pass (about 145 ``clk`` cycles) late. The interface
 description gives the outcome of every access that meets a reset.
+
+These rules hold in mode ``func``. They rest on ``clk`` running ten times as fast as
+``reg_clk``, so that each copy and each handshake level crosses in a few ``clk`` cycles, well
+inside one ``reg_clk`` period. With both clocks at 100 MHz the margin above is gone. In mode
+``shift`` the register port has no defined behaviour, and both resets are applied again, in
+the power-up order, before it is used.
 
 Scan
 ----
@@ -415,7 +428,10 @@ Scan
 Scan uses SDFH flops, which have only a QN output, so every chain inverts at each stage.
 Each tile has two chains. The top has four chains on ``clk`` and one on ``reg_clk``, and
 each chain has its own ``scan_in`` and ``scan_out`` bit at the top. Clock gates pass the clock
-while ``scan_enable`` is high. No chain ends on the first stage of a synchronizer.
+while ``scan_enable`` is high. No chain ends on the first stage of a synchronizer. The two
+flops of the register side's copy of ``rst_n`` (``u_engine_reset_to_port``) need an
+asynchronous clear, which no ASAP7 scan flop has, so they are on no chain and no scan pattern
+tests them.
 
 Floorplan
 ---------
