@@ -550,10 +550,10 @@ pitches. For the worst 128x64 at the west end we estimate:
 
 The sum for the old grid (M7 pair every 36 tracks, M8 and M9 at 1.6 um on a 10.8 um pitch,
 M5 of 0.12 um and M6 at 10.8 um over the memories) lies above the 53.5 mV that sign-off
-measured on it, so the method is on the safe side. The new grid's 9.9 mV is 1.4% of the
-supply against the top's 2.5%, which leaves 7.6 mV for what the estimate leaves out, such
-as the logic between the memories and the current that the tiles next to the spine ends
-draw from the same bumps.
+measured on it, because M6 spreads the current of a sparse M7 wire to its neighbours. The
+new grid's 9.9 mV is 1.4% of the supply against the top's 2.5%, which leaves 7.6 mV for what
+the estimate leaves out, such as the logic between the memories and the current that the
+tiles next to the spine ends draw from the same bumps.
 
 The memories get their own M6 straps over the macro and its 2 um halo only. They take about
 14% of the M6 tracks there, where the routed top used about 40% for the buses, so the
