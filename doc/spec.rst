@@ -336,6 +336,8 @@ Clocks, resets and modes
 Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% early and late
 derates on cells and nets and 10% on the memories, whose only view is typical. In ``shift``
 both clocks run at 100 MHz with ``scan_enable`` high.
+Power is estimated at the typical corner (TT, 0.7 V, 25 C), the only corner of the memories'
+views, with the activity of the testbench's workload run over its throughput window.
 
 Each domain has its own reset. ``rst_n`` resets the ``clk`` domain (the engine, the register
 file and the engine side of the register port). ``reg_rst_n`` resets the ``reg_clk`` side of
@@ -624,6 +626,10 @@ neighbouring blocks are clocked by the same balanced chip clock.
      - at most 0.25 ns after it, from a register through one buffer
    * - SLVT cells
      - at most 35% at each level
+   * - standard cells, synthesized (``FF_TAPS`` = 3)
+     - about 21,400 a tile and 22,200 at the top, about 193,000 with eight tiles
+   * - standard cells, placed (with hold, repair, port and clock tree buffers)
+     - about 22,100 a tile and 29,400 at the top, about 206,000 with eight tiles
    * - throughput
      - 15 rows every 32 cycles, 468.75 rows per 1000 cycles
 
