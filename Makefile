@@ -89,7 +89,10 @@ tile-report: $(TILE_RESULTS)/6_final.odb
 	done
 
 # Liberty for each corner in a session of its own, and the abstract, from the
-# database named by TILE_VIEW_SOURCE. The top's section names these files.
+# database named by TILE_VIEW_SOURCE. The top's section names these files. The clock
+# port gets the edge that a buffer beside the pin gives at SS (the specification's
+# clock edges).
+CLOCK_PIN_EDGE = 15
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_CLOCKS = $(if $(filter 3_%,$(TILE_VIEW_SOURCE)),ideal,propagated)
 TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.spef)
@@ -97,7 +100,7 @@ TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_fi
 tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/common/write_views.tcl
 	lef=$(TILE_RESULTS)/dfe_tile.lef; \
 	for corner in slow fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=$(TILE_VIEW_CLOCKS) \
 	    VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_DIR=$(TILE_RESULTS) VIEW_LEF=$$lef; \
 	  lef=; \
@@ -162,7 +165,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/common/scan_swap
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
-		flow/dfe_top/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/global_connect.tcl
+		flow/dfe_top/post_place.tcl flow/dfe_top/scan_chains.tcl flow/dfe_top/broadcast.tcl \
+		flow/common/scan_stitch.tcl flow/common/global_connect.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -175,7 +179,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl flow/dfe_top/post_cts.tcl \
-		flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
+		flow/dfe_top/clock_branches.tcl flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
 	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
@@ -203,16 +207,17 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 # ECO on the routed top, timed on its extracted parasitics. It writes the routed database
 # of the eco variant, which is then finished and streamed as usual.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/eco
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_ECO_VARIANT)
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
@@ -229,7 +234,7 @@ top-tile-snapshot: $(TILE_RESULTS)/6_final.gds
 # Sign-off reads every macro at the typical corner too, so the tile gets a typical view
 # beside the two that the tile flow writes.
 top-tile-typical: $(TOP_TILE_VIEWS)/6_final.odb
-	$(TILE_ORFS) WORK_HOME=$(TOP_WORK)/tile_typical run RUN_SCRIPT=flow/common/write_views.tcl \
+	$(TILE_ORFS) WORK_HOME=$(TOP_WORK)/tile_typical run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) \
 	  RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc \
 	  VIEW_CLOCKS=propagated VIEW_SPEF=$(TOP_TILE_VIEWS)/6_final.spef VIEW_DIR=$(TOP_TILE_VIEWS)
 
@@ -302,7 +307,7 @@ CI_TILE_VIEWS = build/ci_tile_views
 ci-tile-views: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=3_3_place_gp
 	mkdir -p $(CI_TILE_VIEWS)
-	$(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) RUN_LOG_NAME_STEM=views_typical \
 	  CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=ideal \
 	  VIEW_SPEF= VIEW_DIR=$(abspath $(CI_TILE_VIEWS))
 	cp $(addprefix $(TILE_RESULTS)/,dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib) $(CI_TILE_VIEWS)/
@@ -322,38 +327,73 @@ ci: model-test cases function tile-ci early-tile ci-early-top fourstate
 
 VIEWS = build/views
 TOP_SNAPSHOT = $(TOP_WORK)/tile_views
-TOP_FINAL = $(TOP_WORK)/results/asap7/dfe_top/eco
+TOP_FINAL = $(TOP_ECO_RESULTS)
 
-# GDS, LEF, Liberty (slow and fast, each from a session of its own), netlist, SPEF and SDC of
-# both levels. The top's come from its ECO database, which is the one signed off.
+# GDS, LEF, Liberty (slow, fast and typical, each from a session of its own), netlist, SPEF
+# and the SDC of each mode for both levels, the tile's from the snapshot that the top was
+# built against and the top's from its ECO database, which is the one signed off. The SDCs
+# are the project's own, whose port budgets take their reference pin from at_mean_arrival
+# of the sign-off tool, since the timer's write_sdc drops the reference pin.
 views: tile-handoff top-eco
 	mkdir -p $(VIEWS)/dfe_tile $(VIEWS)/dfe_top
-	cp $(addprefix $(TILE_RESULTS)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
-	  6_final.v 6_final.spef 6_final.sdc) $(VIEWS)/dfe_tile/
+	cp $(addprefix $(TOP_SNAPSHOT)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
+	  dfe_tile_typical.lib 6_final.v 6_final.spef) $(VIEWS)/dfe_tile/
 	lef=$(abspath $(VIEWS))/dfe_top/dfe_top.lef; \
-	for corner in slow fast; do \
-	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl \
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb \
 	    VIEW_SDC=constraints/dfe_top_func.sdc VIEW_CLOCKS=propagated VIEW_SPEF=$(abspath $(TOP_FINAL))/6_final.spef \
 	    VIEW_DIR=$(abspath $(VIEWS))/dfe_top VIEW_LEF=$$lef; \
 	  lef=; \
 	done
-	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(VIEWS)/dfe_top/
+	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef) $(VIEWS)/dfe_top/
+	cp constraints/dfe_tile_func.sdc constraints/dfe_tile_shift.sdc $(VIEWS)/dfe_tile/
+	cp constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc $(VIEWS)/dfe_top/
+	find $(VIEWS) -type f | sort
 
-# Own checks of the targets that signoff does not measure, on the final files.
-own-checks:
+# Own checks of the targets that signoff does not measure, on the final files. They are
+# independent, so make -j runs them side by side; each one fails the build on a miss.
+OWN_CHECKS = own-vt own-m7 own-flat own-clock own-scan-tile own-scan-top own-fourstate own-exceptions \
+	own-floorplan own-gate-sim
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+own-vt:
 	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.odb
 	python3 scripts/vt_share.py $(TOP_FINAL)/6_final.odb
+
+own-m7:
 	python3 scripts/m7_tracks.py $(TOP_FINAL)/6_final.odb
-	scripts/flat_timing.sh paths build/own_checks $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+
+own-flat:
+	scripts/flat_timing.sh paths build/own_checks/flat $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
 	  $(TOP_SNAPSHOT)/6_final.v $(TOP_SNAPSHOT)/6_final.spef
-	scripts/flat_timing.sh clock build/own_checks $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+
+own-clock:
+	scripts/flat_timing.sh clock build/own_checks/clock $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
 	  $(TOP_SNAPSHOT)/6_final.v $(TOP_SNAPSHOT)/6_final.spef
+	scripts/flat_timing.sh clock-tile build/own_checks/clock_tile $(TILE_RESULTS)/6_final.v \
+	  $(TILE_RESULTS)/6_final.spef
+
+own-scan-tile:
 	scripts/scan_shift.sh tile build/own_checks/scan_tile $(TILE_RESULTS)/6_final.v
+
+own-scan-top:
 	scripts/scan_shift.sh top build/own_checks/scan_top $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
+
+own-fourstate:
 	scripts/fourstate.sh
+
+own-exceptions:
 	python3 scripts/exception_check.py tile $(TILE_RESULTS)/6_final.v
 	python3 scripts/exception_check.py top $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
+
+own-gate-sim:
+	scripts/gate_sim.sh build/own_checks/gate_sim $(TOP_FINAL)/6_final.v $(TOP_SNAPSHOT)/6_final.v
+
+own-floorplan:
+	openroad -python -no_splash scripts/floorplan_check.py $(TOP_FINAL)/6_final.odb flow/dfe_top/config.mk
+	openroad -python -no_splash scripts/floorplan_check.py $(TILE_RESULTS)/6_final.odb flow/dfe_tile/config.mk
 
 # From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
 # tile, its ECO, its sign-off, and the own checks.
@@ -364,4 +404,5 @@ signoff:
 	$(MAKE) --no-print-directory top-tile-typical TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full
-	$(MAKE) --no-print-directory views own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
+	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
+	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT)

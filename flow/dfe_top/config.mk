@@ -61,7 +61,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 

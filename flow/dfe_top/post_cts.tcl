@@ -1,7 +1,20 @@
 # Memory clock pins onto the register tree, then timing repair against the built tree
 
 set block [ord::get_db_block]
+
+# The SDC's clock path limit makes repair_design rebuffer long clock wires, which moves
+# whole branches by up to 70 ps. It runs here, ahead of the taps and balancing below, so
+# that they see the tree as it will stay.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common clock_wires.tcl]
+estimate_parasitics -placement
+repair_design_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 estimate_parasitics -placement
 
 proc rise_arrival {pin_name} {
@@ -60,9 +73,11 @@ foreach inst [$block getInsts] {
 # so no pin is hung on a tree net directly. Each memory gets a buffer beside its pins, and
 # the buffers of one unit (input buffer, reorder, adaptation) hang on one unit buffer. That
 # buffer is fed from the clock path of the flop nearest the unit, at the tree buffer that
-# puts the pins about 60 ps ahead of the mean register leaf, so the memories' 55 ps of
-# derated hold is met at FF without hold buffers on some 1,050 memory inputs.
-set memory_lead 60.0
+# puts the pins about 80 ps ahead of the mean register leaf, so the memories' 55 ps of
+# derated hold is met at FF without hold buffers on some 1,050 memory inputs. The aim is
+# 20 ps above the 60 ps of the first run, because after legalization and repair the first
+# run's reorder memories came out 46 ps ahead where this estimate had 60.
+set memory_lead 80.0
 set branch_delay 60.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set outside [ord::microns_to_dbu 4.0]
@@ -147,17 +162,25 @@ dict for {unit pins} $units {
 }
 global_connect
 
-# The branch wire is not known before it exists, so each tap is moved once along its
-# path by the error that the first choice left.
+# The branch wire is not known before it exists, and a unit buffer at the pins' centre
+# can land on a memory, so the buffers are legalized first, and each tap is then moved
+# once along its path by the error that the first choice left.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 estimate_parasitics -placement
 foreach branch $branches {
   lassign $branch unit_buffer tap path pin
   set error [expr {[rise_arrival [join $pin /]] - ($leaf_mean - $memory_lead)}]
   set moved [tap_on $path [expr {[rise_arrival [$tap getName]/Y] - $error}]]
   if {$moved ne $tap} {
+    [$unit_buffer findITerm A] disconnect
     [$unit_buffer findITerm A] connect [[$moved findITerm Y] getNet]
   }
 }
+
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 estimate_parasitics -placement
 set leaf_sum 0.0
