@@ -59,11 +59,13 @@ add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The history macro blocks M1 to M4 across the spine, so the east-west buses pass over it
-# on M6. Its own grid keeps only a few M6 straps there and carries the current along wide
-# M5 straps instead.
+# on M6 and the tile pins beside its ends reach the spine on M5. Its own grid keeps only a
+# few M6 straps and narrow M5 straps: wide M5 there (79% of the layer) left global routing
+# with overflow in the 3.4 um gaps between its ends and the tiles, and the drop estimate
+# with narrow straps is the same (2.18% VDD, 2.11% VSS, worst at the spine ends).
 define_pdn_grid -name history -voltage_domains CORE -macro -orient {R0 MY} \
   -cells {fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid history -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid history -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid history -layer M6 -width 0.288 -spacing 0.096 -pitch 27.0 -offset 13.5
 add_pdn_connect -grid history -layers {M4 M5}
 add_pdn_connect -grid history -layers {M5 M6}
