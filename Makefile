@@ -341,6 +341,7 @@ views: tile-handoff top-eco
 	lef=$(abspath $(VIEWS))/dfe_top/dfe_top.lef; \
 	for corner in slow fast typical; do \
 	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_SNAPSHOT))/dfe_tile_typical.lib $$(MEMORY_LIBS)' \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb \
 	    VIEW_SDC=constraints/dfe_top_func.sdc VIEW_CLOCKS=propagated VIEW_SPEF=$(abspath $(TOP_FINAL))/6_final.spef \
 	    VIEW_DIR=$(abspath $(VIEWS))/dfe_top VIEW_LEF=$$lef; \

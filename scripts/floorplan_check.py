@@ -141,7 +141,8 @@ def next_stage(net, scan_out, depth=0):
         return None
     if loads:
         return loads[0].getInst()
-    if depth < 8:
+    # Hold repair strings up to ten buffers between two scan flops.
+    if depth < 32:
         for iterm in net.getITerms():
             inst = iterm.getInst()
             if iterm.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
@@ -191,11 +192,18 @@ def check_chain_set(flops_by_chain, every_flop):
         fail("chains %s are unbalanced: %s flops" % (sorted(flops_by_chain), lengths))
 
 
+# The engine's copy of reg_rst_n asserts asynchronously, and no scan flop has an
+# asynchronous reset, so flow/common/scan_swap.tcl keeps its two flops off the chains.
+UNSCANNED = re.compile(r"^u_engine_reset_to_port\.stage[12]\b")
+
+
 def check_flops_have_scan(layout):
     flops = []
     for inst in layout.block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not master.isSequential() or master.getName().startswith("ICG"):
+            continue
+        if UNSCANNED.match(inst.getName()):
             continue
         if not master.getName().startswith("SDF"):
             fail("flop %s (%s) has no scan" % (inst.getName(), master.getName()))
