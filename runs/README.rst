@@ -92,6 +92,105 @@ decided something have a record of their own.
      - 22
      - 4,147
      - Top route to sign-off
+   * - ``dfe_tile`` r2, clock path slew limit, views with the 15 ps clock edge, ``NUM_CORES=4``
+     - GDS, sign-off PASS
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,125
+     - Top closure
+   * - ``dfe_top`` r3, new grid, designed broadcast, clock branches
+     - global route, stopped
+     - +12.1 (after the tree)
+     - 0
+     - +8.3 (after the tree)
+     - 190
+     - not routed
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` r3b, placed again
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 185
+     - not routed
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` r3d, no repeater inside a memory
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9
+     - not routed
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` r3e, r3d with 60 router iterations
+     - global route, failed (GRT-0232)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0, then failed
+     - not routed
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` r4, narrow M5 over the history macro
+     - detailed route, stopped in pass 3
+     - +12.0 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 827 router violations when stopped
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` r5, r4 with M6 not derated over the history macro
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - same as r4 at iteration 8
+     - not routed
+     - not recorded
+     - Top closure
+   * - clean build at ``14ccb85``: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - clean build at ``14ccb85``: ``dfe_top`` base
+     - detailed route, final report failed (PSM-0021)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations
+     - not recorded
+     - Top closure
+   * - clean build at ``58c096e``: ``dfe_top`` base, before the ECO
+     - final database, no GDS
+     - +9.0 (flow, extracted)
+     - 0
+     - -0.3 (flow, extracted)
+     - 0
+     - 0 router violations
+     - not recorded
+     - Top closure
+   * - clean build at ``58c096e``: ``dfe_top`` eco
+     - GDS, sign-off FAIL (clocks)
+     - +9.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,945
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

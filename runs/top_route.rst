@@ -10,7 +10,8 @@ ran with ``NUM_CORES=8``. The tiles are read from a copy of the routed tile's vi
 .. image:: dfe_top_route.png
    :width: 700
 
-The picture shows the cells and memories in grey, signal wires on M6 in blue and on M7 in red,
+The picture file was later replaced by the layout of the clean build in the record "Top
+closure", drawn the same way. It shows the cells and memories in grey, signal wires on M6 in blue and on M7 in red,
 and the clock tree in yellow. The tiles show as outlines above and below the spine, and
 supply wires and M1 to M5 are hidden.
 
@@ -136,8 +137,8 @@ result is the ``eco`` variant, which ``make signoff`` signs off
 
 The router visits the whole die in its first pass even for 443 nets, and with the sign-off
 run of the base layout sharing the machine the ECO's detailed route took 35 minutes. The session then stopped with a Tcl
-error after it had written its database, because we edited the comment block of
-``eco.tcl`` while it ran and the interpreter read the rest of the file at shifted offsets.
+error after it had written its database, because the comment block of ``eco.tcl`` was
+edited while it ran and the interpreter read the rest of the file at shifted offsets.
 The fillers, the supply connection and the database had been written before the error, and
 the sign-off's placement, grid, routing and LVS checks pass on that database, so it was
 finished and streamed as it was.
@@ -181,7 +182,7 @@ one of its random starts::
 
 The same bench passed on the base layout, and ``equiv`` proves the ECO netlist equal to the
 synthesized one, so the random start decides whether this run fails. We have not found the
-cause. The run with ``--record`` wrote the top's rows into ``runs/signoff.csv``.
+cause (the register-port reset record found it later). The run with ``--record`` wrote the top's rows into ``runs/signoff.csv``.
 
 Own checks on the ECO database
 ------------------------------
@@ -215,7 +216,7 @@ It was not run on the ECO netlist, and the four-state run covers the RTL only.
 A second round
 --------------
 
-To see whether another round would clear the slew, we ran the same ``eco.tcl`` once more by
+To see whether another round would clear the slew, the same ``eco.tcl`` ran once more by
 hand on the ``eco`` database with its own extraction (variant ``eco2``, not built by the
 Makefile). It resized 10 cells, added 2 buffers and rerouted 40 nets, which took the slew
 misses from 39 pins to 29, worst 334.0 ps, with setup at +80.6 ps and hold at +5.2 ps. Only

@@ -1,0 +1,319 @@
+Top closure
+===========
+
+The first routed top (record "Top route to sign-off") failed sign-off on IR drop, M7-to-M8 via
+markers, 39 slew pins and one gate-simulation run, and its flat timing could not time shift.
+This record covers the fixes by class, the trial runs that judged them at placement and
+global route, and the clean build that took them all to sign-off. The trial top runs were
+made against the views of a tile run made with ``NUM_CORES=4`` (``r2``), and the clean build
+against its own tile.
+
+.. image:: dfe_top_route.png
+   :width: 700
+
+The picture is the clean build's ``eco`` layout, with cells and memories in grey, M6 in blue,
+M7 in red and the clock tree in yellow.
+
+Register port after both resets
+-------------------------------
+
+The failing run, its cause and the fix are in the record "Register port reset". The bench run
+``reset_lengths`` fails on the old RTL and passes on the new, and the gate simulation of the
+final netlist is part of the sign-off run below.
+
+Power grid
+----------
+
+The drop sat at both spine ends, where the memories of the input buffer and the reorder hang
+on the spine's half-density M6 straps. We rebuilt ``flow/dfe_top/pdn.tcl`` from the current
+per region (the specification's section on the spine grid): M8 and M9 at 2.0 um on a 6 um
+pitch, an M7 pair in every second free track pair, and wide M5 and double-density M6 over
+the 128x64 and 64x28 macros. Laid onto the old routed layout, the new grid gave 2.01% VDD and
+2.11% VSS in sign-off's IR check, from 7.64% and 6.57%:
+
+.. image:: dfe_top_ir_before.png
+   :width: 340
+.. image:: dfe_top_ir_after.png
+   :width: 340
+
+The V7.M7.EN.1 markers were the M7-to-M8 via arrays at the M7 strap ends under the outermost
+M8 straps. At a cut pitch of 80 nm instead of 78 nm the 25 cuts of a 2 um strap leave 24 nm at
+both ends, against 11 nm needed.
+
+The first version also gave the history macro wide M5 straps (0.312 um at 1.08 um, 79% of
+the layer). That run overflowed in global routing at the macro's east end (below), so the
+history macro went back to 0.12 um straps at 2.16 um. The drop estimate that we use before a
+run (OpenROAD's ``analyze_power_grid`` with sign-off's sheet and cut resistances and feed
+points) reads 2.18% VDD and 2.11% VSS with either version, because the worst drop is at the
+spine ends.
+
+Bus slew and hold
+-----------------
+
+We compared the flow's wire capacitance with the extraction on the 944 nets of the first
+routed top that reach two tiles or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted over estimated wire capacitance (median)
+     - Placement estimate
+     - Global-route estimate
+   * - all 944 bus nets
+     - 1.23
+     - 1.05
+   * - 212 nets over 300 ps of slew at SS
+     - 1.32
+     - 1.13
+
+``flow/dfe_top/layer_rc.tcl`` now raises the placement estimate by 1.32 and the M4 to M7 layer
+capacitance by 1.13. ``flow/dfe_top/broadcast.tcl`` plans the row and tap buses after global
+placement, with a repeater 20 um into the spine from each tile's pins, so that each branch
+drives only its own tile, and placement and repair start from that tree. Where that spot lies
+inside a memory, the column keeps the driver it had.
+
+For hold, each memory's clock tap is now aimed 80 ps ahead of the mean register leaf instead
+of 60 ps, since the first run's reorder memories came out only 46 ps ahead and took most of
+the hold buffers after global routing. Gated branches that the tree builder left more than
+25 ps ahead get delay buffers (``flow/dfe_top/post_cts.tcl`` and
+``flow/dfe_top/clock_branches.tcl``). The input row registers by the west edge did not get a
+branch of their own, so their hold is still repaired with buffers after the tree.
+
+Clock slew at the tile pins
+---------------------------
+
+The tree builder left 190 to 244 ps of slew at the tile clock pins at SS. The SDCs of both
+levels now set ``set_max_transition -clock_path 100``, and ``clock_branches.tcl`` puts a buffer
+beside each tile clock pin and balances the tile pins with delay buffers. The tile's views are
+written with the 15 ps edge that such a buffer gives, and the specification's section Clock
+edges gives the tile's latency for slower edges. The flow's own lines on the placed run::
+
+    [INFO FLW-0937] clkbuf_pin_u_tile0: 37.1 ps ahead of the latest tile pin, 2 delay buffers
+    [INFO FLW-0937] clkbuf_pin_u_tile5: 52.9 ps ahead of the latest tile pin, 3 delay buffers
+    [INFO FLW-0936] u_reorder.u_out_gate.u_icg: 320 registers 102.3 ps ahead of the mean leaf, 5 delay buffers
+
+Flat timing in shift and exceptions
+-----------------------------------
+
+``scripts/flat_timing.sh`` now leaves ``scan_enable`` free in the shift sessions, because
+OpenSTA drops the clock gate's unconditional arc when its SE pin is held at 1 by case
+analysis, and then finds no rising edge through the tiles' root gates. With the pin free, the
+scan paths across the tile edge are timed through the gate's clock arc. ``scripts/exception_check.py``
+checks on the final netlists of both levels that each scan input reaches only its chain's
+first flop, each scan output is driven only by its chain's last flop, and each reset reaches
+only its synchronizers. It failed on a copy of the tile netlist with an ``AND2x2`` on the
+buffered ``scan_in[0]`` net, in the tile and at the top, as the scripts README describes.
+
+Global routing of the new layout
+--------------------------------
+
+The first run with all of the above (variant ``r3``) came out of the tree with setup at
++12.1 ps and hold at +8.3 ps on placement parasitics, after 1,903 hold buffers for 598
+endpoints (2,474 for 684 in the first routed top). Global routing then overflowed. The
+overflow sat at the east end of the history macro and in the 3.4 um gaps between the macro's
+ends and tiles 2 and 6, where the tile pins above and below the macro are reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Overflow after the extra iterations
+   * - ``r3``
+     - a repeater in every tile column (2,298)
+     - 190 after 30
+   * - ``r3b``
+     - the same, placed again
+     - 185 after 30
+   * - ``r3d``
+     - no repeater where its spot lies inside a memory (1,812, 486 columns keep their driver)
+     - 9 after 30
+   * - ``r3e``
+     - ``r3d`` with 60 extra iterations allowed
+     - 0 after 47 (37 minutes), then GRT-0232 in the incremental route after the repair
+   * - ``r4``
+     - narrow M5 straps over the history macro again
+     - 0 after 20 (9 minutes)
+   * - ``r5``
+     - ``r4`` with M6 not derated over the history macro
+     - stopped at 8, since the router's capacity table did not change
+
+``r3e`` and ``r4`` were placed by the same scripts, and their clock branch lines match to the
+0.1 ps. The narrow straps took the overflow after 5 iterations from 147 to 49 and after 10 from 104 to 53. A
+region adjustment of 0 leaves the layer's own derating in place, so ``r5`` routed exactly as
+``r4`` and was dropped. In ``r4`` the repair after global routing added 54 buffers for slew
+and 93 hold buffers for 75 endpoints (1,537 for 548 in the first routed top), with setup at
++12.0 ps::
+
+    [INFO RSZ-0038] Inserted 54 buffers in 42 nets.
+    [INFO RSZ-0046] Found 75 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 93 hold buffers.
+
+``r4`` reached the third pass of detailed routing (9,590, 1,190 and 827 violations) and was
+then stopped, because the clean build below reached its own detailed routing, and two top
+routers need more than the machine's 47 GB.
+
+Clean build
+-----------
+
+``make signoff`` ran in a fresh clone of commit ``14ccb85`` with an empty ``build/``. The tile
+came out exactly as the committed tile record (setup +11.5 ps, hold +8.0 ps, 3,128 um2) and
+passed sign-off (SIGNOFF PASS, 27 checks). The top routed with no violation, and the flow's
+final report then stopped::
+
+    [WARNING PSM-0020] M4 has zero resistance.
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+``layer_rc.tcl`` had called ``set_layer_rc`` with only ``-capacitance``, which sets the
+layer's resistance to 0, so every estimate of the trial runs had no wire resistance on M4 to
+M7. Commit ``58c096e`` gives the resistance again. The same clone was then brought to that
+commit with ``git pull`` and ``make signoff`` ran once more. It reused the tile, whose inputs
+had not changed, wrote its views and signed it off again (PASS), and rebuilt the top from its
+floorplan. That run took 2 h 42 min in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the top
+     - First routed top
+     - Clean build
+   * - Hold buffers after the tree (endpoints)
+     - 2,474 (684)
+     - 2,960 (705)
+   * - Global route overflow, extra iterations
+     - 0 after the iterations
+     - 0 after 8 minutes
+   * - Hold buffers after global route (endpoints)
+     - 1,537 (548)
+     - 172 (149)
+   * - Detailed route violations by pass
+     - 9,083, 1,009, ..., 0
+     - 10,385, 1,555, 1,211, 26, 1, 1, 0 (44 min)
+   * - ECO: slew repairs, hold buffers, nets rerouted
+     - 188 nets, 25, 443
+     - 6 nets, 5, 26
+
+With the real wire resistance the tree needed more hold buffers than in ``r4`` (1,903). The
+repair after global routing fell from 1,537 to 172 hold buffers with the memory taps aimed
+80 ps ahead. The ECO found setup at
++9.0 ps, hold at -0.3 ps and six slew misses on the extracted layout, and its router finished
+with no violation::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-0941] 26 nets rerouted after the repair
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of the ``eco`` variant failed on one check::
+
+    FAIL  clocks       14 of 16 items passed, 439 s
+            fail slew/func/TT: 81.897 ps (at most 60), u_feeder.row_load[0]$_SDFF_PN0_/CLK; 3 of 4761 pins over
+            fail slew/shift/TT: 81.897 ps (at most 60), u_feeder.row_load[0]$_SDFF_PN0_/CLK; 3 of 4761 pins over
+    SIGNOFF FAIL dfe_top (not signed off): 27 passed; failed: clocks; open: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - First routed top, ``eco``
+     - Clean build, ``eco``
+   * - Setup slack, func at SS (ps)
+     - +80.6
+     - +9.0
+   * - Hold slack, func at FF (ps)
+     - +5.2
+     - +5.6
+   * - Pins over the 320 ps slew limit at SS
+     - 39, worst 353.4 ps
+     - 0, worst 292.2 ps
+   * - IR drop, VDD / VSS
+     - 7.64% / 6.57%
+     - 2.35% / 1.99%
+   * - DRC markers (deck's sample of windows)
+     - 22 (V7.M7.EN.1)
+     - 0
+   * - Gate simulation, ``regs`` seed 2 from every start
+     - fails from one start
+     - passes from all four
+   * - Register clock pins over 60 ps at TT
+     - 0
+     - 3, worst 81.9 ps
+   * - Clock latency / skew at the top's flops (ps)
+     - 365 / 64
+     - 431 / 84
+   * - Cell area (um2), power at TT (mW)
+     - 4,147, 204.7
+     - 4,945, 206.2
+
+Setup at SS is now met by 9.0 ps, on a path inside the adaptation
+(``u_adapt.u_history.square[2]`` to ``delta_y[16]``), where the first routed top had 80.6 ps.
+The clock tree is about 65 ps later than before, and we did not find how much of the loss
+comes from the real wire resistance and how much from the longer tree.
+
+The three clock pins over 60 ps are feeder strobe registers on one leaf net
+(``clknet_leaf_54_clk_regs``, eleven flops over x = 54 to 172 um, 124 um of wire). The tree
+builder clusters by its own estimate, and no repair after the tree splits a clock leaf, so
+the next run needs the leaf split by location before routing.
+
+``make signoff`` stopped there, as it must, so the views and the own checks were run by hand
+in the same clone on the same files: ``make views`` (it stopped on the typical session, which
+had no Liberty list, fixed in ``e50abbb`` and run again) and ``make -j4 --keep-going
+own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on the clean build
+   * - ``vt_share.py``
+     - PASS. SLVT 9.1% in the tile and 3.2% in the top.
+   * - ``m7_tracks.py``
+     - PASS. 2,205 of 6,615 tracks reserved and free, 1,015 signal shapes on M7.
+   * - ``scan_shift.sh``
+     - PASS. Both tile chains alone, and all 21 chains of the top with its tiles.
+   * - ``fourstate.sh``
+     - PASS.
+   * - ``exception_check.py``
+     - PASS at both levels.
+   * - ``gate_sim.sh``
+     - PASS. The enable-gap run on the final netlists.
+   * - ``floorplan_check.py``
+     - FAIL with the script of the build's commit, PASS with the one of ``e50abbb``. The script
+       stopped tracing a chain after eight buffers, and hold repair put nine and ten
+       buffers between two scan flops of the reorder. It also asked for scan on the two flops
+       of the engine's ``reg_rst_n`` copy, which ``scan_swap.tcl`` keeps off the chains.
+   * - ``flat_timing.sh paths``
+     - FAIL. Row bus setup at SS misses by 35.5 ps at ``u_tile7`` and 15.6 ps at
+       ``u_tile3``. Every other group passes in func and shift, and the row bus holds by
+       +54.8 ps at FF (+1.0 ps before).
+   * - ``flat_timing.sh clock``
+     - FAIL on clock slew: 41 tree pins over 100 ps at SS, worst 155.3 ps at
+       ``clkbuf_leaf_3_sample_clk/A``, and 28 at FF. Insertion passes (latest 478.5 ps,
+       502.4 ps derated, against 595) and so does skew (85.1 ps against 100).
+   * - ``flat_timing.sh clock-tile``
+     - not run, since it follows the failed top clock check in the same target.
+
+The row bus miss is at the east column, where the last repeater drives a long M6 run to the
+tile pins (``u_feeder.row_data[281]`` reaches ``u_tile7`` at 1370.0 ps against 1334.5 ps
+required). Sign-off times the tiles by their Liberty views and meets setup there, so the
+views read these pins as faster than flat timing does, the opposite of the hold error of the
+first routed top. We did not find the cause in this session. The clock slew misses are two
+long tree nets: the sample gate's first net (``clknet_1_0_0_sample_clk``, 338 um to nine leaf
+buffers) and the branch to the reorder memories' unit buffer (``clknet_1_1_0_clk_regs``,
+167 um).
+
+What is left
+------------
+
+The top is not signed off. Sign-off fails on three register clock pins at TT, and the own
+checks fail on row bus setup in flat timing and on clock slew inside the tree. All three need
+a new run from the clock tree: the feeder's strobe leaf split by location, buffers on the two
+long clock nets, and a row bus repeater for the east column placed nearer its tiles, with
+the reason for the gap between the tile's Liberty view and flat timing found first. Each
+stands in ``signoff/pending`` with its figure.
+
+The top's rows of ``runs/signoff.csv`` were written by ``signoff run signoff/dfe_top.toml -D
+variant=eco --only size,placement,routing,power,slack,exceptions,bench,record --record`` on the
+same layout. That run also reported the pending row for the record as matching nothing, and
+the row was removed.
