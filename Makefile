@@ -93,6 +93,11 @@ tile-report: $(TILE_RESULTS)/6_final.odb
 # port gets the edge that a buffer beside the pin gives at SS (the specification's
 # clock edges).
 CLOCK_PIN_EDGE = 15
+# Each data input of a view is timed at the bound of its edge range that is worse for the
+# view's check, and carries the upper bound as max_transition (the specification's
+# interface budgets): the slow and typical views at PIN_EDGE_LIMIT, the fast one ideal.
+PIN_EDGE_LIMIT = 200
+VIEW_EDGE = VIEW_PIN_SLEW_LIMIT=$(PIN_EDGE_LIMIT) VIEW_INPUT_TRANSITION=$$(test $$corner = fast && echo 0 || echo $(PIN_EDGE_LIMIT))
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_CLOCKS = $(if $(filter 3_%,$(TILE_VIEW_SOURCE)),ideal,propagated)
 TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.spef)
@@ -100,7 +105,7 @@ TILE_VIEW_SPEF = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_fi
 tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/common/write_views.tcl
 	lef=$(TILE_RESULTS)/dfe_tile.lef; \
 	for corner in slow fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) $(VIEW_EDGE) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=$(TILE_VIEW_CLOCKS) \
 	    VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_DIR=$(TILE_RESULTS) VIEW_LEF=$$lef; \
 	  lef=; \
@@ -179,7 +184,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl flow/dfe_top/post_cts.tcl \
-		flow/dfe_top/clock_branches.tcl flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
+		flow/dfe_top/clock_branches.tcl flow/dfe_top/clock_split.tcl flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
 	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
@@ -234,7 +239,7 @@ top-tile-snapshot: $(TILE_RESULTS)/6_final.gds
 # Sign-off reads every macro at the typical corner too, so the tile gets a typical view
 # beside the two that the tile flow writes.
 top-tile-typical: $(TOP_TILE_VIEWS)/6_final.odb
-	$(TILE_ORFS) WORK_HOME=$(TOP_WORK)/tile_typical run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) \
+	corner=typical; $(TILE_ORFS) WORK_HOME=$(TOP_WORK)/tile_typical run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) $(VIEW_EDGE) \
 	  RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc \
 	  VIEW_CLOCKS=propagated VIEW_SPEF=$(TOP_TILE_VIEWS)/6_final.spef VIEW_DIR=$(TOP_TILE_VIEWS)
 
@@ -307,7 +312,7 @@ CI_TILE_VIEWS = build/ci_tile_views
 ci-tile-views: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=3_3_place_gp
 	mkdir -p $(CI_TILE_VIEWS)
-	$(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) RUN_LOG_NAME_STEM=views_typical \
+	corner=typical; $(TILE_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) $(VIEW_EDGE) RUN_LOG_NAME_STEM=views_typical \
 	  CORNERS=typical VIEW_DB=$< VIEW_SDC=constraints/dfe_tile_func.sdc VIEW_CLOCKS=ideal \
 	  VIEW_SPEF= VIEW_DIR=$(abspath $(CI_TILE_VIEWS))
 	cp $(addprefix $(TILE_RESULTS)/,dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib) $(CI_TILE_VIEWS)/
@@ -340,7 +345,7 @@ views: tile-handoff top-eco
 	  dfe_tile_typical.lib 6_final.v 6_final.spef) $(VIEWS)/dfe_tile/
 	lef=$(abspath $(VIEWS))/dfe_top/dfe_top.lef; \
 	for corner in slow fast typical; do \
-	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) \
+	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/write_views.tcl VIEW_CLOCK_TRANSITION=$(CLOCK_PIN_EDGE) $(VIEW_EDGE) \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_SNAPSHOT))/dfe_tile_typical.lib $$(MEMORY_LIBS)' \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb \
 	    VIEW_SDC=constraints/dfe_top_func.sdc VIEW_CLOCKS=propagated VIEW_SPEF=$(abspath $(TOP_FINAL))/6_final.spef \

@@ -486,8 +486,13 @@ the fast model would get the slow clock-to-output and hide hold misses at the le
 The session reads a copy of the functional SDC without ``set_driving_cell``, since the clock
 port's driver would be counted into each arc (about 25 ps). Without a driver the clock port
 would see an ideal edge, so each clock port is given a 15 ps input transition, the edge that
-a buffer beside the pin gives at SS. The top's Liberty is written with each tile as a Liberty
-model, from the copy of the tile's views that the top was built against.
+a buffer beside the pin gives at SS. The model gives each input's setup and hold as one
+number, taken at the edge of the input in that session, so the slow and typical views are
+written with a 200 ps edge at every data input and the fast view with an ideal one, the bound
+that is worse for each check. Each data input carries ``max_transition : 200``, the edge that
+the level above must keep to (the specification, section Data edges at the tile pins). The
+top's Liberty is written with each tile as a Liberty model, from the copy of the tile's views
+that the top was built against.
 
 The SDCs take the reference of their port budgets from ``at_mean_arrival``, a procedure of the
 ``signoff`` command, which they source from its installation. The SDC that the flow writes

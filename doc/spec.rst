@@ -591,12 +591,34 @@ flat arrival at SS and 4 ps at FF.
 Every other clock pin at both levels must see at most 100 ps at SS, a tenth of the period
 (``set_max_transition -clock_path 100`` in each SDC). A gate or buffer with that edge at its
 input adds about 20 ps over a sharp one, and a branch with such an edge stays within the
-100 ps skew budget.
+100 ps skew budget. The placement estimate of a clock wire reads low against the routed one,
+so after the tree is built no clock net may spread its sinks over more than 80 um (half
+perimeter of sinks and driver): its driver is copied, and each group of sinks within 60 um
+gets a copy fed from the driver's own input, which keeps the number of buffers on every path.
+The first clean build's longest clock nets spread over 214 um (the sample gate's first level)
+and 121 um (a feeder strobe leaf), and gave 155 ps at SS and 82 ps at TT there.
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than
 the views did, which is why the row strobes held by only 1.0 ps flat with more margin in the
 hierarchical run.
+
+Data edges at the tile pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data input of a tile must see at most 200 ps at SS. The tile's timing views give each
+input's setup and hold as one number, taken at the edge that the input had when the view was
+written, so each view is written at the bound that is worse for its check: the slow and typical
+views at 200 ps, the fast view with an ideal edge. The views carry the bound as
+``max_transition`` on each data input, which makes the top's repair and sign-off's slew check
+hold it. The bound is a fifth of the period.
+
+The first clean build wrote the views with an ideal edge at every input, while the top brought
+up to 620 ps to some tile pins (238 ps at the row bus pins of the east column). Flat timing
+then read the row bus 68 ps slower than sign-off did through the views (setup -35.5 ps flat
+against +33.5 ps through the views at ``u_tile7``), since the tile's input buffer and hold
+buffers are slower behind a slow edge. Written at 200 ps, the slow view's setup at that pin
+rises from -14.5 ps to +32.0 ps.
 
 Every tile flop is clocked through one integrated clock gate at the tile's root, enabled by
 ``enable`` and forced on during reset and scan shift. The enable register at the top is
@@ -621,7 +643,8 @@ neighbouring blocks are clocked by the same balanced chip clock.
    * - register port (south)
      - 4.5 ns each way
    * - tile inputs
-     - at most 0.55 ns after the mean clock at the tile's registers
+     - at most 0.55 ns after the mean clock at the tile's registers, with an edge of at most
+       200 ps at SS
    * - tile outputs
      - at most 0.25 ns after it, from a register through one buffer
    * - SLVT cells

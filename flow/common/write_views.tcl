@@ -45,6 +45,27 @@ if {[env_var_exists_and_non_empty VIEW_SPEF]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model gives each input's setup and hold as one number, taken at the edge
+# that the input has in this session. Without a driving cell that edge is ideal, and the
+# first clean build's top brought up to 620 ps to the tile's inputs, where flat timing then
+# read the row bus 68 ps slower than the view did. Each view is therefore written at the
+# bound of the edge range that is worse for its check (the slowest edge that the top may
+# deliver for the slow and typical views, an ideal one for the fast view), and its inputs
+# carry that bound as max_transition, so that the top's repair and sign-off keep to it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] {}]
+foreach clock_port $clock_ports {
+  set data_inputs [lsearch -all -inline -not -exact $data_inputs $clock_port]
+}
+if {[env_var_exists_and_non_empty VIEW_INPUT_TRANSITION]} {
+  set_input_transition $::env(VIEW_INPUT_TRANSITION) [get_ports $data_inputs]
+}
+
 # Without a driving cell the clock port would see an ideal edge, and the tile's latency
 # depends on it, so the port gets the edge that the level above delivers.
 foreach clock [all_clocks] {
@@ -58,6 +79,39 @@ report_worst_slack -min -digits 1
 
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+
+# the edge bound on every data input of the view
+if {[env_var_exists_and_non_empty VIEW_PIN_SLEW_LIMIT]} {
+  set liberty $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+  set channel [open $liberty]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set written {}
+  set pin ""
+  set limited 0
+  set limited_pins {}
+  foreach line $lines {
+    lappend written $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      # a bus group's own direction comes ahead of its pins; supply pins are not inputs
+      set pin ""
+    } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin in $data_inputs} {
+      lappend written "${indent}max_transition : $::env(VIEW_PIN_SLEW_LIMIT);"
+      lappend limited_pins $pin
+      incr limited
+    }
+  }
+  if {$limited != [llength $data_inputs]} {
+    set missing [lmap pin $data_inputs {expr {$pin in $limited_pins ? [continue] : $pin}}]
+    error "write_views: max_transition on $limited pins, but the block has [llength $data_inputs] data inputs (not found: $missing)"
+  }
+  set channel [open $liberty w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  puts "write_views: $limited data inputs limited to $::env(VIEW_PIN_SLEW_LIMIT) ps"
+}
 if {[env_var_exists_and_non_empty VIEW_LEF]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

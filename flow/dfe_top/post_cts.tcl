@@ -181,6 +181,7 @@ foreach branch $branches {
 }
 
 source [file join [file dirname [info script]] clock_branches.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 estimate_parasitics -placement
 set leaf_sum 0.0

@@ -1,0 +1,155 @@
+# Long clock nets split by location, after the tree and its branches
+#
+# The first clean build left clock nets whose sinks spread over up to 214 um on one
+# driver (the sample gate's first level, the feeder's strobe leaf at 121 um, the
+# reorder memories' branch at 167 um). Routed, they gave up to 155 ps of slew at SS
+# against the 100 ps clock path limit, and 82 ps at TT on three register clock pins
+# against sign-off's 60, while the placement estimate read them inside both. The
+# driver of each such net is cloned here: its sinks are cut into groups along the
+# longer axis until a group spans at most split_span, the group nearest the driver
+# stays on it, and each other group gets a copy of the driver, fed from the driver's
+# own input net and placed halfway between the driver and the group's centre. The
+# number of buffers from the root to every sink stays the same, so the tree's
+# balance moves only by the wire. Where all the sinks lie close together but far from the
+# driver (the clock port's buffer and the tree's root), a repeater halfway takes the wire.
+
+set split_limit [ord::microns_to_dbu 80.0]
+set split_span [ord::microns_to_dbu 60.0]
+
+proc span_of {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# sinks as {x y iterm}, cut in halves along the longer axis until each group is short
+proc sink_groups {sinks span} {
+  if {[llength $sinks] < 2 || [span_of $sinks] <= $span} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [sink_groups [lrange $sorted $half end] $span]]
+}
+
+proc split_clock_nets {limit span pass} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    if {[span_of [concat $sinks [list [list $driver_x $driver_y]]]] <= $limit} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set groups [sink_groups $sinks $span]
+    if {[llength $groups] == 1} {
+      # sinks close together but far from the driver: a repeater halfway, on every sink
+      set centre_x [expr {([tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]] \
+        + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]) / 2}]
+      set centre_y [expr {([tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] \
+        + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]) / 2}]
+      set name clkbuf_repeat${pass}_[$driver getName]
+      set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+      if {$repeater eq "NULL"} {
+        utl::error FLW 941 "clock split: cannot create $name"
+      }
+      $repeater setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+      $repeater setPlacementStatus PLACED
+      set repeated_net [odb::dbNet_create $block clknet_repeat${pass}_[$driver getName]]
+      $repeated_net setSigType CLOCK
+      foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $repeated_net
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeated_net
+      utl::info FLW 942 [format "%s: %d sinks %.1f um from the driver, a repeater" [$net getName] \
+        [llength $sinks] [ord::dbu_to_microns [span_of [concat $sinks [list [list $driver_x $driver_y]]]]]]
+      incr split
+      continue
+    }
+    # the group nearest the driver keeps it
+    set kept -1
+    set kept_distance 1e12
+    set index 0
+    foreach group $groups {
+      foreach sink $group {
+        set distance [expr {abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y)}]
+        if {$distance < $kept_distance} {
+          set kept $index
+          set kept_distance $distance
+        }
+      }
+      incr index
+    }
+    set index 0
+    foreach group $groups {
+      if {$index != $kept} {
+        set centre_x [expr {([tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 0}]] \
+          + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 0}]]) / 2}]
+        set centre_y [expr {([tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]] \
+          + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]]) / 2}]
+        set name clkbuf_split${pass}_${index}_[$driver getName]
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        if {$clone eq "NULL"} {
+          utl::error FLW 940 "clock split: cannot create $name"
+        }
+        $clone setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block clknet_split${pass}_${index}_[$driver getName]]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm Y] connect $clone_net
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        incr split
+      }
+      incr index
+    }
+    utl::info FLW 938 [format "%s: %d sinks over %.1f um, %d groups" [$net getName] \
+      [llength $sinks] [ord::dbu_to_microns [span_of [concat $sinks [list [list $driver_x $driver_y]]]]] \
+      [llength $groups]]
+  }
+  return $split
+}
+
+# A parent net grows by half a child's span, so further passes take what the last one made
+# long, up the tree, until none is left (four passes on the first clean build's tree).
+for {set pass 1} {1} {incr pass} {
+  set count [split_clock_nets $split_limit $split_span $pass]
+  utl::info FLW 939 "clock split pass $pass: $count new buffers"
+  if {$count == 0} {
+    break
+  }
+  if {$pass == 8} {
+    utl::error FLW 943 "clock split: long clock nets are left after eight passes"
+  }
+}
+global_connect
