@@ -13,8 +13,8 @@
 # balance moves only by the wire. Where all the sinks lie close together but far from the
 # driver (the clock port's buffer and the tree's root), a repeater halfway takes the wire.
 
-set split_limit [ord::microns_to_dbu 80.0]
-set split_span [ord::microns_to_dbu 60.0]
+set ::split_limit [ord::microns_to_dbu 80.0]
+set ::split_span [ord::microns_to_dbu 60.0]
 
 proc span_of {points} {
   set xs [lmap point $points {lindex $point 0}]
@@ -40,6 +40,7 @@ proc sink_groups {sinks span} {
 }
 
 proc split_clock_nets {limit span pass} {
+  set round $::clock_split_round
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
@@ -71,14 +72,14 @@ proc split_clock_nets {limit span pass} {
         + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]) / 2}]
       set centre_y [expr {([tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] \
         + [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]) / 2}]
-      set name clkbuf_repeat${pass}_[$driver getName]
+      set name clkbuf_repeat${round}${pass}_[$driver getName]
       set repeater [odb::dbInst_create $block [$driver getMaster] $name]
       if {$repeater eq "NULL"} {
         utl::error FLW 941 "clock split: cannot create $name"
       }
       $repeater setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
       $repeater setPlacementStatus PLACED
-      set repeated_net [odb::dbNet_create $block clknet_repeat${pass}_[$driver getName]]
+      set repeated_net [odb::dbNet_create $block clknet_repeat${round}${pass}_[$driver getName]]
       $repeated_net setSigType CLOCK
       foreach sink $sinks {
         set iterm [lindex $sink 2]
@@ -113,14 +114,14 @@ proc split_clock_nets {limit span pass} {
           + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 0}]]) / 2}]
         set centre_y [expr {([tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]] \
           + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]]) / 2}]
-        set name clkbuf_split${pass}_${index}_[$driver getName]
+        set name clkbuf_split${round}${pass}_${index}_[$driver getName]
         set clone [odb::dbInst_create $block [$driver getMaster] $name]
         if {$clone eq "NULL"} {
           utl::error FLW 940 "clock split: cannot create $name"
         }
         $clone setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
         $clone setPlacementStatus PLACED
-        set clone_net [odb::dbNet_create $block clknet_split${pass}_${index}_[$driver getName]]
+        set clone_net [odb::dbNet_create $block clknet_split${round}${pass}_${index}_[$driver getName]]
         $clone_net setSigType CLOCK
         [$clone findITerm A] connect $input_net
         [$clone findITerm Y] connect $clone_net
@@ -141,15 +142,20 @@ proc split_clock_nets {limit span pass} {
 }
 
 # A parent net grows by half a child's span, so further passes take what the last one made
-# long, up the tree, until none is left (four passes on the first clean build's tree).
-for {set pass 1} {1} {incr pass} {
-  set count [split_clock_nets $split_limit $split_span $pass]
-  utl::info FLW 939 "clock split pass $pass: $count new buffers"
-  if {$count == 0} {
-    break
+# long, up the tree, until none is left (four passes on the first clean build's tree). The
+# hook calls this once on the builder's tree, before the memory taps and the tile pins are
+# balanced against it, and once more at the end for the branches that it added itself.
+proc split_long_clock_nets {round} {
+  set ::clock_split_round $round
+  for {set pass 1} {1} {incr pass} {
+    set count [split_clock_nets $::split_limit $::split_span $pass]
+    utl::info FLW 939 "clock split round $round pass $pass: $count new buffers"
+    if {$count == 0} {
+      break
+    }
+    if {$pass == 8} {
+      utl::error FLW 943 "clock split: long clock nets are left after eight passes"
+    }
   }
-  if {$pass == 8} {
-    utl::error FLW 943 "clock split: long clock nets are left after eight passes"
-  }
+  global_connect
 }
-global_connect

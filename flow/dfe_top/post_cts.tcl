@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common clock_wires.tcl]
 estimate_parasitics -placement
 repair_design_helper
+source [file join [file dirname [info script]] clock_split.tcl]
+split_long_clock_nets 1
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -181,7 +183,7 @@ foreach branch $branches {
 }
 
 source [file join [file dirname [info script]] clock_branches.tcl]
-source [file join [file dirname [info script]] clock_split.tcl]
+split_long_clock_nets 2
 
 estimate_parasitics -placement
 set leaf_sum 0.0
