@@ -86,21 +86,43 @@ foreach inst [$block getInsts] {
 stitch_scan_chains [dict get $domains clk] 16 4
 stitch_scan_chains [dict get $domains reg_clk] 20 1
 
-# Where a chain ends on a first stage, that flop and the one before it trade places.
+# No chain may end on a first stage. Where one does, the flop nearest the chain's end that is
+# not a first stage moves to the end. Trading the last two places is not enough: the first
+# clean build at fb67fd1 ended chain 18 on the engine's reset synchronizer, whose predecessor
+# was the request synchronizer's first stage, and sign-off's crossings check failed on it.
+proc chain_from_end {scan_out} {
+  set chain {}
+  lassign [source_of [$scan_out getNet]] kind inst
+  while {$kind eq "inst"} {
+    lappend chain $inst
+    lassign [source_of [[$inst findITerm SI] getNet]] kind inst
+  }
+  return $chain
+}
+
 for {set chain 16} {$chain <= 20} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set last_net [$scan_out getNet]
-  lassign [source_of $last_net] kind last
+  set flops [chain_from_end $scan_out]
+  set last [lindex $flops 0]
   if {![first_stage $last]} {
     continue
   }
-  set last_in [[$last findITerm SI] getNet]
-  lassign [source_of $last_in] kind previous
-  set previous_in [[$previous findITerm SI] getNet]
-  [$last findITerm SI] connect $previous_in
-  [$previous findITerm SI] connect $last_net
-  $scan_out connect $last_in
-  puts "scan_chains: chain $chain now ends on [$previous getName], not on [$last getName]"
+  set index 1
+  while {$index < [llength $flops] && [first_stage [lindex $flops $index]]} {
+    incr index
+  }
+  if {$index >= [llength $flops]} {
+    error "scan_chains: chain $chain holds only first stages"
+  }
+  # take the flop out where it is, then hang it after the last one
+  set moved [lindex $flops $index]
+  set successor [lindex $flops [expr {$index - 1}]]
+  set moved_in [[$moved findITerm SI] getNet]
+  set moved_out [[$moved findITerm QN] getNet]
+  [$successor findITerm SI] connect $moved_in
+  [$moved findITerm SI] connect [$scan_out getNet]
+  $scan_out connect $moved_out
+  puts "scan_chains: chain $chain now ends on [$moved getName], not on [$last getName] ($index first stages at its end)"
 }
 
 # supplies of the cells that placement added
