@@ -592,11 +592,14 @@ Every other clock pin at both levels must see at most 100 ps at SS, a tenth of t
 (``set_max_transition -clock_path 100`` in each SDC). A gate or buffer with that edge at its
 input adds about 20 ps over a sharp one, and a branch with such an edge stays within the
 100 ps skew budget. The placement estimate of a clock wire reads low against the routed one,
-so after the tree is built no clock net may spread its sinks over more than 80 um (half
-perimeter of sinks and driver): its driver is copied, and each group of sinks within 60 um
+so after the tree is built no clock net may spread its sinks over more than 60 um (half
+perimeter of sinks and driver): its driver is copied, and each group of sinks within 40 um
 gets a copy fed from the driver's own input, which keeps the number of buffers on every path.
-The first clean build's longest clock nets spread over 214 um (the sample gate's first level)
-and 121 um (a feeder strobe leaf), and gave 155 ps at SS and 82 ps at TT there.
+A clock gate that ends up driving several copies gets a tree buffer beside it. The first
+clean build's longest clock nets spread over 214 um (the sample gate's first level) and
+121 um (a feeder strobe leaf), and gave 155 ps at SS and 82 ps at TT there. Split at 80 and
+60 um, the second clean build still had a net of twelve leaf buffers over 75 um at 133 ps and
+the sample gate driving five copies at 165 ps, both at SS.
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

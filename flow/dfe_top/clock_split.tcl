@@ -1,5 +1,9 @@
 # Long clock nets split by location, after the tree and its branches
 #
+# Limits: a net's sinks and driver within 60 um, groups of 40 um. The second clean build
+# (fb67fd1) split at 80 and 60 um and still had 12 leaf buffers over 75 um on one net at
+# 133 ps, and a clock gate driving five copies at 165 ps.
+#
 # The first clean build left clock nets whose sinks spread over up to 214 um on one
 # driver (the sample gate's first level, the feeder's strobe leaf at 121 um, the
 # reorder memories' branch at 167 um). Routed, they gave up to 155 ps of slew at SS
@@ -13,8 +17,8 @@
 # balance moves only by the wire. Where all the sinks lie close together but far from the
 # driver (the clock port's buffer and the tree's root), a repeater halfway takes the wire.
 
-set ::split_limit [ord::microns_to_dbu 80.0]
-set ::split_span [ord::microns_to_dbu 60.0]
+set ::split_limit [ord::microns_to_dbu 60.0]
+set ::split_span [ord::microns_to_dbu 40.0]
 
 proc span_of {points} {
   set xs [lmap point $points {lindex $point 0}]
@@ -65,6 +69,19 @@ proc split_clock_nets {limit span pass} {
       continue
     }
     set input_net [[$driver findITerm A] getNet]
+    # After the gated branches are balanced, the buffer behind a clock gate is not copied
+    # again, since its copies would hang on the gate and ask for another stage.
+    if {$round > 1} {
+      set behind_gate 0
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set behind_gate 1
+        }
+      }
+      if {$behind_gate} {
+        continue
+      }
+    }
     set groups [sink_groups $sinks $span]
     if {[llength $groups] == 1} {
       # sinks close together but far from the driver: a repeater halfway, on every sink
@@ -156,6 +173,37 @@ proc split_long_clock_nets {round} {
     if {$pass == 8} {
       utl::error FLW 943 "clock split: long clock nets are left after eight passes"
     }
+  }
+  # A clock gate is a weak driver (ICGx2): where copies now hang on its output, a tree
+  # buffer beside it takes them all.
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] <= 2} {
+      continue
+    }
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    set name clkbuf_gate${round}_[string map {. _ \\ {} [ _ ] _} [$gate getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 944 "clock split: cannot create $name"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block clknet_gate${round}_[string map {. _ \\ {} [ _ ] _} [$gate getName]]]
+    $buffered setSigType CLOCK
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    utl::info FLW 945 "[$gate getName]: a buffer for its [llength [$buffered getITerms]] loads"
   }
   global_connect
 }
