@@ -520,9 +520,11 @@ Limits of the views
   blocks also break are not judged. ASAP7 has no antenna rules.
 - The SPEF is a single extraction for all corners. The SDCs need the ``signoff`` command on the
   path for ``at_mean_arrival``.
-- The views time each tile through its Liberty. Flat timing across the tile edge, the
-  project's own script, finds the row bus 35.5 ps short of setup at SS at the east tiles,
-  where sign-off with the tiles' Liberty views meets it, so the views are optimistic there.
+- The tile's Liberty gives each input one setup and one hold number, valid for edges from
+  ideal to 200 ps. A slower edge at a tile input is outside the view, and sign-off's slew
+  check flags it through the pin's ``max_transition``. In the clean build at ``fb67fd1`` flat
+  timing across the tile edge met every group (row bus setup +46.0 ps at SS), where the
+  views written with an ideal edge had read the row bus 68 ps faster than flat timing.
 - The top's Liberty assumes a 15 ps edge at ``clk``. How the top's latency moves with a slower
   edge from the chip is not measured. For the tile alone, the specification's section Clock
   edges gives it.

@@ -191,6 +191,44 @@ decided something have a record of their own.
      - 0
      - 4,945
      - Top closure
+   * - ``dfe_top`` rC, views at the 200 ps edge bound, long clock nets split (from the
+       ``58c096e`` placement)
+     - detailed route, stopped in the first pass
+     - +10.6 (global route)
+     - 0
+     - +5.2 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - Top closure
+   * - clean build at ``fb67fd1``: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - clean build at ``fb67fd1``: ``dfe_top`` eco
+     - GDS, sign-off FAIL (crossings; clocks and record on stale rows)
+     - +28.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 4,600
+     - Top closure
+   * - ``dfe_top`` rD, split at 60 um, buffer behind the sample gate (from the ``fb67fd1``
+       placement)
+     - clock tree, stopped
+     - +8.8 (after the tree)
+     - not recorded
+     - +7.4 (after the tree)
+     - not routed
+     - not routed
+     - not recorded
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

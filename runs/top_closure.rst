@@ -11,7 +11,7 @@ against its own tile.
 .. image:: dfe_top_route.png
    :width: 700
 
-The picture is the clean build's ``eco`` layout, with cells and memories in grey, M6 in blue,
+The picture is the ``eco`` layout of the clean build at ``fb67fd1``, with cells and memories in grey, M6 in blue,
 M7 in red and the clock tree in yellow.
 
 Register port after both resets
@@ -303,17 +303,169 @@ long tree nets: the sample gate's first net (``clknet_1_0_0_sample_clk``, 338 um
 buffers) and the branch to the reorder memories' unit buffer (``clknet_1_1_0_clk_regs``,
 167 um).
 
+Second clean build
+------------------
+
+Two causes were found from the first clean build's reports.
+
+Why the views read the row bus faster than flat timing. ``write_timing_model`` gives each
+input of the tile one setup and one hold number, with no table over the input edge, and
+takes it at the edge that the input has in the session that writes the view. The views were
+written without a driving cell, so every data input had an ideal edge, while the top brought
+238 ps to ``u_tile7/row_data[281]`` at SS and up to 620 ps to other tile pins (read on the
+``eco`` layout with sign-off's SS extraction). Behind a slow edge the tile's input buffer and
+its hold buffers are slower. Flat timing puts 169.1 ps from that pin to the flop's D and
+139.1 ps of clock from the tile's clock pin to the flop, which is a setup of +53.8 ps at the
+pin; the slow view had -14.5 ps. The 68.3 ps between them is the gap between sign-off
+(+33.5 ps) and flat timing (-35.5 ps). The views are now written at the bound of the edge
+range that is worse for each check (200 ps for the slow and typical views, an ideal edge for
+the fast view) and carry ``max_transition : 200`` on each data input, so that the top's
+repair keeps the tile pins within it and sign-off's slew check reads it. Written from the
+same tile database at 200 ps, the slow view's setup at ``row_data[281]`` is +32.0 ps (fall)
+and its hold in the fast view is unchanged. The first repair of the top with these views
+found 312 nets over the bound and added 571 buffers.
+
+Why the clock tree was slow. The tree builder had left nets whose sinks spread over up to
+214 um on one driver (the sample gate's first level) and a feeder strobe leaf of eleven flops
+over 121 um, and the flow's estimate of clock wires (the M5 values) read them inside the
+limits. ``flow/dfe_top/clock_split.tcl`` now copies the driver of every clock net whose sinks
+and driver spread over 80 um: the sinks are cut into groups of at most 60 um, and each group
+but the driver's own gets a copy of the driver, fed from the same input net, halfway between
+the driver and the group. Where all sinks lie close together far from the driver, a repeater
+goes halfway instead. It runs once on the builder's tree, before the memory taps and the
+tile pin balance are chosen, and once more at the end for the branches that the hook adds.
+A first trial that ran it only at the end left the tile clock pins 53 ps apart instead of
+13 ps.
+
+The trial ``rC`` took the first clean build's placed top through the new tree and global
+route with the new views. Read with the platform's clock wire resistance (51 ohm/um, higher
+than the routed tree), 138 clock pins were over 70 ps after the tree against 178 on the first
+clean build's tree, and no clock net spread over 83 um against 214 um. Global routing had
+no overflow, and its repair met setup (+10.6 ps with a 10 ps margin; the row bus to
+``u_tile2`` and ``u_tile3`` started at -85.8 ps) and hold (+5.2 ps). Its detailed route was
+stopped in the first pass, when the clean build below reached its own.
+
+Clean build at ``fb67fd1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of commit ``fb67fd1`` with an empty ``build/``
+(2 h 43 min to the top's sign-off). The tile again gave SIGNOFF PASS (27 checks). The top
+routed with no violation (10,523 violations in the first pass, 0 after 21 passes), and its
+ECO found setup at +25.5 ps and hold at -3.9 ps on the extracted layout::
+
+    [INFO RSZ-0034] Found 17 slew violations.
+    [INFO RSZ-0038] Inserted 17 buffers in 17 nets.
+    [INFO RSZ-0046] Found 8 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    [INFO FLW-0941] 58 nets rerouted after the repair
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of the top failed on three checks::
+
+    FAIL  crossings    8 of 9 items passed, 68 s
+            fail synchroniser/u_ctrl.u_port.request_level: ... stage 1 of 2 (u_ctrl.u_request_sync.stage1)
+            must feed one flip-flop of its own clock and nothing else, and feeds scan_out[18], ...
+    FAIL  clocks       16 of 18 items passed, 328 s
+            fail pending/slew/func/TT: nothing fails under the pending row dfe_top:clocks:slew/func/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row dfe_top:clocks:slew/shift/TT: remove the row
+    FAIL  record       18 of 20 items passed, 0 s
+            fail cell_area_um2: 4599.5, recorded as 4944.5 (within 98.9)
+            fail wire_length_um: 6.6879e+05, recorded as 6.967e+05 (within 1.39e+04)
+    SIGNOFF FAIL dfe_top (not signed off): 26 passed; failed: crossings, clocks, record; ...
+
+The clock failures are the two pending rows, whose misses are gone: the register clock pins
+now see at most 43.9 ps at TT against 60. The record failure is the smaller layout, whose
+figures were recorded from this run in ``49f93ac``. The crossing failure is real: chain 18
+ended on the engine's reset synchronizer, ``scan_chains.tcl`` traded it with the flop before
+it, and that flop was the request synchronizer's first stage. The script now moves the
+nearest flop that is no first stage to the chain's end (``e5b099c``); on this run's placed
+top it moved ``u_register_reset_to_engine.stage2`` there, past two first stages, and a second
+pass found nothing to move. The project's ``floorplan_check.py`` failed on the same chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Clean build at ``58c096e``
+     - Clean build at ``fb67fd1``
+   * - Setup slack, func at SS (ps)
+     - +9.0
+     - +28.1
+   * - Hold slack, func at FF (ps)
+     - +5.6
+     - +4.7
+   * - Worst slew at SS against its limit
+     - 292.2 ps against 320
+     - 184.7 ps at ``u_tile2/row_data[374]`` against the views' 200
+   * - Register clock pins over 60 ps at TT
+     - 3, worst 81.9 ps
+     - 0, worst 43.9 ps
+   * - IR drop, VDD / VSS
+     - 2.35% / 1.99%
+     - 2.07% / 2.00%
+   * - Clock latency / skew / port skew (ps)
+     - 431 / 84 / not recorded
+     - 434 / 83 / 45.4 against 50
+   * - Hold buffers after the tree, after global route
+     - 2,960, 172
+     - 3,184, 318
+   * - Cell area (um2), power at TT (mW)
+     - 4,945, 206.2
+     - 4,600, 206.1
+
+The own checks ran by hand in the same clone (``make -j4 --keep-going own-checks``):
+``vt_share.py``, ``m7_tracks.py``, both scan shift runs, ``fourstate.sh``,
+``exception_check.py`` at both levels and ``gate_sim.sh`` pass, ``floorplan_check.py`` fails
+on chain 18 as above, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, worst slack (ps)
+     - Clean build at ``58c096e``
+     - Clean build at ``fb67fd1``
+   * - row bus, setup at SS
+     - -35.5 (``u_tile7``)
+     - +46.0 (``u_tile3``)
+   * - row bus, hold at FF
+     - +54.8
+     - +49.2
+   * - tap bus, setup at SS / hold at FF
+     - +103.3 / not recorded
+     - +108.1 / +56.7
+   * - soft return, hold at FF
+     - not recorded
+     - +8.8
+   * - scan in across the tile edge, hold at FF (shift)
+     - not recorded
+     - +35.0
+   * - clock tree pins over 100 ps at SS
+     - 41, worst 155.3 ps
+     - 20, worst 165.7 ps
+   * - latest clock insertion, skew (ps)
+     - 478.5, 85.1
+     - 492.3, 85.1
+
+``flat_timing.sh paths`` passes in func and shift at both corners. The clock check still
+fails on two nets: the sample gate (an ``ICGx2``) now drove five copies of its first buffer
+over 64 um (165 ps at its output), and a net of twelve leaf buffers over 75 um, under the
+80 um limit, reached 133 ps. ``cc0121d`` splits at 60 um into groups of 40 um and puts a tree
+buffer behind a clock gate that drives several copies. On this run's placement, read with
+the platform's clock wire resistance, that tree has 61 pins over 70 ps against 138 for the
+``fb67fd1`` tree, worst 118 ps against 227, with the tile clock pins within 16 ps of each
+other and setup and hold at +8.8 and +7.4 ps after the tree's repair (trial ``rD``, stopped
+after the tree).
+
 What is left
 ------------
 
-The top is not signed off. Sign-off fails on three register clock pins at TT, and the own
-checks fail on row bus setup in flat timing and on clock slew inside the tree. All three need
-a new run from the clock tree: the feeder's strobe leaf split by location, buffers on the two
-long clock nets, and a row bus repeater for the east column placed nearer its tiles, with
-the reason for the gap between the tile's Liberty view and flat timing found first. Each
-stands in ``signoff/pending`` with its figure.
+``make signoff`` of ``cc0121d``, with the scan chain fix and the new clock split, runs in a
+clone made fresh at ``49f93ac`` and brought to ``cc0121d`` with ``git pull`` while its tile was
+in detailed routing, before any step of the top. The commits between change only the top's
+clock split hook and the specification. Its results go into this record. Until it gives SIGNOFF PASS at both levels and
+every own script passes, the top is not signed off. ``signoff/pending`` holds the own clock
+slew row with the ``fb67fd1`` figures.
 
 The top's rows of ``runs/signoff.csv`` were written by ``signoff run signoff/dfe_top.toml -D
 variant=eco --only size,placement,routing,power,slack,exceptions,bench,record --record`` on the
-same layout. That run also reported the pending row for the record as matching nothing, and
-the row was removed.
+``fb67fd1`` layout.
