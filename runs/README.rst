@@ -229,6 +229,24 @@ decided something have a record of their own.
      - not routed
      - not recorded
      - Top closure
+   * - build at ``cc0121d`` (clone of ``49f93ac`` pulled before the top): ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - build at ``cc0121d``: ``dfe_top`` eco
+     - GDS, sign-off FAIL (electrical, slack)
+     - +16.2
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 4,607
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

@@ -11,7 +11,7 @@ against its own tile.
 .. image:: dfe_top_route.png
    :width: 700
 
-The picture is the ``eco`` layout of the clean build at ``fb67fd1``, with cells and memories in grey, M6 in blue,
+The picture is the ``eco`` layout of the build at ``cc0121d``, with cells and memories in grey, M6 in blue,
 M7 in red and the clock tree in yellow.
 
 Register port after both resets
@@ -456,16 +456,102 @@ the platform's clock wire resistance, that tree has 61 pins over 70 ps against 1
 other and setup and hold at +8.8 and +7.4 ps after the tree's repair (trial ``rD``, stopped
 after the tree).
 
+Build at ``cc0121d``
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a clone made fresh at ``49f93ac`` with an empty ``build/``, brought to
+``cc0121d`` with ``git pull`` while its tile was in detailed routing, before any step of the
+top. The commits between change only the top's clock split hook and the specification. It
+took 2 h 38 min to the top's sign-off. The tile gave SIGNOFF PASS (27 checks) again. The
+top's chain 18 now ends on ``u_register_reset_to_engine.stage2``, and the tree's hook put a
+buffer behind the sample gate::
+
+    scan_chains: chain 18 now ends on u_register_reset_to_engine.stage2$_DFF_P_, not on u_ctrl.u_request_sync.stage1$_DFF_P_ (2 first stages at its end)
+    [INFO FLW-0945] u_sample_gate.u_icg: a buffer for its 11 loads
+
+After the tree 2,805 hold buffers went in, and 475 after global routing (no overflow). The
+router finished with no violation (9,879 in the first pass, 0 after eight). The ECO found
+setup at +16.0 ps and hold at -1.9 ps on the extracted layout, added 27 buffers for slew and
+13 for hold, and rerouted 86 nets with no violation. Sign-off of the top failed on two checks::
+
+    FAIL  electrical   7 of 13 items passed, 115 s
+            fail slew/func/SS: 2 pins over; worst u_tile2/row_data[375] 0.2816 ns (at most 0.2), u_tile2/row_data[372] 0.2454 ns (at most 0.2)
+            fail slew/func/FF: 12 pins over; worst u_tile2/row_data[375] 0.2195 ns (at most 0.2), sample_data[220]$_DFF_P_/SE 0.326 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed, 116 s
+            fail hold/func/FF: -0.000334 ns (at least 0), u_adapt.u_history.square[10]$_DFF_P_/QN to sample_data[153]$_DFF_P_/SI; 1 of 14481 endpoints miss
+    SIGNOFF FAIL dfe_top (not signed off): 27 passed; failed: slack, electrical; ...
+
+Crossings and clocks pass. The ECO's log shows why the three misses came through it. Before
+its repair it read ``u_tile2/row_data[375]`` at 213.8 ps and the scan enable pins of the
+sample registers up to 325.8 ps, and it then repaired with::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The nets that the repair builds have no parasitics in its session, so it places and sizes
+its buffers without their wires, and judges them met. After routing, ``row_data[375]`` read
+281.6 ps, worse than before. The fix belongs in ``flow/dfe_top/eco.tcl``: give the repaired
+nets an estimate (the global-route estimate after the incremental route) and check the
+result again before the detailed route. It was not made in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build at ``fb67fd1``
+     - Build at ``cc0121d``
+   * - Setup slack, func at SS (ps)
+     - +28.1
+     - +16.2
+   * - Hold slack, func at FF (ps)
+     - +4.7
+     - -0.3 (one scan endpoint)
+   * - Pins over their slew limit at SS / FF
+     - 0 / 0
+     - 2 / 12 (tile pins over 200 ps, scan enable pins over 320 ps)
+   * - Register clock pins over 60 ps at TT
+     - 0, worst 43.9 ps
+     - 0, worst 45.6 ps
+   * - IR drop, VDD / VSS
+     - 2.07% / 2.00%
+     - 2.20% / 1.98%
+   * - Clock latency / skew / port skew (ps)
+     - 434 / 83 / 45.4
+     - 444 / 84 / 29.6
+   * - Cell area (um2), power at TT (mW)
+     - 4,600, 206.1
+     - 4,607, 206.6
+   * - Clock tree pins over 100 ps at SS (own check)
+     - 20, worst 165.7 ps
+     - 6, worst 136.3 ps
+   * - Latest clock insertion, skew, flat (ps)
+     - 492.3, 85.1
+     - 503.2, 88.5
+   * - Flat row bus setup at SS / hold at FF (ps)
+     - +46.0 / +49.2
+     - +58.6 / +21.9
+   * - Flat row strobes hold at FF, scan in hold at FF (ps)
+     - +43.5 / +35.0
+     - +10.9 / +23.0
+
+The own checks ran by hand in the same clone, since ``make signoff`` stops at the failed
+sign-off. ``vt_share.py``, ``m7_tracks.py``, the tile's scan shift, ``fourstate.sh``,
+``exception_check.py`` at both levels, ``floorplan_check.py`` at both levels and
+``flat_timing.sh paths`` (func and shift, SS and FF) pass. ``flat_timing.sh clock`` fails on
+six leaf buffers of one net, ``clknet_4_9__leaf_clk_regs``, nine leaf buffers over 58.4 um
+(under the 60 um split limit), at up to 136.3 ps at SS; so the span alone does not bound the
+routed slew of a heavily loaded net. ``flat_timing.sh clock-tile`` did not run, since it
+follows the failed top clock check in the same target. The top's scan shift and the
+gate-level enable-gap run had not finished when this record was written.
+
 What is left
 ------------
 
-``make signoff`` of ``cc0121d``, with the scan chain fix and the new clock split, runs in a
-clone made fresh at ``49f93ac`` and brought to ``cc0121d`` with ``git pull`` while its tile was
-in detailed routing, before any step of the top. The commits between change only the top's
-clock split hook and the specification. Its results go into this record. Until it gives SIGNOFF PASS at both levels and
-every own script passes, the top is not signed off. ``signoff/pending`` holds the own clock
-slew row with the ``fb67fd1`` figures.
+The top is not signed off. Its sign-off fails on two tile pins over the views' 200 ps edge
+bound, ten scan enable pins up to 326 ps at FF against 320 ps, and one scan hold endpoint at
+-0.3 ps, all left or made by the ECO's repair on nets without parasitics. The own clock
+check fails on one leaf-level net at 136 ps. ``make signoff`` has not given SIGNOFF PASS at
+both levels from a fresh clone.
 
 The top's rows of ``runs/signoff.csv`` were written by ``signoff run signoff/dfe_top.toml -D
 variant=eco --only size,placement,routing,power,slack,exceptions,bench,record --record`` on the
-``fb67fd1`` layout.
+``fb67fd1`` layout. The ``cc0121d`` layout lies within their tolerance (its record check passed).
