@@ -540,8 +540,9 @@ sign-off. ``vt_share.py``, ``m7_tracks.py``, the tile's scan shift, ``fourstate.
 six leaf buffers of one net, ``clknet_4_9__leaf_clk_regs``, nine leaf buffers over 58.4 um
 (under the 60 um split limit), at up to 136.3 ps at SS; so the span alone does not bound the
 routed slew of a heavily loaded net. ``flat_timing.sh clock-tile`` did not run, since it
-follows the failed top clock check in the same target. The top's scan shift and the
-gate-level enable-gap run had not finished when this record was written.
+follows the failed top clock check in the same target. The top's scan shift (all 21
+chains; chain 20 has 73 flops, 2,859 bits checked, none wrong) and the gate-level enable-gap
+run pass.
 
 What is left
 ------------
