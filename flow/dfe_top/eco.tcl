@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
+# Placement estimates first, then the extracted parasitics over them: every net that the
+# repair leaves alone is timed on its SPEF, and every net that it builds or changes gets a
+# Steiner estimate with the platform's wire RC. With the SPEF alone the repair has no
+# estimate for its own nets (EST-0027) and times them with no wire: in the build at
+# cc0121d it drove a 157 um row bus net from a BUFx2, which went from 213.8 ps to
+# 281.6 ps at a tile pin.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -35,12 +42,75 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 0
+
+# repair_design judges a net's load pins by its own wire model, so it leaves load pins whose
+# edge comes from the routed wire: in the build at cc0121d a BUFx16f drove 42 scan enable
+# pins 30 um away at up to 325.8 ps against 320 (FF), and row bus nets of 89 um reached a
+# tile pin at 202.7 ps against 200 (SS), with the driver's own edge under 60 ps. Each such
+# net gets a buffer halfway between its driver and the centre of its failing loads, which
+# then drives those loads; the rest of the net keeps its driver, with less load on it.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set loads [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] \
+          || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      utl::error FLW 946 "slew split: cannot read the line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $loads
+}
+
+set split_count 0
+dict for {net_name pins} [slew_violators] {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 947 "slew split: $net_name has no single driver pin, left as it is"
+    continue
+  }
+  set driver_pin [sta::sta_to_db_pin $driver]
+  lassign [$driver_pin getAvgXY] found driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set x [ord::dbu_to_microns [expr {($driver_x + $centre_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $centre_y) / 2}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_$split_count -net_name eco_slew_net_$split_count
+  utl::info FLW 948 [format "slew split: %s, %d loads to a buffer at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
+  incr split_count
+}
+utl::info FLW 949 "slew split: $split_count buffers"
+# Hold with the flow's 10 ps margin: with 5 ps, the build at cc0121d ended one scan
+# endpoint at -0.3 ps at FF in sign-off.
+repair_timing -hold -hold_margin 10 -setup_margin 0
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+utl::info FLW 942 "after the repair, new and changed nets on estimates, the rest on SPEF:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -max_count 10
 
 # Wires stay only on nets whose cells and pins are as they were, so the router redoes
 # exactly the nets that the repair touched.
