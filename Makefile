@@ -359,8 +359,8 @@ views: tile-handoff top-eco
 
 # Own checks of the targets that signoff does not measure, on the final files. They are
 # independent, so make -j runs them side by side; each one fails the build on a miss.
-OWN_CHECKS = own-vt own-m7 own-flat own-clock own-scan-tile own-scan-top own-fourstate own-exceptions \
-	own-floorplan own-gate-sim
+OWN_CHECKS = own-vt own-m7 own-flat own-clock own-clock-tile own-scan-tile own-scan-top own-fourstate \
+	own-exceptions own-floorplan own-gate-sim
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -378,6 +378,8 @@ own-flat:
 own-clock:
 	scripts/flat_timing.sh clock build/own_checks/clock $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
 	  $(TOP_SNAPSHOT)/6_final.v $(TOP_SNAPSHOT)/6_final.spef
+
+own-clock-tile:
 	scripts/flat_timing.sh clock-tile build/own_checks/clock_tile $(TILE_RESULTS)/6_final.v \
 	  $(TILE_RESULTS)/6_final.spef
 
@@ -402,13 +404,20 @@ own-floorplan:
 	openroad -python -no_splash scripts/floorplan_check.py $(TILE_RESULTS)/6_final.odb flow/dfe_tile/config.mk
 
 # From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
-# tile, its ECO, its sign-off, and the own checks.
+# tile, its ECO, its sign-off, the views and the own checks. A build step that fails stops
+# the target; a failed sign-off, view or own check does not stop the ones after it, and the
+# target fails at the end, naming each one that failed.
 signoff:
+	mkdir -p build && rm -f build/signoff_failed
 	$(MAKE) --no-print-directory tile-handoff
-	signoff run signoff/dfe_tile.toml --out build/signoff_tile_full
+	signoff run signoff/dfe_tile.toml --out build/signoff_tile_full || echo dfe_tile >> build/signoff_failed
 	$(MAKE) --no-print-directory top-tile-snapshot
 	$(MAKE) --no-print-directory top-tile-typical TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
-	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full
-	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
-	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
+	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full || echo dfe_top >> build/signoff_failed
+	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT) || echo views >> build/signoff_failed
+	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT) \
+	  || echo own-checks >> build/signoff_failed
+	@if [ -s build/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; \
+	  rm -f build/signoff_failed; exit 1; fi
+	@echo "make signoff: both sign-offs, the views and every own check passed"
