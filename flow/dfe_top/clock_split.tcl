@@ -19,12 +19,6 @@
 
 set ::split_limit [ord::microns_to_dbu 60.0]
 set ::split_span [ord::microns_to_dbu 40.0]
-# A net with many sinks carries more wire than its span shows. The build at cc0121d left
-# one net of nine sinks within 58.4 um, under the 60 um limit, which routed as about 130 um
-# of wire (22 fF, 3.1 kOhm) and gave 136.3 ps at SS at its far leaf buffer. A tree net of
-# more than six buffer or inverter sinks is held to the group span instead; leaf nets,
-# whose sinks are registers in clusters, keep the 60 um limit.
-set ::split_crowded_sinks 6
 
 proc span_of {points} {
   set xs [lmap point $points {lindex $point 0}]
@@ -71,15 +65,7 @@ proc split_clock_nets {limit span pass} {
       continue
     }
     lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-    set tree_sinks 0
-    foreach sink $sinks {
-      if {[regexp {^(BUF|INV)} [[[[lindex $sink 2] getInst] getMaster] getName]]} {
-        incr tree_sinks
-      }
-    }
-    set net_limit [expr {$tree_sinks == [llength $sinks] && $tree_sinks > $::split_crowded_sinks \
-      ? $span : $limit}]
-    if {[span_of [concat $sinks [list [list $driver_x $driver_y]]]] <= $net_limit} {
+    if {[span_of [concat $sinks [list [list $driver_x $driver_y]]]] <= $limit} {
       continue
     }
     set input_net [[$driver findITerm A] getNet]
