@@ -41,14 +41,8 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 
-# repair_design judges a net's load pins by its own wire model, so it leaves load pins whose
-# edge comes from the routed wire: in the build at cc0121d a BUFx16f drove 42 scan enable
-# pins 30 um away at up to 325.8 ps against 320 (FF), and row bus nets of 89 um reached a
-# tile pin at 202.7 ps against 200 (SS), with the driver's own edge under 60 ps. Each such
-# net gets a buffer halfway between its driver and the centre of its failing loads, which
-# then drives those loads; the rest of the net keeps its driver, with less load on it.
+# Load pins over their slew limit on the current parasitics, by net
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -max_count 100000
@@ -72,9 +66,72 @@ proc slew_violators {} {
   return $loads
 }
 
+# A buffer that global route's repair could not place on its net's path was legalized
+# wherever there was room: at cc0121d the repeater of row_data[375] for tile 2 stood at the
+# die's north edge, 60 um off the row bus, so that its wire went 60 um north and back, and
+# 157 um in all to the tile pin (213.8 ps against 200 before the ECO). A buffer that drives
+# failing loads, and whose way from its source to its loads is more than 1.5 times the
+# direct distance and 20 um longer, goes back beside its source. Its two nets keep their
+# extracted parasitics, now those of the longer way, so they are left out of the repairs
+# below (dont_touch), which would otherwise buffer them for a wire that is gone.
+set off_path_nets {}
+dict for {net_name pins} [slew_violators] {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set buffer [sta::sta_to_db_inst [$driver instance]]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set source [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$source eq "NULL"} {
+    continue
+  }
+  lassign [$source getAvgXY] found source_x source_y
+  lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+  set xs {}
+  set ys {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set direct [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y)}]
+  set way [expr {abs($buffer_x - $source_x) + abs($buffer_y - $source_y) \
+    + abs($centre_x - $buffer_x) + abs($centre_y - $buffer_y)}]
+  if {$way > 1.5 * $direct && $way - $direct > [ord::microns_to_dbu 20.0]} {
+    lassign [[$source getInst] getLocation] x y
+    $buffer setLocation $x $y
+    lappend off_path_nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+    utl::info FLW 950 [format "off-path buffer %s: %.1f um from its source to its loads, %.1f um direct; moved beside its source" \
+      [$buffer getName] [ord::dbu_to_microns $way] [ord::dbu_to_microns $direct]]
+  }
+}
+utl::info FLW 951 "off-path buffers moved: [expr {[llength $off_path_nets] / 2}]"
+foreach net $off_path_nets {
+  $net setDoNotTouch true
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design judges a net's load pins by its own wire model, so it leaves load pins whose
+# edge comes from the routed wire: in the build at cc0121d a BUFx16f drove 42 scan enable
+# pins 30 um away at up to 325.8 ps against 320 (FF), and row bus nets of 89 um reached a
+# tile pin at 202.7 ps against 200 (SS), with the driver's own edge under 60 ps. Each such
+# net gets a buffer halfway between its driver and the centre of its failing loads, which
+# then drives those loads; the rest of the net keeps its driver, with less load on it.
 set split_count 0
 dict for {net_name pins} [slew_violators] {
   set net [get_nets $net_name]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+    continue
+  }
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} {
     utl::warn FLW 947 "slew split: $net_name has no single driver pin, left as it is"
@@ -99,13 +156,32 @@ dict for {net_name pins} [slew_violators] {
   incr split_count
 }
 utl::info FLW 949 "slew split: $split_count buffers"
+foreach net $off_path_nets {
+  $net setDoNotTouch false
+}
+
 # Hold with the flow's 10 ps margin: with 5 ps, the build at cc0121d ended one scan
 # endpoint at -0.3 ps at FF in sign-off.
 repair_timing -hold -hold_margin 10 -setup_margin 0
+# Only new, resized and moved cells are legalized: the others are locked meanwhile. At
+# cc0121d's layout, legalizing them all moved neighbours of the new scan enable buffer, and
+# their 414 rerouted nets put a history register's output at 403 ps against 320 at SS.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+        && [dict get $before $name] eq [signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 utl::info FLW 942 "after the repair, new and changed nets on estimates, the rest on SPEF:"
 report_worst_slack -max -digits 1
