@@ -163,6 +163,50 @@ foreach net $off_path_nets {
 # Hold with the flow's 10 ps margin: with 5 ps, the build at cc0121d ended one scan
 # endpoint at -0.3 ps at FF in sign-off.
 repair_timing -hold -hold_margin 10 -setup_margin 0
+
+# A hold buffer changes its driver's net, which is then estimated, and the estimate of a
+# short net is about twice its extracted load: on the layout of cc0121d one buffer on a scan
+# branch raised u_reorder.soft_data_q[18]/QN from 8.7 to 18.5 fF and so moved the register's
+# other endpoint from -0.4 to +25.4 ps in the repair's view, which the route then undid.
+# So the extracted parasitics are read again, every net that had them is timed on its own
+# wires, and an endpoint still under the margin gets a buffer at its pin, whose new net is
+# short; this repeats while one is left, up to three rounds.
+proc hold_endpoints {margin} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  return $ends
+}
+set hold_count 0
+for {set round 1} {1} {incr round} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set ends [hold_endpoints 10]
+  utl::info FLW 952 [format "hold round %d: %d endpoints under 10 ps on the extracted wires, worst %.1f ps" \
+    $round [llength $ends] [sta::worst_slack -min]]
+  if {[llength $ends] == 0 || $round > 3} {
+    break
+  }
+  foreach end $ends {
+    lassign $end pin slack
+    set setup [get_property $pin slack_max]
+    if {$setup < 30} {
+      utl::warn FLW 953 [format "hold: %s at %.1f ps has %.1f ps of setup, left as it is" \
+        [get_full_name $pin] $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    incr hold_count
+  }
+}
+utl::info FLW 954 "hold: $hold_count buffers at endpoint pins"
+
 # Only new, resized and moved cells are legalized: the others are locked meanwhile. At
 # cc0121d's layout, legalizing them all moved neighbours of the new scan enable buffer, and
 # their 414 rerouted nets put a history register's output at 403 ps against 320 at SS.
