@@ -247,6 +247,34 @@ decided something have a record of their own.
      - 0
      - 4,607
      - Top closure
+   * - ``dfe_top`` ecoT, ECO at ``5107a5c`` on the ``cc0121d`` routed database
+     - GDS, sign-off slack and electrical only: FAIL (both)
+     - +15.4
+     - 0
+     - -0.3
+     - 0
+     - not run
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` ecoU, ECO at ``59ea540`` on the ``cc0121d`` routed database
+     - GDS, sign-off slack and electrical only: electrical PASS, slack FAIL
+     - +17.2
+     - 0
+     - -0.3
+     - 0
+     - not run
+     - not recorded
+     - Top closure
+   * - ``dfe_top`` clkT, tree nets of more than six buffer sinks split at 40 um (from the
+       ``cc0121d`` placement)
+     - global route, stopped in hold repair
+     - +12.0 (global route)
+     - not recorded
+     - -76.1 (global route, ``u_tile3/rst``)
+     - 0
+     - not routed
+     - not recorded
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

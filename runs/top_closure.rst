@@ -544,6 +544,83 @@ follows the failed top clock check in the same target. The top's scan shift (all
 chains; chain 20 has 73 flops, 2,859 bits checked, none wrong) and the gate-level enable-gap
 run pass.
 
+ECO on the extracted wires
+--------------------------
+
+Every trial in this section starts from the routed ``base`` database of the ``cc0121d``
+build and its extracted SPEF, with ``flow/dfe_top/eco.tcl`` as committed at the commit named,
+and runs it through detailed routing, the flow's finish and ``signoff run signoff/dfe_top.toml
+-D variant=NAME --only slack,electrical``. Setup and hold below are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ECO at
+     - What changed in the ECO
+     - Nets rerouted
+     - Setup, hold (ps)
+     - Slew pins over at SS / FF
+   * - ``eco`` of the ``cc0121d`` build
+     - ``cc0121d``
+     - SPEF alone (EST-0027 on the repaired nets)
+     - 86
+     - +16.2, -0.3
+     - 2 / 12
+   * - ``ecoT``
+     - ``5107a5c``
+     - placement estimates under the SPEF, load pins split, hold margin 10 ps
+     - 414
+     - +15.4, -0.3
+     - 14 / 2
+   * - ``ecoU``
+     - ``59ea540``
+     - as ``ecoT``, with off-path buffers moved back and unchanged cells locked
+     - 205
+     - +17.2, -0.3
+     - 0 / 0
+
+``ecoT`` no longer logs EST-0027, and its repair left no pin over its limit on the
+estimates, yet sign-off read ``u_tile2/row_data[372]`` at 290.1 ps and a history register's
+output (``u_adapt.u_history.square[12]/QN``) at 394 ps against 320. Two causes were read
+from its database. The repeaters of ``row_data[372]`` and ``[375]`` for tile 2, placed by
+global route's repair, stand 60 um north of the row bus at the die's edge, where there was
+room, so their wires run about 215 um for a distance of 96 um (5.8 kOhm extracted); the
+ECO's repair added a buffer on that detour. A scan of the ``base`` database by the same rule as below finds 176 buffers
+that far off their path: 63 ``wire`` buffers of global route's repair, and placement,
+input and other buffers, most on nets that still meet their limits. And legalizing every cell moved neighbours of the new buffers, so
+that 414 nets were rerouted, among them the history register's.
+
+``ecoU`` moves a buffer that drives failing loads back beside its source where its way from
+source to loads is over 1.5 times the direct distance and 20 um longer (two buffers here),
+keeps those two nets out of the repairs, and locks every unchanged cell while the new ones
+are legalized. The electrical check passed. Hold failed on one endpoint::
+
+    fail hold/func/FF: -0.000345 ns (at least 0), u_reorder.soft_data_q[18]$_DFF_P_/QN to u_reorder.g_chain[0].symbols[78]$_DFF_P_/D; 1 of 14481 endpoints miss
+
+The path was -0.38 ps before the ECO and was not changed by it. A timing session that
+repeats the ECO's steps on the same database shows why the repair passed it by: a hold
+buffer that ``repair_timing`` put on the register's scan branch made its output net an
+estimated one, 18.45 fF against 8.74 fF extracted, and the slower edge read the path at
++25.4 ps. ``5d8a63f`` reads the SPEF again after ``repair_timing`` and gives each endpoint
+still under 10 ps a ``BUFx2`` at its pin. On the same database before detailed routing
+(trial ``ecoV``, stopped there) that put in 8 endpoint buffers, after which no endpoint was
+under 10 ps on the extracted wires; worst hold +10.0 ps, setup +16.0 ps. ``ecoV`` was not
+routed.
+
+Clock split by load, tried and taken back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial ``clkT`` held tree nets of more than six buffer sinks to the 40 um group span
+(``b626370``), from the ``cc0121d`` placement. With the platform's clock wire resistance
+its tree had 33 pins over 70 ps against 91, but global route's repair then read
+``u_tile3/rst`` at -93.0 ps of hold at FF and was still at -76.1 ps after 227 hold buffers,
+where the same step on the unchanged tree starts at -32.6 ps and closes. The cause was not
+found: after the tree alone, on placement estimates, the same path has +30.1 ps with either
+tree, and after global routing without repair +27.7 ps with the new one. The trial was
+stopped there, the rule was taken back (``2f28e6a``), and the clock slew check stays in
+``signoff/pending``.
+
 What is left
 ------------
 
