@@ -9,8 +9,9 @@ demapper. The register port, clocks, resets and scan are on the south edge, the 
 its signals on M1 to M7, and M8 and M9 carry its power grid.
 
 Measured figures are kept in the tables below, each with the run that gave it, and are not
-repeated in the text. The top's layout figures come from the ``eco`` variant of the clean
-build in the run record "Top closure", which is not signed off. The pin table was read from
+repeated in the text. The top's layout figures come from the ``eco`` variant of the build at
+``5d8a63f`` in the run record "Top closure", which gives SIGNOFF PASS at both levels, unless
+a row names an earlier build. The pin table was read from
 an earlier layout ("Top route to sign-off") whose pin script is unchanged. A figure that no
 run has recorded is marked as not measured.
 
@@ -142,35 +143,35 @@ tester pins and are timed as unrelated.
      - Planned or limit
      - Measured
      - Run
-   * - ``clk`` at the top's registers, mean at SS / TT / FF
+   * - ``clk`` at the top's port registers, mean at SS / TT / FF
      - at most 595 ps at any flop
-     - 431 / 332 / 276 ps
-     - Top closure, clean build ``eco`` (sign-off)
+     - 443 / 338 / 279 ps
+     - Top closure, build at ``5d8a63f`` (sign-off, clocks)
    * - skew among the top's own registers at SS
      - within the 100 ps across tiles and top
      - 84 ps
-     - Top closure, clean build ``eco`` (sign-off)
+     - Top closure, clean build at ``58c096e`` (sign-off)
    * - ``clk`` at all flops, tiles and top, flat at SS
      - 595 ps, skew 100 ps
-     - latest 478.5 ps, skew 85.1 ps
-     - Top closure, clean build ``eco`` (``flat_timing.sh clock``)
+     - latest 502.6 ps, skew 88.4 ps
+     - Top closure, build at ``5d8a63f`` (``flat_timing.sh clock``)
    * - ``reg_clk`` at its registers, mean at SS / TT / FF
      -
-     - 85.8 / 65.4 / 53.9 ps
-     - Top closure, clean build ``eco`` (sign-off)
+     - port registers 82.6 / 63.0 / 52.0 ps
+     - Top closure, build at ``5d8a63f`` (sign-off, clocks)
    * - worst clock pin slew inside the top at TT
      - 60 ps (sign-off)
-     - 81.9 ps, 3 of 4,761 register clock pins over (open)
-     - Top closure, clean build ``eco`` (sign-off)
+     - 45.6 ps, 0 of 4,761 register clock pins over
+     - Top closure, build at ``5d8a63f`` (sign-off)
    * - ``clk`` at the tile clock pins, SS, placement parasitics
      - about 345 ps
      - 250.5 to 276.4 ps
      - Top clock tree
    * - edge at the tile clock pins at SS
      - at most 100 ps, and the tile's views assume 15 ps
-     - not read for the tile pins alone. The clock check fails on 41 tree pins over 100 ps
-       at SS and lists its ten worst, none of them a tile pin.
-     - Top closure, clean build ``eco`` (``flat_timing.sh clock``)
+     - not read for the tile pins alone. The clock check fails on 6 tree pins over 100 ps
+       at SS (worst 136.1 ps), all leaf buffer inputs, none of them a tile pin.
+     - Top closure, build at ``5d8a63f`` (``flat_timing.sh clock``)
    * - memory clock pins ahead of the mean register leaf, SS, placement parasitics
      - 60 to 80 ps
      - 46.1 to 75.6 ps
@@ -311,13 +312,13 @@ their simulated power, and percentages are of 0.7 V.
    * - ``dfe_top``, from the M9 feed points
      - 2.5%
      - 2.18% VDD, 2.11% VSS (OpenROAD's analysis with sign-off's resistances)
-     - VDD 2.35% (16.4 mV), VSS 1.99% (13.9 mV), with 168 feed points a rail
-     - Top closure, clean build ``eco`` (sign-off)
+     - VDD 2.20% (15.4 mV), VSS 1.98% (13.8 mV), with 168 feed points a rail
+     - Top closure, build at ``5d8a63f`` (sign-off)
    * - power of ``dfe_top`` with its tiles, workload run at TT
      -
      -
-     - 206.2 mW
-     - Top closure, clean build ``eco`` (sign-off)
+     - 206.7 mW
+     - Top closure, build at ``5d8a63f`` (sign-off)
 
 Reserved M7 tracks
 ------------------
@@ -346,10 +347,10 @@ are not judged, since the grid puts them on free tracks.
      - Run
    * - reserved tracks with their obstruction
      - 2,205 of 6,615
-     - Top closure, clean build ``eco`` (``m7_tracks.py``, PASS)
+     - Top closure, build at ``5d8a63f`` (``m7_tracks.py``, PASS)
    * - signal shapes of the top on reserved tracks
-     - 0 (1,015 signal shapes on M7 in all)
-     - Top closure, clean build ``eco`` (``m7_tracks.py``, PASS)
+     - 0 (802 signal shapes on M7 in all)
+     - Top closure, build at ``5d8a63f`` (``m7_tracks.py``, PASS)
 
 Port budgets
 ------------
@@ -431,12 +432,12 @@ mean arrival with no minimum delay.
      - Run
    * - port registers of ``clk`` about their mean arrival at SS
      - 50 ps (sign-off)
-     - 31.6 ps, 714 port registers
-     - Top closure, clean build ``eco`` (sign-off)
+     - 33.2 ps, 714 port registers
+     - Top closure, build at ``5d8a63f`` (sign-off)
    * - port registers of ``reg_clk`` about their mean arrival at SS
      - 500 ps (sign-off)
-     - 6.1 ps, 70 port registers
-     - Top closure, clean build ``eco`` (sign-off)
+     - 7.5 ps, 70 port registers
+     - Top closure, build at ``5d8a63f`` (sign-off)
 
 Hand-off views
 --------------
@@ -502,8 +503,9 @@ port delays.
 Limits of the views
 -------------------
 
-- The design is not signed off. The top's open items stand in the sign-off pending list with
-  their figures.
+- Both levels give SIGNOFF PASS (build at ``5d8a63f``). One target that the project checks
+  itself is open: six clock tree pins of the top exceed the 100 ps clock path limit at SS
+  (worst 136.1 ps), listed in ``signoff/pending`` with its cause.
 - The three memory macros have typical timing views only. Their paths carry a 10% derate, and
   the timing, power and IR figures that involve them are estimates. They have no layout,
   so the top's GDS holds them as empty cells, and DRC and LVS take them as their LEF pins.

@@ -275,6 +275,24 @@ decided something have a record of their own.
      - not routed
      - not recorded
      - Top closure
+   * - build at ``5d8a63f`` (clone of ``59ea540`` pulled before the ECO): ``dfe_tile`` base
+     - GDS, sign-off PASS (also with ``--release``)
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - build at ``5d8a63f``: ``dfe_top`` eco
+     - GDS, sign-off PASS
+     - +17.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,617
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

@@ -621,15 +621,127 @@ tree, and after global routing without repair +27.7 ps with the new one. The tri
 stopped there, the rule was taken back (``2f28e6a``), and the clock slew check stays in
 ``signoff/pending``.
 
+Build at ``5d8a63f``
+--------------------
+
+``make signoff`` ran in a clone made fresh at ``59ea540`` with an empty ``build/``, with
+``NUM_CORES=6`` for the tile and 8 for the top. While the top was in detailed routing, before
+its ECO step, the clone was brought to ``5d8a63f`` with ``git pull``; the one file that
+differs between the two commits is ``flow/dfe_top/eco.tcl``, which only the ECO step reads.
+Up to the ECO the top's layout is the same as the ``cc0121d`` build's (global route wire
+length 734,924 um and legalized HPWL 600,964.0 um in both; the tile's final database has the
+same checksum). It took 2 h 12 min to the top's sign-off. Both levels pass::
+
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dfe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The ECO's log::
+
+    [INFO FLW-0950] off-path buffer wire24743: 214.1 um from its source to its loads, 95.3 um direct; moved beside its source
+    [INFO FLW-0950] off-path buffer wire24741: 215.5 um from its source to its loads, 97.2 um direct; moved beside its source
+    [INFO RSZ-0038] Inserted 25 buffers in 26 nets.
+    [INFO FLW-0948] slew split: net21869, 11 loads to a buffer at (233.7, 68.3)
+    [INFO FLW-0948] slew split: net21584, 1 loads to a buffer at (211.7, 61.7)
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    [INFO FLW-0952] hold round 1: 8 endpoints under 10 ps on the extracted wires, worst -0.4 ps
+    [INFO FLW-0952] hold round 2: 0 endpoints under 10 ps on the extracted wires, worst 10.0 ps
+    [INFO FLW-0941] 221 nets rerouted after the repair
+
+Its detailed route ended with no violation (4 after the first passes). Sign-off of the top::
+
+    slack       setup/func/SS 0.017254 ns, u_adapt.acc_rdata[3]$_DFFE_PP_/QN to u_adapt.next_taps[32][4]$_DFFE_PP_/D
+                hold/func/FF 0.007561 ns, sample_data[80]$_DFF_P_/QN to u_reorder.g_chain[0].symbols[61]$_DFF_P_/SI
+    electrical  slew/func/SS 0 pins over; worst u_tile6/row_data[118] 0.1741 ns (at most 0.2)
+                slew/func/FF 0 pins over; worst wire24732/A 0.2829 ns (at most 0.32)
+    ir          drop/VDD 2.1963 % (at most 2.5); drop/VSS 1.9776 % (at most 2.5)
+    clocks      slew/func/TT 45.581 ps (at most 60); port_skew/func/SS/clk 0.033222 ns (at most 0.05)
+    record      20 of 20 items passed (cell area 4617.3 against 4599.5 recorded, wire 663,990 um against 668,780)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build at ``cc0121d``
+     - Build at ``5d8a63f``
+   * - Setup slack, func at SS (ps)
+     - +16.2
+     - +17.3
+   * - Hold slack, func at FF (ps)
+     - -0.3 (one scan endpoint)
+     - +7.6
+   * - Pins over their slew limit at SS / FF
+     - 2 / 12
+     - 0 / 0 (worst tile pin 174.1 ps against 200 at SS)
+   * - Register clock pins over 60 ps at TT
+     - 0, worst 45.6 ps
+     - 0, worst 45.6 ps
+   * - IR drop, VDD / VSS
+     - 2.20% / 1.98%
+     - 2.20% / 1.98%
+   * - Port skew of ``clk`` at SS (ps)
+     - 29.6
+     - 33.2
+   * - Cell area (um2), power at TT (mW)
+     - 4,607, 206.6
+     - 4,617, 206.7
+   * - Clock tree pins over 100 ps at SS (own check)
+     - 6, worst 136.3 ps
+     - 6, worst 136.1 ps
+   * - Latest clock insertion, skew, flat (ps)
+     - 503.2, 88.5
+     - 502.6, 88.4
+   * - Flat row bus setup at SS / hold at FF (ps)
+     - +58.6 / +21.9
+     - +84.9 / +26.2
+   * - Flat row strobes hold, soft return hold at FF (ps)
+     - +10.9 / +16.4
+     - +15.1 / +12.6
+
+``make signoff`` then ran ``make views`` and the own checks side by side (``-j4``). All own
+checks pass except ``flat_timing.sh clock``, which fails on the same six leaf buffer inputs of
+``clknet_4_9__leaf_clk_regs`` (136.1 ps at SS against 100 ps) as the ``cc0121d`` build, since
+the tree is the same; the row stays in ``signoff/pending``. ``flat_timing.sh clock-tile``,
+now a target of its own, ran and passes (worst 54.2 ps at SS inside the tile).
+``flat_timing.sh paths`` passes in func and shift at SS and FF. The outcome of the top's
+scan shift, the gate-level enable-gap run and ``make views`` is given in "Views and the last
+own checks" below.
+
+Views and the last own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone ``make views`` wrote, from the tile copy that the top was built against and
+from the top's ``eco`` database::
+
+    build/views/dfe_tile/6_final.gds 6_final.spef 6_final.v dfe_tile.lef
+                         dfe_tile_slow.lib dfe_tile_fast.lib dfe_tile_typical.lib
+                         dfe_tile_func.sdc dfe_tile_shift.sdc
+    build/views/dfe_top/6_final.gds 6_final.spef 6_final.v dfe_top.lef
+                        dfe_top_slow.lib dfe_top_fast.lib dfe_top_typical.lib
+                        dfe_top_func.sdc dfe_top_shift.sdc
+
+Each Liberty corner was written in a session of its own; the first ``cell_rise`` table reads
+139.1 ps in the tile's slow view and 83.6 ps in its fast view, 337.7 and 214.5 ps in the
+top's. The top's scan shift passes on all 21 chains (chain 20: 73 flops, 2,859 bits checked,
+none wrong), and the gate-level enable-gap run passes from four start states (seed 1212,
+18,257 cycles, 218 gaps from 1 to over 768 cycles, 4,364 rows compared, none mismatched, 64
+accumulators read). ``make signoff`` ended with::
+
+    make signoff: failed: own-checks
+
+the one failed own check being ``flat_timing.sh clock``. ``signoff run --release`` then ran
+in the same clone on both levels; its outcome is in the README.
+
 What is left
 ------------
 
-The top is not signed off. Its sign-off fails on two tile pins over the views' 200 ps edge
-bound, ten scan enable pins up to 326 ps at FF against 320 ps, and one scan hold endpoint at
--0.3 ps, all left or made by the ECO's repair on nets without parasitics. The own clock
-check fails on one leaf-level net at 136 ps. ``make signoff`` has not given SIGNOFF PASS at
-both levels from a fresh clone.
+Both levels give SIGNOFF PASS from the build at ``5d8a63f``. The own clock check fails on one
+leaf-level net at 136.1 ps against 100 ps at SS and stays in ``signoff/pending`` with its
+attempts. That build's clone was brought from ``59ea540`` to ``5d8a63f`` before the ECO step,
+so it is not a ``make signoff`` of a clone made at its commit, though no file read before the
+ECO differs between the two. Global route's repair leaves 176 buffers off their nets' paths
+(about 60 um away, where there was room); the ECO moves back only those that drive pins
+over their limit.
 
 The top's rows of ``runs/signoff.csv`` were written by ``signoff run signoff/dfe_top.toml -D
 variant=eco --only size,placement,routing,power,slack,exceptions,bench,record --record`` on the
-``fb67fd1`` layout. The ``cc0121d`` layout lies within their tolerance (its record check passed).
+``fb67fd1`` layout. The ``5d8a63f`` layout lies within their tolerance (its record check passed).
