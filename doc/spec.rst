@@ -601,6 +601,19 @@ clean build's longest clock nets spread over 214 um (the sample gate's first lev
 60 um, the second clean build still had a net of twelve leaf buffers over 75 um at 133 ps and
 the sample gate driving five copies at 165 ps, both at SS.
 
+A span does not bound the way that the wire must take. In the build at ``5d8a63f`` one net
+of nine leaf buffers within 58.4 um had its driver east of the history memory and six of its
+loads west of it. M4 is blocked over the memory and M6 above it is crowded by the grid and
+the spine's buses, so the route crossed on M6 33 um south of the driver: about 130 um of wire, 22 fF and
+3.1 kOhm. The six far inputs saw up to 136.1 ps at SS and 134.3 ps at FF, so the wire, not
+the driver, sets that edge. The top's ECO therefore begins with the clock, on the extracted
+wires of the routed top. Each clock net with a load over 90 ps at SS (the limit less a 10 ps
+margin) gets a repeater, a copy of its driver at the centre of those loads, which then drives
+them. The changed nets are routed and extracted again, and only then are data slew and hold
+repaired, on those parasitics. On that routed top (trial ``ecoW`` in the run record "Top
+closure"), one repeater took the worst clock tree pin from 136.1 ps to 88.8 ps at SS, and
+flat skew from 88.4 ps to 74.2 ps.
+
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than
 the views did, which is why the row strobes held by only 1.0 ps flat with more margin in the

@@ -1,4 +1,6 @@
-# Slew and hold repair on the routed top, timed on its extracted parasitics
+# Slew and hold repair on the routed top, timed on its extracted parasitics; the second of
+# the two ECO sessions, on the database and SPEF that the clock session (eco_clock.tcl)
+# wrote
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -116,6 +118,16 @@ dict for {net_name pins} [slew_violators] {
 utl::info FLW 951 "off-path buffers moved: [expr {[llength $off_path_nets] / 2}]"
 foreach net $off_path_nets {
   $net setDoNotTouch true
+}
+# The moves were made on the database, outside the repair, which leaves the estimator with
+# nets marked for a new estimate, and repair_design then stops (EST-0104, seen on the
+# database of the clock session). The estimates are made again and the SPEF read over
+# them, so the moved buffers' nets keep their extracted parasitics as said above.
+if {[llength $off_path_nets] > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
 
 repair_design -slew_margin 10 -cap_margin 10
