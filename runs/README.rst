@@ -293,6 +293,15 @@ decided something have a record of their own.
      - 0
      - 4,617
      - Top closure
+   * - ``dfe_top`` ecoW, ECO in two sessions at ``6c17164`` on the ``5d8a63f`` routed database
+     - GDS, sign-off slack, electrical and clocks only: PASS (all three)
+     - +22.8
+     - 0
+     - +9.7
+     - 0
+     - not run
+     - 4,622
+     - Top closure
 
 The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
 the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC

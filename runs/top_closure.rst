@@ -731,6 +731,104 @@ accumulators read). ``make signoff`` ended with::
 the one failed own check being ``flat_timing.sh clock``. ``signoff run --release`` then ran
 in the same clone on both levels; its outcome is in the README.
 
+Clock repeater on the extracted wires
+-------------------------------------
+
+Trial ``ecoW`` starts from the routed ``base`` database of the ``5d8a63f`` build and its
+extracted SPEF, and runs the ECO in the two sessions of ``6c17164``:
+``flow/dfe_top/eco_clock.tcl``, then ``flow/dfe_top/eco.tcl`` on the database and SPEF that
+the first wrote, then the flow's finish and ``signoff run signoff/dfe_top.toml -D
+variant=ecoW --only slack,electrical,clocks``.
+
+The net that failed the own clock check, ``clknet_4_9__leaf_clk_regs``, is driven by
+``clkbuf_4_9__f_clk_regs`` at (240.5, 101.0), east of the history memory (221.7 to 238.4 um
+in x, 63.8 to 147.8 um in y). Three of its loads stand beside the driver and six at x 202 to
+217 um, west of the memory. The routed net leaves the driver southwards on M5, crosses on M6
+at y = 68.4 um and climbs back on M5 to the loads: about 130 um of wire for a span of
+58.4 um, 22 fF and 3.1 kOhm extracted. The six far inputs saw 126 to 136 ps at SS and 122 to
+134 ps at FF, and arrived 34 to 38 ps after the near ones (446 against 480 to 484 ps at SS),
+so the wire sets both edge and delay. Their leaf buffers clock the latest registers of the
+top (``u_adapt.acc_rdata``, 502.6 ps).
+
+The clock session's log::
+
+    [INFO FLW-0960] clock slew: clkbuf_leaf_62_clk_regs/A 136.4 ps on clknet_4_9__leaf_clk_regs
+    (five more loads of the same net, 126.6 to 134.6 ps)
+    [INFO FLW-0961] clock slew: worst 136.4 ps on the extracted wires, 1 nets over 90 ps
+    [INFO FLW-0963] clock slew: eco_clkbuf_0 drives 6 of the loads of clknet_4_9__leaf_clk_regs from (209.6, 95.0)
+    [INFO FLW-0965] clock slew: eco_clkbuf_0 legalized at (210.0, 95.0)
+    [INFO FLW-0966] 2 clock nets rerouted
+    [INFO FLW-0967] clock slew after the repair, extracted: worst 88.7 ps, 0 pins over 100 ps
+    worst slack max 22.7
+    worst slack min -4.8
+
+Its detailed route took 30 min for the two nets (69 violations after the first pass, none at
+the end); each pass of the router works over the whole top. The first run of the data session
+on that database stopped at ``repair_design`` with ``EST-0104 inconsistent parasitics state``:
+the off-path buffers had been moved on the database, outside the repair. On the ``5d8a63f``
+database the same moves had passed. ``6c17164`` makes the estimates again and reads the SPEF
+over them after the moves, which keeps those nets on their extracted parasitics as the script
+intends. The data session then ran::
+
+    [INFO FLW-0951] off-path buffers moved: 2
+    [INFO RSZ-0038] Inserted 25 buffers in 26 nets.
+    [INFO FLW-0949] slew split: 2 buffers
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO FLW-0952] hold round 1: 10 endpoints under 10 ps on the extracted wires, worst -4.8 ps
+    [INFO FLW-0952] hold round 2: 1 endpoints under 10 ps on the extracted wires, worst 5.7 ps
+    [INFO FLW-0952] hold round 3: 0 endpoints under 10 ps on the extracted wires, worst 10.1 ps
+    [INFO FLW-0941] 335 nets rerouted after the repair
+
+and its detailed route ended with no violation (1,091 after the first pass). Sign-off::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    slack       setup/func/SS 0.022848 ns, u_adapt.updated_valid$_SDFF_PN0_/QN to u_adapt.next_taps[32][4]$_DFFE_PP_/D
+                hold/func/FF 0.009657 ns, u_reorder.g_chain[3].symbols[64]$_DFF_P_/QN to u_reorder.g_chain[2].symbols[74]$_DFF_P_/SI
+    electrical  slew/func/SS 0 pins over; worst u_tile6/row_data[118] 0.1739 ns (at most 0.2)
+    clocks      slew/func/TT 45.581 ps (at most 60); port_skew/func/SS/clk 0.02895 ns (at most 0.05)
+
+``scripts/flat_timing.sh clock`` on the trial's final netlist and SPEF passes in both modes at
+SS and FF::
+
+    clock slew at 34571 clock tree pins, worst 88.8 ps against 100.0 at clkbuf_leaf_123_clk_regs/A (rise)
+    latest     488.9 ps at u_tile5/lane[3].feedback_product[64]$_SDFFE_PP0P_/CLK, limit 595 (513.4 derated)
+    skew        74.2 ps across tiles and top, limit 100
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco`` of the ``5d8a63f`` build
+     - ``ecoW``
+   * - Clock tree pins over 100 ps at SS (own check)
+     - 6, worst 136.1 ps
+     - 0, worst 88.8 ps
+   * - Latest clock insertion, skew, flat (ps)
+     - 502.6, 88.4
+     - 488.9, 74.2
+   * - Setup slack func at SS, hold slack func at FF (ps)
+     - +17.3, +7.6
+     - +22.8, +9.7
+   * - Port skew of ``clk`` at SS (ps)
+     - 33.2
+     - 29.0
+   * - Nets rerouted by the ECO
+     - 221
+     - 2, then 335
+   * - Cell area (um2, tiles and memories aside)
+     - 4,617.3
+     - 4,621.8
+
+``scripts/flat_timing.sh paths`` on the same files passes in func and shift at SS and FF:
+row bus setup +90.1 ps at SS, row bus hold +21.7 ps, row strobes hold +10.8 ps and soft
+return hold +16.5 ps at FF (the ``5d8a63f`` build: +84.9, +26.2, +15.1 and +12.6 ps).
+
+This is the fourth attempt at the clock slew target, and the first that works on the routed
+wires rather than on the estimates before routing. It was judged on this trial alone before
+``make signoff`` ran on ``6c17164``.
+
 What is left
 ------------
 
