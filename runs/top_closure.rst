@@ -779,7 +779,21 @@ intends. The data session then ran::
     [INFO FLW-0952] hold round 3: 0 endpoints under 10 ps on the extracted wires, worst 10.1 ps
     [INFO FLW-0941] 335 nets rerouted after the repair
 
-and its detailed route ended with no violation (1,091 after the first pass). Sign-off::
+and its detailed route ended with no violation (1,091 after the first pass). With one load
+pin left across the memory, the router took the direct way: the driver's net now crosses on
+M6 at y = 95.1 um, 30.5 um from the driver to the repeater, and the repeater's own net stays
+west of the memory.
+
+.. image:: dfe_top_clock_repeater.png
+   :width: 600
+   :alt: the clock net around the history memory, before (left) and after the repeater (right)
+
+The picture shows x 190 to 255 um and y 60 to 115 um of the top, with the history memory in
+the middle, written by ``flow/dfe_top/net_picture.tcl`` from the two final databases: on the
+left ``clknet_4_9__leaf_clk_regs`` of the ``5d8a63f`` build, on the right the same net and the
+repeater's net ``eco_clknet_0`` of ``ecoW``.
+
+Sign-off::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        42 of 42 items passed
