@@ -217,12 +217,12 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_ECO_VARIANT)
 
-$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl
+$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl flow/dfe_top/eco_route.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_eco_clock \
 	  ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_3_clock.spef flow/dfe_top/eco.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_3_clock.spef flow/dfe_top/eco.tcl flow/dfe_top/eco_route.tcl
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DB=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.spef)

@@ -273,7 +273,8 @@ dict for {name net} $touched {
 utl::info FLW 941 "[dict size $touched] nets rerouted after the repair"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
