@@ -167,10 +167,11 @@ it is, and the text was corrected where it was wrong or incomplete.
      - serious
      - Fixed in the text. Both documents say that the taken access is finished however long it
        waits, and that the next request waits for it.
-     - Open. The test: an ``ACC_DATA`` read raised at phase 5 of frame 8m + 9, ``reg_rst_n``
-       for 4 ``reg_clk`` cycles, then an ``ID`` read in the first ``reg_clk`` cycle after it,
-       which must return 0x44464531. No bench run has a reset meet a waiting ``ACC_DATA``
-       access.
+     - bench run ``reset_wait`` (an ``ACC_DATA`` read raised at phase 5 of frames 17 and 25,
+       ``reg_rst_n`` for 4 ``reg_clk`` cycles once the engine side has taken it, then an ``ID``
+       read in the first ``reg_clk`` cycle after it, which must return 0x44464531, with
+       ``reg_ack`` no earlier than the waiting access could end, and the read held across the
+       reset in the second frame)
    * - DR-20
      - The power-up rule let ``rst_n`` start after ``reg_rst_n`` had ended. In that order the
        engine side runs from its power-up state until ``rst_n`` falls. A ``reg_ack`` without a
@@ -203,9 +204,9 @@ it is, and the text was corrected where it was wrong or incomplete.
      - Fixed in the text. The ``reg_rst_n`` outcome applies, judged when the later reset ends,
        and ``rst_n`` clears whatever was carried out before it ended.
      - bench runs ``resets`` and ``reset_lengths`` (both resets in every order and overlap,
-       ``reg_req`` dropped). Open with ``reg_req`` held across both. The test: hold a write
-       of ``ACC_INDEX`` across both resets in each order, and expect the written value and one
-       ``reg_ack`` after both have ended.
+       ``reg_req`` dropped); ``reset_held`` (a write of ``ACC_INDEX`` held across both, with
+       ``rst_n`` falling from 14 ``clk`` periods before ``reg_rst_n`` to 44 after it, the written
+       value and exactly one ``reg_ack`` after both have ended)
    * - DR-23
      - A request replayed after ``rst_n`` uses ``ACC_INDEX`` as it is after the reset (0), so
        an ``ACC_DATA`` write meant for accumulator 21 lands in accumulator 0 and a replayed
@@ -215,9 +216,9 @@ it is, and the text was corrected where it was wrong or incomplete.
        initialization, which holds the macro until its commit, so the initial set stays as it
        is and the write reaches tap 0 at the first pass's commit. The initialization row of
        the interface now says this too.
-     - Open. The test: ``ACC_INDEX`` 21, an ``ACC_DATA`` write held across ``rst_n`` in each
-       ``clk`` cycle before ``reg_ack``, then ``ACC_INDEX`` 0, accumulator 0 the written
-       value, accumulator 21 at 2^26 and ``TAP_SET`` the initial set.
+     - bench run ``reset_replay`` (``ACC_INDEX`` 21, an ``ACC_DATA`` write held across ``rst_n``
+       in each of the 39 ``clk`` cycles before ``reg_ack``, then ``ACC_INDEX`` 0, accumulator 0
+       the written value, accumulator 21 at 2^26 and ``TAP_SET`` the initial set)
    * - DR-24
      - Edge counts were given as single edges where a synchronizer gives a window of two, for
        example ``reg_ack`` low from the second ``reg_clk`` edge after ``reg_rst_n`` falls.
@@ -227,7 +228,7 @@ it is, and the text was corrected where it was wrong or incomplete.
        after ``rst_n`` it rises no earlier than the third ``reg_clk`` edge.
      - bench run ``resets`` (``reg_ack`` low from the third edge of ``reg_rst_n``, resets at a
        random point in the cycle); ``reset_lengths`` (``reg_ack`` never rises while ``rst_n``
-       is low). Open: a sweep of each pin's phase in 100 ps steps against each window.
+       is low); ``reset_phase`` (each pin's phase in 100 ps steps against each window)
    * - DR-25
      - "``reg_rst_n`` must fall at least two ``clk`` cycles before ``rst_n`` rises" did not say
        that ``clk`` must run, and holding both low from power-up did not meet it if
