@@ -210,22 +210,33 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# ECO on the routed top, timed on its extracted parasitics, in two sessions: the clock
-# slew repair, routed and extracted again, then the slew and hold repair of the data
-# nets on those parasitics. It writes the routed database of the eco variant, which is
-# then finished and streamed as usual.
+# ECO on the routed top, timed on its extracted parasitics. It writes the routed database
+# of the eco variant, which is then finished and streamed as usual. ECO_CLOCK=1 puts the
+# clock slew session (eco_clock.tcl) first, routed and extracted again, and the slew and
+# hold repair then runs on its database and parasitics (trial ecoW). It is not the default:
+# in the clean build at 6c17164 its detailed route stopped on a pin without an access point
+# (DRT-1231), far from the nets that it changed.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_ECO_VARIANT)
+ECO_CLOCK ?= 0
+ifeq ($(ECO_CLOCK),1)
+ECO_INPUTS = ECO_DB=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.spef) \
+  ECO_AFTER_CLOCK=1
+ECO_CLOCK_SPEF = $(TOP_ECO_RESULTS)/5_3_clock.spef
+else
+ECO_INPUTS = ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
+ECO_CLOCK_SPEF =
+endif
 
-$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl flow/dfe_top/eco_route.tcl
+$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_eco_clock \
 	  ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_3_clock.spef flow/dfe_top/eco.tcl flow/dfe_top/eco_route.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco.tcl $(ECO_CLOCK_SPEF)
+	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_DB=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.spef)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_INPUTS)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds

@@ -1,6 +1,4 @@
-# Slew and hold repair on the routed top, timed on its extracted parasitics; the second of
-# the two ECO sessions, on the database and SPEF that the clock session (eco_clock.tcl)
-# wrote
+# Slew and hold repair on the routed top, timed on its extracted parasitics
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -119,11 +117,11 @@ utl::info FLW 951 "off-path buffers moved: [expr {[llength $off_path_nets] / 2}]
 foreach net $off_path_nets {
   $net setDoNotTouch true
 }
-# The moves were made on the database, outside the repair, which leaves the estimator with
-# nets marked for a new estimate, and repair_design then stops (EST-0104, seen on the
-# database of the clock session). The estimates are made again and the SPEF read over
-# them, so the moved buffers' nets keep their extracted parasitics as said above.
-if {[llength $off_path_nets] > 0} {
+# On the database of the clock session (ECO_CLOCK=1) the moves, made outside the repair,
+# leave the estimator with nets marked for a new estimate, and repair_design then stops
+# (EST-0104). There the estimates are made again and the SPEF read over them, so the moved
+# buffers' nets keep their extracted parasitics as said above.
+if {[llength $off_path_nets] > 0 && [info exists ::env(ECO_AFTER_CLOCK)] && $::env(ECO_AFTER_CLOCK) eq "1"} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -273,8 +271,7 @@ dict for {name net} $touched {
 utl::info FLW 941 "[dict size $touched] nets rerouted after the repair"
 global_route -end_incremental
 
-source [file join [file dirname [info script]] eco_route.tcl]
-eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

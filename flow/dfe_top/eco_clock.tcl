@@ -1,5 +1,5 @@
-# Clock slew repair on the routed top, timed on its extracted parasitics; the first of
-# the two ECO sessions
+# Clock slew repair on the routed top, timed on its extracted parasitics, ahead of eco.tcl
+# (make top-eco ECO_CLOCK=1)
 #
 # The tree builder and the split by location (clock_split.tcl) bound a clock net's span,
 # but not the way that its wire must take. In the build at 5d8a63f one level-4 buffer east
@@ -154,8 +154,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 966 "[dict size $touched] clock nets rerouted"
 global_route -end_incremental
-source [file join [file dirname [info script]] eco_route.tcl]
-eco_detailed_route $::env(REPORTS_DIR)/5_3_clock_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
