@@ -613,8 +613,9 @@ of its driver at the centre of those loads, which then drives them. The changed 
 routed and extracted again, and data slew and hold are then repaired on those parasitics. On
 that routed top (trial ``ecoW`` in the run record "Top closure") one repeater took the worst
 clock tree pin from 136.1 ps to 88.8 ps at SS, and flat skew from 88.4 ps to 74.2 ps. The
-session is not yet part of the default flow, because in the clean build at ``6c17164`` its
-detailed route stopped on a pin without an access point (DRT-1231).
+session is not yet part of the default flow. In the clean build at ``6c17164`` its detailed
+route stopped on a pin without an access point (DRT-1231), as did the default ECO's on the
+same routed top.
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

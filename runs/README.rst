@@ -302,8 +302,45 @@ decided something have a record of their own.
      - not run
      - 4,622
      - Top closure
+   * - clean build at ``2ea59ae``: ``dfe_top`` eco
+     - GDS; sign-off killed for memory, no result
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - not measured
+     - Top closure
+   * - clean build at ``6c17164``: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - clean build at ``6c17164``, ECO from ``c65cb9f``: ``dfe_top`` eco with the clock session
+     - clock session routed with 72 router violations after DRT-1231, data session stopped
+     - +14.1 (ECO, extracted)
+     - 0
+     - +0.1 (ECO, extracted)
+     - 0
+     - 72 router violations
+     - not measured
+     - Top closure
+   * - ``dfe_top`` eco1, default ECO at ``46c96bb`` on the ``6c17164`` routed top
+     - ECO detailed route stopped (DRT-1231, 111 violations after the second pass)
+     - +15.6 (ECO, extracted)
+     - 0
+     - +10.0 (ECO, extracted)
+     - 0
+     - not routed
+     - not measured
+     - Top closure
 
-The WNS and hold of the stopped run are the flow's own figures on placement parasitics. Those of
-the base runs are the sign-off figures on extracted parasitics, one corner at a time. The DRC
-column of the top counts the deck's markers in the 190 of 946 windows that it checks, and the
-router left no violation in either top run.
+The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
+ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
+extracted parasitics, one corner at a time. The DRC column of the top counts the deck's
+markers in the 190 of 946 windows that it checks, and the router left no violation in the
+top runs that were signed off.

@@ -843,16 +843,102 @@ This is the fourth attempt at the clock slew target, and the first that works on
 wires rather than on the estimates before routing. It was judged on this trial alone before
 ``make signoff`` ran on ``6c17164``.
 
+Clean builds at ``2ea59ae`` and ``6c17164``
+-------------------------------------------
+
+Two ``make signoff`` runs started from fresh clones with an empty ``build/``: one at
+``2ea59ae`` (the single-session ECO of the ``5d8a63f`` build) and, an hour later, one at
+``6c17164`` (the two-session ECO), side by side on the machine's 15 cores.
+
+The ``2ea59ae`` run is lost. Its tile gave SIGNOFF PASS, its top was routed and repaired by
+the ECO, and its flat path check passed, but the top's ``signoff run`` was killed by the
+kernel's out-of-memory handler at 11.4 GB while the other build's top was in detailed
+routing (about 24 GB). The run was stopped there and gives no result for the top. Two
+builds of the top must not reach detailed routing and sign-off at the same time on this
+machine.
+
+The ``6c17164`` run gave SIGNOFF PASS for ``dfe_tile`` (27 checks, setup +11.5 ps, hold
++8.0 ps, the same figures as the ``5d8a63f`` build) and routed the top, then stopped in the
+ECO's clock session::
+
+    [INFO FLW-0961] clock slew: worst 103.8 ps on the extracted wires, 1 nets over 90 ps
+    [INFO FLW-0963] clock slew: eco_clkbuf_0 drives 6 of the loads of clknet_4_9__leaf_clk_regs from (209.6, 95.0)
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0199]   Number of violations = 72.
+    [ERROR DRT-1231] Pin u_reorder.g_chain\[7\].symbols\[39\]$_DFF_P_/D does not have access point
+
+The router stopped in its third pass, 20 min in, on a register pin of a net that the ECO
+had not touched, about 160 um east of the repeater. ``c65cb9f`` caught this error in both ECO
+sessions, removed that net's wire as well and routed again in the same session. The clone was
+brought to ``c65cb9f`` with ``git pull`` and the steps after the tile's sign-off were started
+again by their make targets (``top-eco``, then the top's sign-off, the views and the own
+checks). The second route of the clock session did not converge::
+
+    [WARNING FLW-0969] eco route: u_reorder.g_chain\[7\].symbols\[39\]$_DFF_P_/D had no access point; the wire of u_reorder.g_chain\[7\].symbols\[59\] removed, attempt 2 follows
+    [INFO DRT-0199]   Number of violations = 151.
+    [INFO DRT-0199]   Number of violations = 144.
+    [INFO DRT-0199]   Number of violations = 72.
+    (72 in each of the remaining passes)
+    [INFO FLW-0967] clock slew after the repair, extracted: worst 88.1 ps, 0 pins over 100 ps
+
+All 72 are M2 spacing violations, most between tree nets (``clknet_0_u_reorder.g_chain[*].window_clk``,
+``delaynet_*``) and the rails or neighbouring signals, far from the two nets that the session
+changed. The first attempt had ended its first pass with 79 and the second started at 151,
+so the stopped route most likely left part of its work in the database, and a retry inside
+the same session starts from that. The data session then ran on that database (one off-path buffer, one slew
+split, four endpoint hold buffers, worst hold +10.0 ps and setup +14.1 ps on the extracted
+wires before its route) and was stopped during its detailed route, since its input already
+held the 72 violations.
+
+``46c96bb`` takes the retry out and returns the default ECO to the single session of the
+``5d8a63f`` build: ``flow/dfe_top/eco.tcl`` differs from that build's only in a block
+that runs after the clock session. The clock session stays available as ``make top-eco
+ECO_CLOCK=1`` and is what trial ``ecoW`` ran, and the own clock slew row is back in
+``signoff/pending``. What the clock session needs before it can join the default flow is a
+route that survives DRT-1231, for example a new session with the wire of the pin's net
+removed before the route starts (not tried).
+
+To see whether the default flow gets past this layout, ``make top-eco TOP_ECO_VARIANT=eco1``
+at ``46c96bb`` ran the single-session ECO on the same routed top. Its repair went as in the
+``5d8a63f`` build (one off-path buffer moved, 23 buffers in 25 nets, one slew split, 51 hold
+buffers, then three endpoint buffers, worst hold +10.0 ps and setup +15.6 ps on the extracted
+wires, 270 nets to reroute), and its detailed route stopped on the same pin::
+
+    [INFO DRT-0199]   Number of violations = 968.
+    [INFO DRT-0199]   Number of violations = 111.
+    [ERROR DRT-1231] Pin u_reorder.g_chain\[7\].symbols\[39\]$_DFF_P_/D does not have access point
+
+So the error belongs to this routed top and the router, not to the clock session, and the
+default flow's ``make signoff`` stops at the ECO on this layout too. The ``5d8a63f`` layout,
+whose ECO routed clean three times (the build, ``ecoW`` and the trials before it), differs
+from this one from the tree builder on, as described above.
+
+The top's layout in this build is not the same as in the ``5d8a63f`` build, although the
+files that its steps read are. Both agree up to detailed placement and through the tree
+builder (legalized HPWL 582,508.5 um in both), but the memory clock branch of
+``u_reorder.g_macro[3]`` came out at 469.7 ps in this build against 422.6 ps in the
+``5d8a63f`` one (43 against 90 ps ahead of the mean register leaf), and from there on the
+hold repair differs (2,914 against 2,805 hold buffers after the tree, global route wire
+length 734,767 against 734,924 um). The cause was not found; this build ran while another
+build used 8 cores. So the clock session met a net at 103.8 ps where ``ecoW`` had
+136.4 ps, on the same net.
+
 What is left
 ------------
 
-Both levels give SIGNOFF PASS from the build at ``5d8a63f``. The own clock check fails on one
-leaf-level net at 136.1 ps against 100 ps at SS and stays in ``signoff/pending`` with its
-attempts. That build's clone was brought from ``59ea540`` to ``5d8a63f`` before the ECO step,
-so it is not a ``make signoff`` of a clone made at its commit, though no file read before the
-ECO differs between the two. Global route's repair leaves 176 buffers off their nets' paths
-(about 60 um away, where there was room); the ECO moves back only those that drive pins
-over their limit.
+Both levels give SIGNOFF PASS from the build at ``5d8a63f``, and the default flow at the head
+is that build's. On the routed top of the later clean build, whose layout came out different
+from the tree builder on, the ECO's detailed route stops with DRT-1231 on a register pin that
+the ECO does not touch, in the default single session and in the clock session alike. The
+next work is a route that survives it, for example a second session with that pin's net
+unrouted from the start (not tried); a retry inside the same session left 72 violations. The
+own clock check fails on one leaf-level net at 136.1 ps against 100 ps at SS and stays in
+``signoff/pending`` with four attempts. No ``make signoff`` from a clone made at its own
+commit has yet given a result for the top: the ``5d8a63f`` build's clone was brought from
+``59ea540`` before the ECO, the ``2ea59ae`` run was killed for memory, and the ``6c17164`` run
+stopped at the ECO. Global route's repair leaves about 176 buffers off their nets' paths
+(about 60 um away, where there was room); the ECO moves back only those that drive pins over
+their limit.
 
 The top's rows of ``runs/signoff.csv`` were written by ``signoff run signoff/dfe_top.toml -D
 variant=eco --only size,placement,routing,power,slack,exceptions,bench,record --record`` on the
