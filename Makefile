@@ -228,12 +228,12 @@ ECO_INPUTS = ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(T
 ECO_CLOCK_SPEF =
 endif
 
-$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl
+$(TOP_ECO_RESULTS)/5_3_clock.spef: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco_clock.tcl flow/dfe_top/split_nodes.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_eco_clock \
 	  ECO_DB=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco.tcl $(ECO_CLOCK_SPEF)
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/dfe_top/eco.tcl flow/dfe_top/split_nodes.tcl $(ECO_CLOCK_SPEF)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/dfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_INPUTS)

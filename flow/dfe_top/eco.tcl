@@ -269,6 +269,10 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 941 "[dict size $touched] nets rerouted after the repair"
+# Wires cut on a gcell line inside their own pin stop the router with DRT-1231 (see
+# split_nodes.tcl); those nets are routed again too.
+source [file join [file dirname [info script]] split_nodes.tcl]
+remove_split_node_wires $block
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -153,6 +153,10 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 966 "[dict size $touched] clock nets rerouted"
+# Wires cut on a gcell line inside their own pin stop the router with DRT-1231 (see
+# split_nodes.tcl); those nets are routed again too.
+source [file join [file dirname [info script]] split_nodes.tcl]
+remove_split_node_wires $block
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
