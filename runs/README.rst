@@ -338,6 +338,24 @@ decided something have a record of their own.
      - not routed
      - not measured
      - Top closure
+   * - ``dfe_top`` eco2, default ECO of ``ba9be93`` on the ``6c17164`` routed top
+     - GDS, sign-off slack, electrical, clocks and routing only: PASS (all four)
+     - +16.3
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations; deck not run
+     - not measured
+     - Top closure
+   * - ``dfe_top`` ecoC, clock session of ``ba9be93`` on the ``6c17164`` routed top
+     - clock session routed (0 router violations), data session stopped before its route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations
+     - not measured
+     - Top closure
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
