@@ -211,14 +211,13 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # ECO on the routed top, timed on its extracted parasitics. It writes the routed database
-# of the eco variant, which is then finished and streamed as usual. ECO_CLOCK=1 puts the
-# clock slew session (eco_clock.tcl) first, routed and extracted again, and the slew and
-# hold repair then runs on its database and parasitics (trial ecoW). It is not the default:
-# in the clean build at 6c17164 its detailed route stopped on a pin without an access point
-# (DRT-1231), far from the nets that it changed.
+# of the eco variant, which is then finished and streamed as usual. The clock slew session
+# (eco_clock.tcl) runs first, routed and extracted again, and the slew and hold repair then
+# runs on its database and parasitics. ECO_CLOCK=0 leaves the clock session out, as the
+# flow did up to the clean build at ba9be93.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_ECO_VARIANT)
-ECO_CLOCK ?= 0
+ECO_CLOCK ?= 1
 ifeq ($(ECO_CLOCK),1)
 ECO_INPUTS = ECO_DB=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/5_3_clock.spef) \
   ECO_AFTER_CLOCK=1

@@ -503,9 +503,12 @@ port delays.
 Limits of the views
 -------------------
 
-- Both levels give SIGNOFF PASS (build at ``5d8a63f``). One target that the project checks
-  itself is open: six clock tree pins of the top exceed the 100 ps clock path limit at SS
-  (worst 136.1 ps), listed in ``signoff/pending`` with its cause.
+- Both levels give SIGNOFF PASS (release 1.0, build at ``5d8a63f``; again in the
+  ``make signoff`` from a fresh clone of ``ba9be93``). Views written by the default flow now
+  come from the ECO with its clock slew session, which on the ``ba9be93`` routed top gave
+  SIGNOFF PASS at the top and met the 100 ps clock path limit at every clock tree pin (worst
+  88.8 ps at SS, variant ``ecoC``). Release 1.0's views come from the ECO without that session,
+  where six clock tree pins of the top reach 136.1 ps at SS.
 - The three memory macros have typical timing views only. Their paths carry a 10% derate, and
   the timing, power and IR figures that involve them are estimates. They have no layout,
   so the top's GDS holds them as empty cells, and DRC and LVS take them as their LEF pins.

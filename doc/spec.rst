@@ -606,16 +606,18 @@ of nine leaf buffers within 58.4 um had its driver east of the history memory an
 loads west of it. M4 is blocked over the memory and M6 above it is crowded by the grid and
 the spine's buses, so the route crossed on M6 33 um south of the driver: about 130 um of
 wire, 22 fF and 3.1 kOhm. The six far inputs saw up to 136.1 ps at SS and 134.3 ps at FF, so
-the wire, not the driver, sets that edge. A clock session ahead of the top's ECO (``make
-top-eco ECO_CLOCK=1``) repairs such nets on the extracted wires of the routed top. Each
-clock net with a load over 90 ps at SS (the limit less a 10 ps margin) gets a repeater, a copy
-of its driver at the centre of those loads, which then drives them. The changed nets are
+the wire, not the driver, sets that edge. A clock session ahead of the top's ECO (part of
+``make top-eco``; ``ECO_CLOCK=0`` leaves it out) repairs such nets on the extracted wires of
+the routed top. Each clock net with a load over 90 ps at SS (the limit less a 10 ps margin)
+gets a repeater, a copy of its driver at the centre of those loads, which then drives them. The changed nets are
 routed and extracted again, and data slew and hold are then repaired on those parasitics. On
 that routed top (trial ``ecoW`` in the run record "Top closure") one repeater took the worst
-clock tree pin from 136.1 ps to 88.8 ps at SS, and flat skew from 88.4 ps to 74.2 ps. The
-session is not yet part of the default flow. In the clean build at ``6c17164`` its detailed
-route stopped on a pin without an access point (DRT-1231), as did the default ECO's on the
-same routed top.
+clock tree pin from 136.1 ps to 88.8 ps at SS, and flat skew from 88.4 ps to 74.2 ps. In the
+clean build at ``6c17164`` its detailed route stopped on a pin without an access point
+(DRT-1231), as did the single session's, at a wire that a pass of the base route had cut
+inside its own pin. Both ECO sessions now route such wires again first (run record "Top
+closure", section ECO route past DRT-1231). On the routed top of the clean build at
+``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``).
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

@@ -356,6 +356,33 @@ decided something have a record of their own.
      - 0 router violations
      - not measured
      - Top closure
+   * - clean build at ``ba9be93``: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - clean build at ``ba9be93``: ``dfe_top`` eco (single-session ECO)
+     - GDS, sign-off PASS; own flat clock check fails (136.1 ps)
+     - +17.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,617
+     - Top closure
+   * - ``dfe_top`` ecoC, clock session and ECO of ``ba9be93`` on that build's routed top
+     - GDS, sign-off PASS; own checks pass
+     - +22.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,622
+     - Top closure
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
