@@ -10,8 +10,8 @@ ran with ``NUM_CORES=8``. The tiles are read from a copy of the routed tile's vi
 .. image:: dfe_top_route.png
    :width: 700
 
-The picture file was later replaced by the layout of the clean build in the record "Top
-closure", drawn the same way. It shows the cells and memories in grey, signal wires on M6 in blue and on M7 in red,
+The picture file was later replaced by a layout of the record "Top closure" (now the
+``ecoC`` layout of the clean build at ``ba9be93``), drawn the same way. It shows the cells and memories in grey, signal wires on M6 in blue and on M7 in red,
 and the clock tree in yellow. The tiles show as outlines above and below the spine, and
 supply wires and M1 to M5 are hidden.
 
