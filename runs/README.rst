@@ -347,13 +347,14 @@ decided something have a record of their own.
      - 0 router violations; deck not run
      - not measured
      - Top closure
-   * - ``dfe_top`` ecoC, clock session of ``ba9be93`` on the ``6c17164`` routed top
-     - clock session routed (0 router violations), data session stopped before its route
-     - not measured
-     - not measured
-     - not measured
+   * - ``dfe_top`` ecoC, clock session and ECO of ``ba9be93`` on the ``6c17164`` routed top
+     - GDS, sign-off slack, electrical, clocks and routing only: PASS (all four); own flat
+       clock check passes (88.0 ps)
+     - +16.0
      - 0
-     - 0 router violations
+     - +9.3
+     - 0
+     - 0 router violations; deck not run
      - not measured
      - Top closure
    * - clean build at ``ba9be93``: ``dfe_tile`` base
