@@ -9,9 +9,9 @@ demapper. The register port, clocks, resets and scan are on the south edge, the 
 its signals on M1 to M7, and M8 and M9 carry its power grid.
 
 Measured figures are kept in the tables below, each with the run that gave it, and are not
-repeated in the text. The top's layout figures come from the ``eco`` variant of the build at
-``5d8a63f`` in the run record "Top closure", which gives SIGNOFF PASS at both levels, unless
-a row names an earlier build. The pin table was read from
+repeated in the text. The top's layout figures come from the ``eco`` variant of the clean
+build at ``17d19e4`` in the run record "Top closure", which gives SIGNOFF PASS at both levels
+with every own check passing, unless a row names an earlier build. The pin table was read from
 an earlier layout ("Top route to sign-off") whose pin script is unchanged. A figure that no
 run has recorded is marked as not measured.
 
@@ -145,33 +145,33 @@ tester pins and are timed as unrelated.
      - Run
    * - ``clk`` at the top's port registers, mean at SS / TT / FF
      - at most 595 ps at any flop
-     - 443 / 338 / 279 ps
-     - Top closure, build at ``5d8a63f`` (sign-off, clocks)
+     - 443 / 337 / 279 ps
+     - Top closure, clean build at ``17d19e4`` (sign-off, clocks)
    * - skew among the top's own registers at SS
      - within the 100 ps across tiles and top
-     - 84 ps
-     - Top closure, clean build at ``58c096e`` (sign-off)
+     - 67.6 ps
+     - Top closure, clean build at ``17d19e4`` (sign-off)
    * - ``clk`` at all flops, tiles and top, flat at SS
      - 595 ps, skew 100 ps
-     - latest 502.6 ps, skew 88.4 ps
-     - Top closure, build at ``5d8a63f`` (``flat_timing.sh clock``)
+     - latest 489.0 ps, skew 74.2 ps
+     - Top closure, clean build at ``17d19e4`` (``flat_timing.sh clock``)
    * - ``reg_clk`` at its registers, mean at SS / TT / FF
      -
-     - port registers 82.6 / 63.0 / 52.0 ps
-     - Top closure, build at ``5d8a63f`` (sign-off, clocks)
+     - port registers 82.6 / 62.9 / 52.0 ps
+     - Top closure, clean build at ``17d19e4`` (sign-off, clocks)
    * - worst clock pin slew inside the top at TT
      - 60 ps (sign-off)
      - 45.6 ps, 0 of 4,761 register clock pins over
-     - Top closure, build at ``5d8a63f`` (sign-off)
+     - Top closure, clean build at ``17d19e4`` (sign-off)
    * - ``clk`` at the tile clock pins, SS, placement parasitics
      - about 345 ps
      - 250.5 to 276.4 ps
      - Top clock tree
    * - edge at the tile clock pins at SS
      - at most 100 ps, and the tile's views assume 15 ps
-     - not read for the tile pins alone. The clock check fails on 6 tree pins over 100 ps
-       at SS (worst 136.1 ps), all leaf buffer inputs, none of them a tile pin.
-     - Top closure, build at ``5d8a63f`` (``flat_timing.sh clock``)
+     - not read for the tile pins alone. No pin of the tree, the tile pins among them, is
+       over 100 ps: worst 88.8 ps at SS and 76.2 ps at FF, of 34,571 clock tree pins.
+     - Top closure, clean build at ``17d19e4`` (``flat_timing.sh clock``)
    * - memory clock pins ahead of the mean register leaf, SS, placement parasitics
      - 60 to 80 ps
      - 46.1 to 75.6 ps
@@ -313,12 +313,12 @@ their simulated power, and percentages are of 0.7 V.
      - 2.5%
      - 2.18% VDD, 2.11% VSS (OpenROAD's analysis with sign-off's resistances)
      - VDD 2.20% (15.4 mV), VSS 1.98% (13.8 mV), with 168 feed points a rail
-     - Top closure, build at ``5d8a63f`` (sign-off)
+     - Top closure, clean build at ``17d19e4`` (sign-off)
    * - power of ``dfe_top`` with its tiles, workload run at TT
      -
      -
-     - 206.7 mW
-     - Top closure, build at ``5d8a63f`` (sign-off)
+     - 206.6 mW
+     - Top closure, clean build at ``17d19e4`` (sign-off)
 
 Reserved M7 tracks
 ------------------
@@ -347,10 +347,10 @@ are not judged, since the grid puts them on free tracks.
      - Run
    * - reserved tracks with their obstruction
      - 2,205 of 6,615
-     - Top closure, build at ``5d8a63f`` (``m7_tracks.py``, PASS)
+     - Top closure, clean build at ``17d19e4`` (``m7_tracks.py``, PASS)
    * - signal shapes of the top on reserved tracks
-     - 0 (802 signal shapes on M7 in all)
-     - Top closure, build at ``5d8a63f`` (``m7_tracks.py``, PASS)
+     - 0 (811 signal shapes on M7 in all)
+     - Top closure, clean build at ``17d19e4`` (``m7_tracks.py``, PASS)
 
 Port budgets
 ------------
@@ -432,12 +432,12 @@ mean arrival with no minimum delay.
      - Run
    * - port registers of ``clk`` about their mean arrival at SS
      - 50 ps (sign-off)
-     - 33.2 ps, 714 port registers
-     - Top closure, build at ``5d8a63f`` (sign-off)
+     - 28.9 ps, 714 port registers
+     - Top closure, clean build at ``17d19e4`` (sign-off)
    * - port registers of ``reg_clk`` about their mean arrival at SS
      - 500 ps (sign-off)
      - 7.5 ps, 70 port registers
-     - Top closure, build at ``5d8a63f`` (sign-off)
+     - Top closure, clean build at ``17d19e4`` (sign-off)
 
 Hand-off views
 --------------
@@ -503,12 +503,11 @@ port delays.
 Limits of the views
 -------------------
 
-- Both levels give SIGNOFF PASS (release 1.0, build at ``5d8a63f``; again in the
-  ``make signoff`` from a fresh clone of ``ba9be93``). Views written by the default flow now
-  come from the ECO with its clock slew session, which on the ``ba9be93`` routed top gave
-  SIGNOFF PASS at the top and met the 100 ps clock path limit at every clock tree pin (worst
-  88.8 ps at SS, variant ``ecoC``). Release 1.0's views come from the ECO without that session,
-  where six clock tree pins of the top reach 136.1 ps at SS.
+- Both levels give SIGNOFF PASS, also with ``--release`` (release 1.1, the clean build at
+  ``17d19e4``), and every own check passes on the views' layouts. The views come from the
+  top's ECO with its clock slew session, and every clock tree pin meets the 100 ps clock path
+  limit (worst 88.8 ps at SS). Release 1.0's views (build at ``5d8a63f``) come from the ECO
+  without that session, where six clock tree pins of the top reach 136.1 ps at SS.
 - The three memory macros have typical timing views only. Their paths carry a 10% derate, and
   the timing, power and IR figures that involve them are estimates. They have no layout,
   so the top's GDS holds them as empty cells, and DRC and LVS take them as their LEF pins.

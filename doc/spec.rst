@@ -617,7 +617,8 @@ clean build at ``6c17164`` its detailed route stopped on a pin without an access
 (DRT-1231), as did the single session's, at a wire that a pass of the base route had cut
 inside its own pin. Both ECO sessions now route such wires again first (run record "Top
 closure", section ECO route past DRT-1231). On the routed top of the clean build at
-``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``).
+``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``),
+and the clean build at ``17d19e4``, which runs it by default, gave the same figure.
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

@@ -384,6 +384,24 @@ decided something have a record of their own.
      - 0
      - 4,622
      - Top closure
+   * - clean build at ``17d19e4``: ``dfe_tile`` base
+     - GDS, sign-off PASS (also with ``--release``)
+     - +11.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,128
+     - Top closure
+   * - clean build at ``17d19e4``: ``dfe_top`` eco (clock session and ECO)
+     - GDS, sign-off PASS (also with ``--release``); every own check passes
+     - +22.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,622
+     - Top closure
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
