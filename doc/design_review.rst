@@ -7,7 +7,9 @@ the specification and the test or run that covers it. Rows DR-12 to DR-16 came f
 reading of the plan and from writing the specification. Rows DR-19 to DR-28 came from a review
 of the register port's reset rules (DR-18) that read only the requirements, the specification
 and the interface description. Each of them was then checked against the RTL, which stays as
-it is, and the text was corrected where it was wrong or incomplete.
+it is, and the text was corrected where it was wrong or incomplete. Rows DR-29 to DR-36 came from a review of
+the ``LOW_WATER`` register and its ECO plan (release 1.2) that read only the requirements, the
+interface description and the plan, before the RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +266,74 @@ it is, and the text was corrected where it was wrong or incomplete.
      - note
      - Fixed in the text. The scan section names them.
      - Function only: bench runs ``resets`` and ``reset_lengths``
+   * - DR-29
+     - The occupancy counts every row held for any chain, so it does not fall to 0 in a stall.
+       With ``START_ROWS`` at 4 and nominal input that stops after row 599, chain 0 stalls
+       needing row 600 while chain 1 still has row 509 to read, an occupancy of 91. The
+       interface text said that a read after a stall returns 0.
+     - serious
+     - Fixed in the text. The register keeps the requested definition (the lowest W - O). The
+       interface description now says that the occupancy stays well above 0 in a stall, and
+       that software re-arms the register after the first frame to see the steady-state
+       minimum.
+     - bench run ``regs,low_water`` (stall after a re-arm, read against the bench's own
+       occupancy)
+   * - DR-30
+     - The plan hung the new flops on "the nearest leaf of the register clock tree", which
+       reads as ``reg_clk``, and even on ``clk`` the nearest leaf could be gated by the global
+       enable, so that a re-arm during a stall would be lost. Equivalence does not compare
+       clock pins.
+     - serious
+     - The new flops take the clock net of the ``u_ctrl.response_data`` flops, and the ECO
+       script stops unless every one of them traces to the same clock source.
+     - ECO script check (FLW-0993, FLW-0994); gate-level bench run on the ECO netlist; the
+       crossings check of the ECO configuration
+   * - DR-31
+     - Neither document said whether ``RUNNING`` rises at edge S or S + 1, which decides
+       whether the register reads ``START_ROWS`` or one less after the start.
+     - minor
+     - Fixed in the text. ``RUNNING`` rises at edge S + 1, which loads the occupancy of cycle S.
+     - bench run ``regs,low_water`` (read after the start)
+   * - DR-32
+     - The text did not say at which ``clk`` edge an access is performed, and compared a write
+       with an ``OCCUPANCY`` read "in the same access", which cannot occur.
+     - minor
+     - Fixed in the text. The edge lies between the rise of ``reg_req`` and of ``reg_ack`` and
+       is not fixed. A read returns the value before it.
+     - bench run ``regs,low_water`` (reads accepted within that window)
+   * - DR-33
+     - With both resets and ``reg_rst_n`` ending 15 ``reg_clk`` cycles after ``rst_n``, the
+       first read after ``rst_n`` is held until rows have arrived and returns 4, not 0.
+     - minor
+     - Fixed in the text. The row for ``rst_n`` alone needs ``reg_rst_n`` high, and a row for
+       both resets says when the read can return 0.
+     - bench run ``regs,low_water`` (first access after each reset)
+   * - DR-34
+     - Inserting the new flops moves the scan input of one more flop and makes its chain 8
+       flops longer, and copying a cone from a scan-stitched netlist could rewire the scan
+       input of ``response_data``. Equivalence in mode ``func`` sees neither.
+     - minor
+     - The cones come from the unstitched synthesis and only D pins move. The script names the
+       flop whose scan input moves.
+     - scan shift simulation of every chain on the ECO netlist (own check)
+   * - DR-35
+     - The ``[frozen]`` exceptions did not allow for the copied cells, repair buffers or the
+       clock leaf that gains the new flops.
+     - minor
+     - Cells that the ECO adds are not start cells, so placement needs no exception for them,
+       and the new flops are excepted as new sinks of the clock tree. The clock slew of the
+       leaf is measured by the own clock check on the ECO database.
+     - frozen check of the ECO configuration; own clock check
+   * - DR-36
+     - The plan did not name the reset of the new flops, did not keep the removal of dead cells
+       to the old cones, did not stop on a boundary name missing from the database, and stated
+       the changed registers instead of finding them.
+     - note
+     - The new flops clear through their D logic on the engine reset. Removal starts from the
+       moved D pins only. The script stops on a missing name, and the changed registers are
+       found by random simulation of both syntheses and must be exactly the expected set.
+     - ECO script (FLW-0980, FLW-0983 and the cone script's check); equivalence of the ECO
+       netlist against the patched synthesis
 
 The enable path to the tile root clock gates, the row and tap bus schedules, the reorder
 depth, the macro fits and the routing cut across the spine were worked through and close.

@@ -229,6 +229,12 @@ Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted a
      - RO
      - 0
      - [7:0] input buffer occupancy W - O
+   * - 0x30
+     - ``LOW_WATER``
+     - RW
+     - 0
+     - [7:0] lowest occupancy since the engine started or since the last write, which loads
+       the current occupancy whatever its data (added in release 1.2)
    * - 0x40 to 0x6C
      - ``TAP_SET``
      - RO
@@ -237,6 +243,31 @@ Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted a
 
 ``START_ROWS`` of 0 acts as 1 and values over 21 act as 21. It is read only while the engine
 waits to start. ``STEP_SHIFT`` and ``ADAPT_EN`` are read at the start of each update pass.
+
+``LOW_WATER`` tells software how full the input buffer has stayed, so that ``START_ROWS``
+and the margin of carrier recovery can be judged before ``STALLS`` counts a starvation. It
+is updated at every ``clk`` edge from the occupancy of the cycle that the edge ends, as
+``OCCUPANCY`` reads it. Until the engine starts it takes that occupancy at every edge, so it
+reads 0 after ``rst_n`` until rows are accepted. If W reaches ``START_ROWS`` at edge S,
+``RUNNING`` rises at edge S + 1, which loads the occupancy of cycle S (``START_ROWS``, or W if
+``START_ROWS`` was lowered below W during the wait). From edge S + 2 on each edge keeps the
+lower of the register and the occupancy. A write to 0x30 loads the occupancy of the cycle that
+the edge of the write ends, whatever the data, and the minimum runs on from there. ``rst_n``
+clears it to 0, and ``reg_rst_n`` leaves it as it is. The occupancy never exceeds 128, so 8
+bits hold it.
+
+Note that the occupancy counts every row still held for any chain, so it stays well above 0
+when the engine stalls. With ``START_ROWS`` at 4 and input at the nominal rate, the register
+reads 4 after the start, and the occupancy stays above that value from the first frame on, so
+software re-arms the register after the first frame to see the steady-state minimum. When
+input then runs late, the register falls below that minimum, and the stall comes when the
+row that the feeder needs next is missing, at an occupancy that depends on where in the
+schedule the input ran out.
+
+As with every register, the engine side performs a read or write at one ``clk`` edge between
+the rise of ``reg_req`` and the rise of ``reg_ack``, and which edge is not fixed. A read
+returns the value before that edge, and a write to 0x30 loads the occupancy of the cycle that
+the edge ends.
 
 ``RUNNING`` rises when the engine starts and stays high until ``rst_n``. ``READY`` rises when
 the initial tap set is committed. ``OVERFLOW`` is set by a dropped row and cleared only by a
@@ -265,6 +296,23 @@ Accesses that meet
        commit, so a write that waited for it reaches the taps at the first pass's commit.
    * - ``ACC_DATA`` access between passes
      - Takes place at once. A write reaches the taps at the next commit.
+   * - write to ``LOW_WATER`` at the edge at which the occupancy changes
+     - The register takes the occupancy of the cycle before that edge, the value that an
+       ``OCCUPANCY`` read performed at the same edge returns. The new occupancy is compared
+       from the next edge on, so a fall shows one cycle later and a rise has no effect.
+   * - write to ``LOW_WATER`` while the engine waits to start
+     - No lasting effect. The register follows the occupancy until the engine starts.
+   * - read of ``LOW_WATER`` in the first access after ``rst_n`` ends, with ``reg_rst_n``
+       high
+     - Returns 0 when the request is raised in the first ``reg_clk`` cycle after the reset. The
+       access is carried out within about ten ``reg_clk`` cycles, and no row is accepted until
+       ``READY`` rises at ``clk`` edge 200, so the occupancy is still 0.
+   * - read of ``LOW_WATER`` in the first access after both resets
+     - The request is held until ``reg_rst_n`` has ended too, and then follows the usual rule.
+       It returns 0 only if the engine side performs it before the first row is accepted,
+       which needs ``reg_rst_n`` to end within about ten ``reg_clk`` cycles of ``rst_n``.
+   * - read of ``LOW_WATER`` in the first access after ``reg_rst_n`` ends
+     - Returns the register as the engine side kept it, since ``reg_rst_n`` does not reach it.
    * - ``TAP_SET`` read in the cycle of a commit
      - Returns the set before the commit.
    * - ``CONTROL`` write during an update pass

@@ -722,3 +722,45 @@ Changes after the freeze leave these outlines as they are:
        both resets at their minimum lengths, ``rst_n`` ended before ``reg_rst_n`` had cleared
        the request level and fields left from power-up, and the engine side carried out that
        write (design review DR-18).
+
+Low-water ECO (release 1.2)
+---------------------------
+
+Release 1.2 adds one register, ``LOW_WATER`` at 0x30, as a functional ECO on the signed-off
+routed top of release 1.1. The tile does not change. The register sits in the register file
+(``dfe_ctrl``) on ``clk``, beside ``OCCUPANCY``, which it reads. It is 8 flops that take the
+occupancy before the engine starts and on a write to 0x30, and otherwise the lower of their
+value and the occupancy, and it adds one case to the read multiplexer. Its behaviour at the
+port is given in the interface description. No other register, port or clock changes.
+
+The ECO is made the way a taped-out block takes it. The RTL, constraints and scripts of
+release 1.1 stay as they are, so that ``make signoff`` still rebuilds that database, and the
+change lives in ``eco/`` as patches to the RTL, the testbench and the design description.
+
+1. ``make eco-copy`` applies the patches to a copy of the sources under ``build/``, and the
+   patched top is synthesized from there with the release's settings.
+2. The registers whose next state differs between the two syntheses are found by random
+   simulation of both netlists from the same flop, macro and port values, with registers that
+   synthesis named apart paired by their function. The script stops unless they are exactly
+   the new ``u_ctrl.low_water`` flops and the low 8 bits of ``u_ctrl.response_data``. Their
+   fan-in cones are copied from the patched netlist into the routed database, up to flop
+   outputs, macro and tile pins and ports, which are found there by name, and the script stops
+   on a name that the database lacks. The changed registers keep their names and their scan
+   pins, only their D pins move to the new cones, and the cells of the old cones that no
+   longer drive anything are removed. The new flops clear through their D logic on the
+   engine reset, as every engine flop does, so ``reg_rst_n`` does not reach them.
+3. The new cells are placed around the cells that they connect to, with every other cell
+   locked. The new flops hang on the clock net of the ``u_ctrl.response_data`` flops, which
+   runs during stalls, since register accesses complete then, and the script checks that
+   their clock pins trace to the same source. They are scan flops, inserted together in front
+   of the nearest ``response_data`` flop on its ``clk`` chain, which makes that chain 8 flops
+   longer.
+4. The changed nets get slew and hold repair, then the ECO route with the same layers, M7
+   track reservation and grid, fill, extraction and GDS, each step saving its database.
+
+The ECO has its own sign-off configuration, which includes the top's locked limits. Its
+``[frozen]`` table starts from the release 1.1 routed top and keeps pins, pin order, outline,
+placement and the clock tree, except for the removed cone cells and the new flops. Cells that
+the ECO adds are not start cells, so the table needs no exception for them. Equivalence
+proves the ECO netlist against the patched RTL in mode ``func``, and the scan shift
+simulation covers the longer chain.
