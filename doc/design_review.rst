@@ -313,9 +313,11 @@ interface description and the plan, before the RTL patch was written.
        flops longer, and copying a cone from a scan-stitched netlist could rewire the scan
        input of ``response_data``. Equivalence in mode ``func`` sees neither.
      - minor
-     - The cones come from the unstitched synthesis and only D pins move. The script names the
-       flop whose scan input moves.
-     - scan shift simulation of every chain on the ECO netlist (own check)
+     - The cones come from the unstitched synthesis and only D pins move. The new flops go in
+       pairs onto the four ``clk`` chains, which stay balanced, and the script names each flop
+       whose scan input moves.
+     - scan shift simulation of every chain and the chain balance check of
+       ``floorplan_check.py`` on the ECO database (own checks)
    * - DR-35
      - The ``[frozen]`` exceptions did not allow for the copied cells, repair buffers or the
        clock leaf that gains the new flops.

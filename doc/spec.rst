@@ -752,9 +752,9 @@ change lives in ``eco/`` as patches to the RTL, the testbench and the design des
 3. The new cells are placed around the cells that they connect to, with every other cell
    locked. The new flops hang on the clock net of the ``u_ctrl.response_data`` flops, which
    runs during stalls, since register accesses complete then, and the script checks that
-   their clock pins trace to the same source. They are scan flops, inserted together in front
-   of the nearest ``response_data`` flop on its ``clk`` chain, which makes that chain 8 flops
-   longer.
+   their clock pins trace to the same source. They are scan flops. The four ``clk`` chains are
+   balanced to within one flop, so the new flops go in pairs, one pair in front of the flop
+   of each ``clk`` chain that lies nearest to them, and each chain grows by two.
 4. The changed nets get slew and hold repair, then the ECO route with the same layers, M7
    track reservation and grid, fill, extraction and GDS, each step saving its database.
 
@@ -763,4 +763,4 @@ The ECO has its own sign-off configuration, which includes the top's locked limi
 placement and the clock tree, except for the removed cone cells and the new flops. Cells that
 the ECO adds are not start cells, so the table needs no exception for them. Equivalence
 proves the ECO netlist against the patched RTL in mode ``func``, and the scan shift
-simulation covers the longer chain.
+simulation covers the longer chains.

@@ -311,8 +311,52 @@ foreach flop $new_flops {
   utl::info FLW 995 "low water: [$flop getName] clocked by [$clock_net getName], as [$neighbour getName]"
 }
 
-# The new flops go together into the chain in front of the response_data flop nearest to
-# their centre, ordered by bit.
+# The four clk chains are balanced to within one flop, so the new flops go in pairs, by bit,
+# one pair in front of the flop of each clk chain that is nearest to their centre. A chain is
+# traced from its scan_in pin through SI pins, and through the buffers and inverters that
+# hold repair put on it.
+proc next_scan_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  if {$depth >= 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+proc chain_flops {index} {
+  set port [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL"} {
+    utl::error FLW 975 "low water: no port scan_in\[$index\]"
+  }
+  set flops {}
+  set net [$port getNet]
+  while {1} {
+    set flop [next_scan_flop $net 0]
+    if {$flop eq ""} {
+      return $flops
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
 set sum_x 0
 set sum_y 0
 foreach flop $new_flops {
@@ -320,33 +364,38 @@ foreach flop $new_flops {
   incr sum_x $x
   incr sum_y $y
 }
-set count [llength $new_flops]
-set marker [lindex $new_flops 0]
-set follower ""
-set follower_distance 0
-foreach candidate $response_flops {
-  lassign [centre $candidate] cx cy
-  set distance [expr {abs($cx - $sum_x / $count) + abs($cy - $sum_y / $count)}]
-  if {$follower eq "" || $distance < $follower_distance} {
-    set follower $candidate
-    set follower_distance $distance
+set centre_x [expr {$sum_x / [llength $new_flops]}]
+set centre_y [expr {$sum_y / [llength $new_flops]}]
+set names [lsort -dictionary [lmap flop $new_flops {$flop getName}]]
+foreach chain {16 17 18 19} pair {{0 1} {2 3} {4 5} {6 7}} {
+  set members [chain_flops $chain]
+  if {[llength $members] < 1000} {
+    utl::error FLW 976 "low water: chain $chain traced to only [llength $members] flops"
   }
+  set follower ""
+  set follower_distance 0
+  foreach candidate $members {
+    lassign [centre $candidate] cx cy
+    set distance [expr {abs($cx - $centre_x) + abs($cy - $centre_y)}]
+    if {$follower eq "" || $distance < $follower_distance} {
+      set follower $candidate
+      set follower_distance $distance
+    }
+  }
+  set link [[$follower findITerm SI] getNet]
+  set scan_enable [[$follower findITerm SE] getNet]
+  foreach position $pair {
+    set flop [$block findInst [lindex $names $position]]
+    [$flop findITerm SI] connect $link
+    [$flop findITerm SE] connect $scan_enable
+    set link [[$flop findITerm QN] getNet]
+  }
+  [$follower findITerm SI] disconnect
+  [$follower findITerm SI] connect $link
+  utl::info FLW 997 [format "low water: chain %d (%d flops) takes %s and %s in front of %s, %.1f um from their centre" \
+    $chain [llength $members] [lindex $names [lindex $pair 0]] [lindex $names [lindex $pair 1]] \
+    [$follower getName] [ord::dbu_to_microns $follower_distance]]
 }
-set scan_in [[$follower findITerm SI] getNet]
-set scan_enable [[$follower findITerm SE] getNet]
-if {$scan_in eq "NULL" || $scan_enable eq "NULL"} {
-  utl::error FLW 996 "low water: [$follower getName] is on no chain"
-}
-set link $scan_in
-foreach name [lsort -dictionary [lmap flop $new_flops {$flop getName}]] {
-  set flop [$block findInst $name]
-  [$flop findITerm SI] connect $link
-  [$flop findITerm SE] connect $scan_enable
-  set link [[$flop findITerm QN] getNet]
-}
-[$follower findITerm SI] disconnect
-[$follower findITerm SI] connect $link
-utl::info FLW 997 "low water: chain through [$scan_in getName], 8 flops in front of [$follower getName]"
 
 # supplies of the new cells
 global_connect
