@@ -454,6 +454,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch true
   }
 }
+# Buffers go in front of load pins, so release cells that load a new net stay free. Their own
+# output nets are kept, so none of them is sized. A new scan pair, for one, ends on the SI pin
+# of a release flop up to 170 um away, on another clock leaf.
+foreach name [dict keys $eco_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch false
+    }
+  }
+}
 utl::info FLW 998 "low water: before the repair, new nets on estimates, the rest on SPEF:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
