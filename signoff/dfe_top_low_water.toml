@@ -37,3 +37,8 @@ max = 469
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
+
+# The new test must fail on the register file of release 1.1.
+[[fault]]
+patch = "eco/faults/low_water_removed.patch"
+fails = "bench"
