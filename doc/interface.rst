@@ -234,7 +234,8 @@ Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted a
      - RW
      - 0
      - [7:0] lowest occupancy since the engine started or since the last write, which loads
-       the current occupancy whatever its data (added in release 1.2)
+       the current occupancy whatever its data, and the occupancy itself before the start
+       (added in release 1.2)
    * - 0x40 to 0x6C
      - ``TAP_SET``
      - RO

@@ -29,3 +29,20 @@ dfe_top,setup_slack_ns,0.0281
 dfe_top,synth_cells,22399
 dfe_top,timed_endpoints,29724
 dfe_top,wire_length_um,668785
+dfe_top_low_water,bench_cycles,17484
+dfe_top_low_water,bench_rows_per_kcycle,468.75
+dfe_top_low_water,bench_window_end_ns,6761.5
+dfe_top_low_water,bench_window_start_ns,873.5
+dfe_top_low_water,cell_area_um2,4648.12
+dfe_top_low_water,core_area_um2,89616.8
+dfe_top_low_water,die_area_um2,89616.8
+dfe_top_low_water,excepted_endpoints,388
+dfe_top_low_water,exceptions,20
+dfe_top_low_water,hold_slack_ns,0.009596
+dfe_top_low_water,max_delays_ns,11
+dfe_top_low_water,multicycles,19
+dfe_top_low_water,period_ns,1
+dfe_top_low_water,power_mw,206.667
+dfe_top_low_water,setup_slack_ns,0.013406
+dfe_top_low_water,synth_cells,22533
+dfe_top_low_water,wire_length_um,667982
