@@ -15,6 +15,24 @@ with every own check passing, unless a row names an earlier build. The pin table
 an earlier layout ("Top route to sign-off") whose pin script is unchanged. A figure that no
 run has recorded is marked as not measured.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register to the top, ``LOW_WATER`` at 0x30 (interface description), as
+a functional ECO on the routed top of release 1.1 (run record "Low-water ECO"). For the chip
+team this changes the following:
+
+- The top's GDS, netlist, SPEF and Liberty are new. The pins, their order and the outline, the
+  power grid and the clock tree's placement are those of release 1.1, and the ECO moved none of
+  release 1.1's cells. It removed 240 cells of the old read multiplexer and added the new
+  cones, eight flops and their repair buffers.
+- The four ``clk`` scan chains of the top (``scan_in[19:16]``) are each two flops longer, 1,173
+  or 1,174 flops, so the scan patterns of those chains must be generated again. The tile's
+  chains and the ``reg_clk`` chain are unchanged.
+- The tile does not change. Its GDS, netlist, LEF, Liberty and SPEF in the release 1.2
+  hand-off are the files of release 1.1.
+- No port, clock, reset or timing constraint changes, and the SDCs are the same files.
+
 Pins
 ----
 
@@ -444,8 +462,9 @@ Hand-off views
 
 ``make views`` builds each level to its final database and writes its views into
 ``build/views/dfe_tile`` and ``build/views/dfe_top``. The tile's come from the copy of the
-routed tile that the top was built against, and the top's from the final database of its
-``eco`` variant, which is the one that sign-off judges.
+routed tile that the top was built against, and the top's from the final database of the
+low-water ECO (variant ``low_water``), which is release 1.2. ``make views RELEASE=1.1``
+writes the top's views of release 1.1 from its ``eco`` variant instead.
 
 .. list-table::
    :header-rows: 1

@@ -402,6 +402,25 @@ decided something have a record of their own.
      - 0
      - 4,622
      - Top closure
+   * - low-water ECO run 1 on the top of ``17d19e4``, flops on one chain
+     - GDS, sign-off FAIL (goal ``nets_rerouted``, bench without the new test)
+     - +11.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,647
+     - Low-water ECO
+   * - low-water ECO run 2 on the top of ``17d19e4``, flops in pairs
+     - GDS; frozen, equivalence, slack, clocks and electrical pass, floorplan and scan shift
+       checks pass
+     - +13.4
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - 4,648
+     - Low-water ECO
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

@@ -1,0 +1,115 @@
+Low-water ECO (release 1.2)
+===========================
+
+Release 1.2 adds the register ``LOW_WATER`` (interface description, register table) as a
+functional ECO on the signed-off routed top of release 1.1, the clean build at ``17d19e4``.
+The plan is in the specification, section Low-water ECO. The RTL change is
+``eco/low_water_rtl.patch``, the testbench change ``eco/low_water_bench.patch``, and the stage
+is ``eco/cones.py`` and ``eco/low_water.tcl``, run by ``make top-low-water`` inside
+``make signoff``.
+
+Development runs on the release 1.1 top
+---------------------------------------
+
+The stage was developed on the routed top of the clean build at ``17d19e4``, in a scratch
+folder outside the repository, before any fresh build ran it.
+
+The patched top synthesizes to 22,533 cells against the release's 22,399. ``cones.py`` pairs
+the registers of the two syntheses by name, and 18 that Yosys named apart (the beat counters
+of the sample capture, whose array bits swapped names, and four flops with serial names) by
+the function of their inputs. The changed registers are then exactly the expected
+ones::
+
+    cones: 18 registers paired by function under other names
+    cones: 24 changed endpoints, 16 of them on new registers
+    cones: 548 cone cells, 210 leaf nets, 8 new registers
+    cones: the release's cones of the changed endpoints hold 469 cells
+
+With 512 random patterns the first version missed ``response_data[2]``, whose new input is
+selected only for one address in one agent state. 16,384 patterns find all eight bits, and
+sign-off's equivalence proof of the ECO netlist would catch a miss.
+
+Run 1 put the eight new flops together in front of ``response_data[3]`` on chain 17. It
+removed 240 cells of the old cones, legalized the new cells with at most 3.0 um of
+displacement, and routed to 0 violations in five passes (2017, 602, 516, 39, 0) in 27 min at
+a peak of 26.3 GB. Sign-off of the layout passed frozen, equivalence, slack, electrical, IR,
+LVS and routing, with setup +11.5 ps. Two items failed:
+
+- ``floorplan_check.py``: ``chains [16, 17, 18, 19] are unbalanced: [1171, 1180, 1171, 1172]
+  flops``. The top's chains are balanced to within one flop, so the new flops now go in
+  pairs, one pair in front of the nearest flop of each ``clk`` chain.
+- goal ``nets_rerouted``: 1,339 against 900. The goal counted only the nets that the stage
+  rips up (888). The detailed router also moved 451 neighbouring nets while it cleared the
+  ECO's violations, so the goal now allows half as many again, with a tenth more (1,500).
+
+Run 2 stopped in the repair with ``RSZ-3006 Failed to insert buffer before loads`` on the
+scan link of chain 19, whose nearest flop lies 170.2 um from the new flops. Every release cell
+was ``dont_touch``, so no buffer could go in front of that flop's SI pin. Release cells that
+load a new net are now free for the repair, while their own output nets stay ``dont_touch``
+so that none is sized. The repair then put six buffers on that link, and the run routed to 0
+violations in five passes (2531, 576, 538, 32, 0) in 29 min.
+
+.. list-table:: Run 2 against release 1.1 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Run 2
+   * - placed cells
+     - 33,104
+     - 33,426
+   * - cell area (um2)
+     - 4,621.8
+     - 4,648.1
+   * - setup at SS, hold at FF (ps)
+     - +22.9, +9.7
+     - +13.4, +9.6
+   * - clock latency, skew, TT register clock slew (ps)
+     - 443.4, 67.6, 45.6
+     - 444.0, 67.6, 46.2
+   * - cells added, removed, resized, moved
+     -
+     - 562, 240, 0, 0
+   * - nets rerouted
+     -
+     - 1,350
+
+The worst setup path of run 1 and run 2 is ``u_adapt.acc_rdata[3]`` to
+``u_adapt.next_taps[32][4]``. ``acc_rdata`` is a cone input of the new read multiplexer, so
+its net now also reaches the new cells.
+
+Testbench
+---------
+
+The test ``low_water`` was written from the interface description, not from the RTL, and runs
+in the entry ``+test=regs,low_water +seed=2`` (tb/README.rst, section Low-water register). It
+checks the register after every edge against the model's occupancy of a new case
+(``low_water``, ``START_ROWS`` 16, played twice with ``rst_n`` alone in between). On the
+release 1.1 RTL, in a scratch copy, the entry failed with 21 checks while the other eleven
+entries passed, for example::
+
+    BENCH FAIL at ... ns: read right after the start: LOW_WATER 0, START_ROWS 16 with input at the nominal rate
+
+On the patched RTL all twelve entries pass (6.4 s together), coverage reaches 99.5% of lines
+and 99.4% of branches, and the mutant draw catches 29 of 30 and 20 of 20 in control logic. The
+two mutants that fall in the new logic are both caught, and the one survivor is the known
+``u_tile3.sample.sample_current[3]`` (tb/README.rst). The ECO configuration plants
+``eco/faults/low_water_removed.patch``, the register file of release 1.1, and its bench must
+fail; in the copy of ``26b275c`` the fault check passed (the bench failed on it). The cone
+script's own check was seen to fail once, on an expectation that named only the new flops::
+
+    cones: changed registers other than expected ['u_ctrl.response_data\\[0\\]$_DFFE_PP_', ...
+
+Limits of the test, found while writing it:
+
+- Bit 7 of ``LOW_WATER`` is never seen at 1. The occupancy holds 128 for less than an access,
+  so no test reaches it, and a stuck-at-0 fault of that bit would not be caught.
+- The bench finds the access edge from ``OCCUPANCY`` reads and takes it as fixed within a run,
+  as the existing ``STALLS`` check does. The interface allows any edge within the access, so
+  an implementation whose access edge varies would meet the text and fail the bench (the
+  bench's offset check says so when it happens).
+- That a fall of the occupancy at the edge of a write shows one cycle later cannot be told
+  apart by any read from a write that takes the new occupancy.
+- The start edge when a ``CONTROL`` write lowers ``START_ROWS`` below the rows already held is
+  not defined by the text and is not tested.
+- The four-state run (``tb/dfe_fourstate_tb.sv``, unchanged) reads registers only up to 0x2C.
