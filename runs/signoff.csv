@@ -45,4 +45,5 @@ dfe_top_low_water,period_ns,1
 dfe_top_low_water,power_mw,206.667
 dfe_top_low_water,setup_slack_ns,0.013406
 dfe_top_low_water,synth_cells,22533
+dfe_top_low_water,timed_endpoints,29758
 dfe_top_low_water,wire_length_um,667982
