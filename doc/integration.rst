@@ -522,8 +522,10 @@ port delays.
 Limits of the views
 -------------------
 
-- Both levels give SIGNOFF PASS, also with ``--release`` (release 1.1, the clean build at
-  ``17d19e4``), and every own check passes on the views' layouts. The views come from the
+- Release 1.2's top gives SIGNOFF PASS at its own configuration (``dfe_top_low_water``, clean
+  build at ``426076c``, run record "Low-water ECO"), where ``signoff run --release`` was not
+  run. Both levels of release 1.1 give SIGNOFF PASS, also with ``--release`` (the clean build at
+  ``17d19e4``), and every own check passes on its layouts. The views come from the
   top's ECO with its clock slew session, and every clock tree pin meets the 100 ps clock path
   limit (worst 88.8 ps at SS). Release 1.0's views (build at ``5d8a63f``) come from the ECO
   without that session, where six clock tree pins of the top reach 136.1 ps at SS.

@@ -421,6 +421,15 @@ decided something have a record of their own.
      - not run
      - 4,648
      - Low-water ECO
+   * - clean build at ``426076c``: ``dfe_top`` low_water (release 1.2)
+     - GDS, sign-off PASS (31 checks, after the record row was added); every own check that finished passes
+     - +13.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,648
+     - Low-water ECO
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

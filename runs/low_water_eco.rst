@@ -113,3 +113,127 @@ Limits of the test, found while writing it:
 - The start edge when a ``CONTROL`` write lowers ``START_ROWS`` below the rows already held is
   not defined by the text and is not tested.
 - The four-state run (``tb/dfe_fourstate_tb.sv``, unchanged) reads registers only up to 0x2C.
+
+Clean build at ``426076c``
+--------------------------
+
+``make signoff`` ran from a fresh clone of ``426076c`` with ``build/`` empty, at the project's
+thread counts. While the release part was in the top's sign-off, the clone was fast-forwarded to ``361c85b``, which added the testbench patch, the fault, the ECO's goal and
+fault entries and its rows in ``runs/signoff.csv``, and changed one line of the interface
+description. The release part reads none of these files, and the ECO part read them all from
+``361c85b``.
+
+The release part gave SIGNOFF PASS at ``dfe_tile`` (27 checks) and ``dfe_top`` (29 checks).
+Its final DEF of the top is the same as that of the build of ``17d19e4`` apart from the
+comment lines, so the ECO started from release 1.1's layout. The ECO then repeated run 2
+exactly: the same 240 removed cells, the same chain insertions and six repair buffers, 899
+ripped-up nets and the same router passes (2531, 576, 538, 32, 0).
+
+The ECO's sign-off passed 30 checks and failed one::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+
+The rows had been recorded with ``--only`` on run 2, and the check that measures
+``timed_endpoints`` was not among them. That figure was recorded from run 2 with
+``signoff run --only constrained --record`` (29,758, the value of this build too) and committed
+as ``79b98dc``, the clone was fast-forwarded to it, and ``make eco-signoff`` ran again in the
+same clone::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 222 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dfe_top_low_water: 31 passed; not applicable: lock, antenna, rebuilt
+
+The release 1.2 views were written by the same ``make signoff``, and its own checks ran on the
+ECO database. SLVT share (3.65% at the top), reserved M7 tracks (2,205 of 6,615), the flat
+clock check (worst tree pin 90.2 ps at SS and 76.2 ps at FF, latest arrival 488.8 ps, skew
+74.1 ps), flat timing (every group met, row bus setup +89.8 ps, least hold +10.8 ps), the
+tile's scan shift, the four-state run, the exception checks and the floorplan check (top
+chains 1,173, 1,174, 1,173, 1,174 and 73 flops) passed. The top's scan shift and the gate-level
+enable gaps run were still running when this was written; on run 2's identical layout the
+top's scan shift passed on all 21 chains.
+
+.. list-table:: ``[frozen]`` figures against the goals, set before the ECO ran
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Clean build
+     - Basis of the goal
+   * - ``cells_added``
+     - at most 610
+     - 562
+     - 548 cone cells and 8 flops of the patch's synthesis, a tenth more for repair
+   * - ``cells_removed``
+     - at most 469
+     - 240
+     - the release's synthesized cones of the same registers
+   * - ``cells_resized``, ``cells_moved``
+     - none set
+     - 0, 0
+     -
+   * - ``nets_rerouted``
+     - at most 1,500 (900 before run 1)
+     - 1,350
+     - about 820 ripped-up nets, half as many again for the router's neighbours, a tenth more
+
+.. list-table:: Before and after, both from the clean build at ``426076c`` (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``dfe_top``)
+     - Release 1.2 (``dfe_top_low_water``)
+   * - synthesized cells, placed cells
+     - 22,399, 33,104
+     - 22,533, 33,426
+   * - cell area (um2)
+     - 4,621.8
+     - 4,648.1
+   * - setup at SS, hold at FF (ps)
+     - +22.9, +9.7
+     - +13.4, +9.6
+   * - static IR drop, VDD and VSS
+     - 2.20%, 1.98%
+     - 2.20%, 1.98%
+   * - wire length (um)
+     - 663,992
+     - 667,980
+   * - power (mW, workload run)
+     - 206.6
+     - 206.7
+   * - worst slew at a tile pin, SS (ps)
+     - 178.3
+     - 183.3
+   * - flat clock: worst tree pin at SS, latest arrival, skew (ps)
+     - 88.8, 489.0, 74.2
+     - 90.2, 488.8, 74.1
+   * - flat row bus setup at SS, least flat hold at FF (ps)
+     - +90.1, +10.8
+     - +89.8, +10.8
+
+The worst setup path is now ``u_adapt.acc_rdata[3]`` to ``u_adapt.next_taps[32][4]``, whose
+source also drives the new cones. The worst tile pin slew is now on ``row_data[275]`` of tile
+6, which the ECO script did not rip up; whether the router moved it was not traced. Both stay
+inside their limits.
+
+The tile
+--------
+
+The tile was not touched by the ECO. In the clean build at ``426076c`` the tile files of the
+release 1.2 hand-off (``build/views/dfe_tile``) are byte for byte the snapshot that release
+1.1's top was built and signed off against. Against the hand-off of the build of ``17d19e4``
+(release 1.1) the netlist, LEF and the three Liberty files are byte for byte equal, the SPEF
+differs only in its ``*DATE`` line, and the GDS has the same length and differs in 1,344
+bytes, which were not decoded (the stream holds creation dates).
+
+``runs/dfe_top_low_water_route.png`` shows the ECO's final layout, drawn by
+``flow/dfe_top/route_picture.tcl`` from the clean build's ``low_water`` database and cut to 32
+colours as ``make top-route-picture`` does.
+
+Not run
+-------
+
+- ``signoff run --release`` was not run on the ECO configuration.
+- ``make signoff`` from a fresh clone has not yet run to a zero exit with the ECO: the clean
+  build above needed the fast-forward and the second ``make eco-signoff``.
