@@ -422,7 +422,7 @@ decided something have a record of their own.
      - 4,648
      - Low-water ECO
    * - clean build at ``426076c``: ``dfe_top`` low_water (release 1.2)
-     - GDS, sign-off PASS (31 checks, after the record row was added); every own check that finished passes
+     - GDS, sign-off PASS (31 checks, after the record row was added); every own check passes
      - +13.4
      - 0
      - +9.6

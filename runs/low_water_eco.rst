@@ -150,9 +150,10 @@ ECO database. SLVT share (3.65% at the top), reserved M7 tracks (2,205 of 6,615)
 clock check (worst tree pin 90.2 ps at SS and 76.2 ps at FF, latest arrival 488.8 ps, skew
 74.1 ps), flat timing (every group met, row bus setup +89.8 ps, least hold +10.8 ps), the
 tile's scan shift, the four-state run, the exception checks and the floorplan check (top
-chains 1,173, 1,174, 1,173, 1,174 and 73 flops) passed. The top's scan shift and the gate-level
-enable gaps run were still running when this was written; on run 2's identical layout the
-top's scan shift passed on all 21 chains.
+chains 1,173, 1,174, 1,173, 1,174 and 73 flops) passed, and so did the top's scan shift on all
+21 chains and the gate-level enable gaps run from four starts. The target then printed
+``make signoff: failed: dfe_top_low_water`` and exited after 274 min, for the record check of
+the first ECO sign-off alone.
 
 .. list-table:: ``[frozen]`` figures against the goals, set before the ECO ran
    :header-rows: 1
