@@ -215,8 +215,18 @@ the first ECO sign-off alone.
 
 The worst setup path is now ``u_adapt.acc_rdata[3]`` to ``u_adapt.next_taps[32][4]``, whose
 source also drives the new cones. The worst tile pin slew is now on ``row_data[275]`` of tile
-6, which the ECO script did not rip up; whether the router moved it was not traced. Both stay
-inside their limits.
+6. Both stay inside their limits.
+
+The cause of that slew was traced on the clean build's databases and sign-off SPEFs (the
+``eco`` and ``low_water`` final databases, and the SS SPEF of each sign-off). The pin's net
+(``net18107``, driven by ``place18108``) has the same wire in both databases, with the same
+points, layers and vias. Its SS capacitance rose from 27.36 to 28.98 fF, because a net that
+had no coupling to it before now couples 2.29 fF: ``net21834``, the scan-enable branch of
+chain 19's flop that now also feeds ``low_water[6]`` and ``low_water[7]``. That flop lies
+170.2 um from the new flops, so the branch gained a wire of about that length, and the
+coupling shows part of it running beside the row bus wire into tile 6; its path was not
+drawn. No other coupling to ``net18107`` changed by more than 0.17 fF, and its capacitance
+to ground fell by 0.64 fF.
 
 The tile
 --------
