@@ -523,12 +523,13 @@ Limits of the views
 -------------------
 
 - Release 1.2's top gives SIGNOFF PASS at its own configuration (``dfe_top_low_water``, clean
-  build at ``426076c``, run record "Low-water ECO"), where ``signoff run --release`` was not
-  run. Both levels of release 1.1 give SIGNOFF PASS, also with ``--release`` (the clean build at
-  ``17d19e4``), and every own check passes on its layouts. The views come from the
-  top's ECO with its clock slew session, and every clock tree pin meets the 100 ps clock path
-  limit (worst 88.8 ps at SS). Release 1.0's views (build at ``5d8a63f``) come from the ECO
-  without that session, where six clock tree pins of the top reach 136.1 ps at SS.
+  build at ``2cdf42e``, run record "Low-water ECO"), also with ``--release``, and every own
+  check passes on its layout; every clock tree pin meets the 100 ps clock path limit (worst
+  90.2 ps at SS). Both levels of release 1.1 give SIGNOFF PASS, also with ``--release`` (the
+  clean build at ``17d19e4``), and every own check passes on its layouts. Its views come from
+  the top's ECO with its clock slew session, and every clock tree pin meets the 100 ps clock
+  path limit (worst 88.8 ps at SS). Release 1.0's views (build at ``5d8a63f``) come from the
+  ECO without that session, where six clock tree pins of the top reach 136.1 ps at SS.
 - The three memory macros have typical timing views only. Their paths carry a 10% derate, and
   the timing, power and IR figures that involve them are estimates. They have no layout,
   so the top's GDS holds them as empty cells, and DRC and LVS take them as their LEF pins.

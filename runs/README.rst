@@ -430,6 +430,17 @@ decided something have a record of their own.
      - 0
      - 4,648
      - Low-water ECO
+   * - clean build at ``2cdf42e``: ``dfe_tile``, ``dfe_top`` and low_water (release 1.2)
+     - GDS, sign-off PASS at all three (low_water also with ``--release``, run on the
+       ``426076c`` build's copy at ``79b98dc``); every own check passes; ``make signoff``
+       exits 0
+     - +13.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,648
+     - Low-water ECO
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

@@ -242,9 +242,47 @@ bytes, which were not decoded (the stream holds creation dates).
 ``flow/dfe_top/route_picture.tcl`` from the clean build's ``low_water`` database and cut to 32
 colours as ``make top-route-picture`` does.
 
+Clean build at ``2cdf42e``
+--------------------------
+
+``make signoff`` ran from a fresh clone of ``2cdf42e`` with ``build/`` empty, at the project's
+thread counts, alone on its machine apart from the ``--release`` run below in its first 24
+minutes. It exited 0 after 274 min (``real 273m39s``) and printed::
+
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dfe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dfe_top_low_water: 31 passed; not applicable: lock, antenna, rebuilt
+    make signoff: the three sign-offs, the views and every own check passed
+
+The lock check is not applicable in this clone (see Not run). The sign-off figures of all
+three levels equal those of the build at ``426076c`` (setup +11.5, +22.9 and +13.4 ps, hold
++8.0, +9.7 and +9.6 ps; at the ECO 562 cells added, 240 removed and 1,350 nets rerouted). The ECO's final netlist is byte for byte that of the ``426076c`` build,
+and its final DEF and SPEF differ from it only in comment and date lines, as does release
+1.1's final netlist. Every own check on the ECO database gave the figures of the section
+above: flat clock slew 90.2 ps at SS and 76.2 ps at FF, latest arrival 488.8 ps, skew
+74.1 ps, row bus setup +89.8 ps, least flat hold +10.8 ps, SLVT 3.65% at the top, M7 tracks
+2,205 of 6,615, top chains 1,173, 1,174, 1,173, 1,174 and 73 flops, all 21 chains shifted
+with 0 wrong bits. The tile files of the release 1.2 hand-off equal those of the build of
+``17d19e4`` (netlist, LEF, SDCs and the three Liberty files byte for byte, the SPEF apart from
+its ``*DATE`` line, the GDS in length, with 1,344 bytes different as before).
+
+``signoff run signoff/dfe_top_low_water.toml --release`` ran in the ECO copy of the
+``426076c`` build at ``79b98dc``, with its own ``--out``. The commits from there to
+``2cdf42e`` change only the README, the integration notes and run records, none of which the
+sign-off reads. It gave::
+
+    PASS  faults       1 of 1 items passed, 214 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dfe_top_low_water: 31 passed; not applicable: lock, antenna, rebuilt
+
+Release 1.2 is tagged ``v1.2``.
+
 Not run
 -------
 
-- ``signoff run --release`` was not run on the ECO configuration.
-- ``make signoff`` from a fresh clone has not yet run to a zero exit with the ECO: the clean
-  build above needed the fast-forward and the second ``make eco-signoff``.
+- The lock check of the ECO configuration compares nothing wherever it runs, in CI too: it
+  runs in the ECO copy under ``build/``, where ``signoff`` finds no lock and reports "nothing
+  was compared" (not applicable). The limits file that the configuration includes is
+  ``make eco-copy``'s copy of ``signoff/dfe_top.limits.toml``, which the lock check of the
+  release configurations compares when they run from the repository root. In the clean builds
+  above, whose clones also lie where no lock is found, no lock check compared anything.
