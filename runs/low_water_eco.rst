@@ -275,8 +275,6 @@ sign-off reads. It gave::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS dfe_top_low_water: 31 passed; not applicable: lock, antenna, rebuilt
 
-Release 1.2 is tagged ``v1.2``.
-
 Not run
 -------
 
