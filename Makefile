@@ -242,76 +242,6 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-# ----------------------------------------------------------------------------
-# low-water ECO (release 1.2) on the routed top of release 1.1
-# ----------------------------------------------------------------------------
-
-# The patches in eco/ go onto a copy of the sources under build/, which is then a project
-# of its own: the patched top is synthesized there with the release's settings, and the
-# ECO's sign-off and own checks run there. Its build/top and build/tile lead back to this
-# build. The copy is staged first and then synced by content, so a file keeps its date
-# unless its content changed.
-ECO_COPY = build/eco
-ECO_STAGE = build/eco_stage
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = Makefile rtl tb tests model designs constraints flow scripts signoff doc eco runs
-ECO_SYNTH = $(ECO_COPY)/build/dfe_top/results/asap7/dfe_top/base
-TOP_LW_VARIANT = low_water
-TOP_LW_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_LW_VARIANT)
-# the registers that the patch changes; the cone script stops on any other
-ECO_REGISTERS = ^u_ctrl\.(low_water|response_data)\[[0-7]\]\$$
-
-.PHONY: eco-copy top-low-water eco-signoff eco-own-checks
-
-eco-copy:
-	rm -rf $(ECO_STAGE)
-	mkdir -p $(ECO_STAGE) $(ECO_COPY)/build
-	cp -r $(ECO_SOURCES) $(ECO_STAGE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_STAGE) -p1 --quiet < $$patch; done
-	rsync -rlc --delete --exclude /build $(ECO_STAGE)/ $(ECO_COPY)/
-	rm -rf $(ECO_STAGE)
-	ln -sfn ../../dfe_top $(ECO_COPY)/build/top
-	ln -sfn ../../dfe_tile $(ECO_COPY)/build/tile
-	cd $(ECO_COPY) && cat $$(find rtl tb tests designs -type f | sort) | sha256sum > build/sources.new
-	cmp -s $(ECO_COPY)/build/sources.new $(ECO_COPY)/build/sources.sha256 \
-	  || mv $(ECO_COPY)/build/sources.new $(ECO_COPY)/build/sources.sha256
-	rm -f $(ECO_COPY)/build/sources.new
-
-$(ECO_COPY)/build/sources.sha256:
-	$(MAKE) --no-print-directory eco-copy
-
-$(ECO_SYNTH)/1_synth.odb: $(ECO_COPY)/build/sources.sha256 $(TOP_TILE_FILES)
-	$(MAKE) --no-print-directory -C $(ECO_COPY) top-synth TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS))
-
-$(TOP_LW_RESULTS)/cones.json: $(TOP_RESULTS)/1_synth.odb $(ECO_SYNTH)/1_synth.odb eco/cones.py
-	mkdir -p $(TOP_LW_RESULTS)
-	openroad -python -exit -no_splash eco/cones.py $(TOP_RESULTS)/1_synth.odb $(ECO_SYNTH)/1_synth.odb \
-	  $@ '$(ECO_REGISTERS)'
-
-$(TOP_LW_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_LW_RESULTS)/cones.json eco/low_water.tcl \
-		flow/dfe_top/split_nodes.tcl
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_LW_RESULTS)/5_route.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_LW_VARIANT) run RUN_SCRIPT=eco/low_water.tcl RUN_LOG_NAME_STEM=5_5_low_water \
-	  ECO_DB=$(abspath $(TOP_ECO_RESULTS)/5_route.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
-	  ECO_CONES=$(abspath $(TOP_LW_RESULTS)/cones.json)
-	python3 eco/frozen_except.py $(TOP_WORK)/reports/asap7/dfe_top/$(TOP_LW_VARIANT)/low_water_removed.txt \
-	  | diff - signoff/dfe_top_low_water_frozen.toml \
-	  || { echo "top-low-water: the removed cells differ from the committed [frozen] exceptions"; exit 1; }
-
-$(TOP_LW_RESULTS)/6_final.gds: $(TOP_LW_RESULTS)/5_route.odb
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_LW_VARIANT) do-finish do-gds
-
-top-low-water: $(TOP_LW_RESULTS)/6_final.gds
-
-# sign-off and own checks of the ECO, run in the copy on the ECO database
-eco-signoff:
-	cd $(ECO_COPY) && signoff run signoff/dfe_top_low_water.toml --out build/signoff_low_water
-
-ECO_OWN = TOP_FINAL=build/top/results/asap7/dfe_top/$(TOP_LW_VARIANT) TOP_SNAPSHOT=build/top/tile_views \
-  TILE_RESULTS=build/tile/results/asap7/dfe_tile/base
-eco-own-checks:
-	$(MAKE) --no-print-directory -C $(ECO_COPY) -j4 --keep-going own-checks $(ECO_OWN)
-
 # The routed top is built and signed off against a copy of the routed tile's views and of
 # the tile's passing sign-off report, so that a later tile run cannot change them under the
 # top's layout. Build the top with TOP_TILE_VIEWS=$(TOP_WORK)/tile_views after this.
@@ -366,7 +296,7 @@ top-ci: top-check
 # project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-eco ci-tile-views ci-early-top model-test cases function early early-tile early-top fourstate
+.PHONY: ci ci-tile-views ci-early-top model-test cases function early early-tile early-top fourstate
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -408,11 +338,7 @@ ci-early-top: ci-tile-views
 	signoff run signoff/dfe_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff_early_top
 
-# the low-water ECO's configuration on the patched copy
-ci-eco: eco-copy
-	cd $(ECO_COPY) && signoff run signoff/dfe_top_low_water.toml --only lock,design,bench --out build/signoff_ci_eco
-
-ci: model-test cases function tile-ci early-tile ci-early-top fourstate ci-eco
+ci: model-test cases function tile-ci early-tile ci-early-top fourstate
 
 # ----------------------------------------------------------------------------
 # hand-off and sign-off
@@ -422,23 +348,15 @@ ci: model-test cases function tile-ci early-tile ci-early-top fourstate ci-eco
 
 VIEWS = build/views
 TOP_SNAPSHOT = $(TOP_WORK)/tile_views
-# The hand-off is that of release 1.2, from the low-water ECO's database; RELEASE=1.1 writes
-# that of release 1.1 from its ECO database.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
+# The hand-off comes from the top's ECO database, which is the one signed off.
 TOP_FINAL = $(TOP_ECO_RESULTS)
-VIEWS_TOP = top-eco
-else
-TOP_FINAL = $(TOP_LW_RESULTS)
-VIEWS_TOP = top-low-water
-endif
 
 # GDS, LEF, Liberty (slow, fast and typical, each from a session of its own), netlist, SPEF
 # and the SDC of each mode for both levels, the tile's from the snapshot that the top was
 # built against and the top's from its ECO database, which is the one signed off. The SDCs
 # are the project's own, whose port budgets take their reference pin from at_mean_arrival
 # of the sign-off tool, since the timer's write_sdc drops the reference pin.
-views: tile-handoff $(VIEWS_TOP)
+views: tile-handoff top-eco
 	mkdir -p $(VIEWS)/dfe_tile $(VIEWS)/dfe_top
 	cp $(addprefix $(TOP_SNAPSHOT)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
 	  dfe_tile_typical.lib 6_final.v 6_final.spef) $(VIEWS)/dfe_tile/
@@ -503,10 +421,9 @@ own-floorplan:
 	openroad -python -no_splash scripts/floorplan_check.py $(TILE_RESULTS)/6_final.odb flow/dfe_tile/config.mk
 
 # From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
-# tile, its ECO and its sign-off (release 1.1), then the low-water ECO on that top, its
-# sign-off, the views of release 1.2 and the own checks on the ECO database. A build step
-# that fails stops the target; a failed sign-off, view or own check does not stop the ones
-# after it, and the target fails at the end, naming each one that failed.
+# tile, its ECO and its sign-off, the views and the own checks on the ECO database. A build
+# step that fails stops the target; a failed sign-off, view or own check does not stop the
+# ones after it, and the target fails at the end, naming each one that failed.
 signoff:
 	mkdir -p build && rm -f build/signoff_failed
 	$(MAKE) --no-print-directory tile-handoff
@@ -515,11 +432,9 @@ signoff:
 	$(MAKE) --no-print-directory top-tile-typical TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full || echo dfe_top >> build/signoff_failed
-	$(MAKE) --no-print-directory eco-copy
-	$(MAKE) --no-print-directory top-low-water TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
-	$(MAKE) --no-print-directory eco-signoff || echo dfe_top_low_water >> build/signoff_failed
 	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT) || echo views >> build/signoff_failed
-	$(MAKE) --no-print-directory eco-own-checks || echo own-checks >> build/signoff_failed
+	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT) \
+	  || echo own-checks >> build/signoff_failed
 	@if [ -s build/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; \
 	  rm -f build/signoff_failed; exit 1; fi
-	@echo "make signoff: the three sign-offs, the views and every own check passed"
+	@echo "make signoff: both sign-offs, the views and every own check passed"

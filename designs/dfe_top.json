@@ -72,7 +72,7 @@
       "+test=overflow",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_lengths +seed=3 +verilator+rand+reset+2 +verilator+seed+23",
-      "+test=regs +seed=2",
+      "+test=regs,low_water +seed=2",
       "+test=saturate",
       "+test=history +seed=3",
       "+test=reset_wait,reset_held,reset_replay,reset_phase +seed=4 +verilator+rand+reset+2 +verilator+seed+41"

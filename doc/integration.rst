@@ -463,8 +463,9 @@ Hand-off views
 ``make views`` builds each level to its final database and writes its views into
 ``build/views/dfe_tile`` and ``build/views/dfe_top``. The tile's come from the copy of the
 routed tile that the top was built against, and the top's from the final database of the
-low-water ECO (variant ``low_water``), which is release 1.2. ``make views RELEASE=1.1``
-writes the top's views of release 1.1 from its ``eco`` variant instead.
+top's ECO (variant ``eco``). Release 1.2's views, whose top came from the low-water ECO, are
+written by ``make signoff`` in a clone at ``2cdf42e``, and release 1.1's in a clone at
+``17d19e4``.
 
 .. list-table::
    :header-rows: 1

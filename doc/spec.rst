@@ -726,6 +726,10 @@ Changes after the freeze leave these outlines as they are:
 Low-water ECO (release 1.2)
 ---------------------------
 
+From release 2.0 on, ``LOW_WATER`` is part of the RTL of ``dfe_ctrl`` and the testbench, and
+the ECO stage, its patches and its sign-off configuration are no longer in the build. This
+section describes the build of release 1.2 (commit ``2cdf42e``), which still makes it.
+
 Release 1.2 adds one register, ``LOW_WATER`` at 0x30, as a functional ECO on the signed-off
 routed top of release 1.1. The tile does not change. The register sits in the register file
 (``dfe_ctrl``) on ``clk``, beside ``OCCUPANCY``, which it reads. It is 8 flops that take the

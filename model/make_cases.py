@@ -108,6 +108,7 @@ class Case:
     short_idle: bool = False
     gap_list: bool = False
     planned_gaps: list = None
+    occupancy: bool = False
 
 
 @dataclass
@@ -122,6 +123,7 @@ class Result:
     accumulators: list = None
     trace: list = None
     gaps: list = None
+    occupancy: list = None
 
 
 def certain_rows(engine_time, rows_in, extra):
@@ -235,6 +237,8 @@ def run(case, ff_taps):
         result.trace = energy_trace(model, engine_time)
     if case.gap_list:
         result.gaps = enable_gaps_of(side)
+    if case.occupancy:
+        result.occupancy = [side.occupancy_after(edge) for edge in range(read_edge + 1)]
     if case.check:
         case.check(case, result)
     return result
@@ -267,6 +271,9 @@ def write_case(case, result, directory):
         words = "%08x%08x\n" % (case.seed, len(result.gaps))
         words += "".join("%08x%08x\n" % (cycle, length) for cycle, length, _ in result.gaps)
         (directory / (case.name + "_gaps.hex")).write_text(words)
+    if result.occupancy is not None:
+        words = "".join("%02x\n" % occupancy for occupancy in result.occupancy)
+        (directory / (case.name + "_occupancy.hex")).write_text(words)
 
 
 # checks
@@ -388,6 +395,51 @@ def check_saturate(case, result):
     saturated = [update for update in result.model.updates
                  if all(update.taps[index] == 31 for index in CENTRE_DIAGONAL)]
     expect(len(saturated) >= 2, case, "centre taps saturated in fewer than two updates")
+
+
+def rising_edges(occupancy, hold):
+    """Edges at which the occupancy rises from a value that it left at the edge before and does
+    not fall back to within hold edges, so that a LOW_WATER write there shows which value it took."""
+    return [edge for edge in range(2, len(occupancy) - hold)
+            if occupancy[edge - 2] < occupancy[edge - 1] < occupancy[edge]
+            and min(occupancy[edge:edge + hold]) > occupancy[edge - 1]]
+
+
+def steady_spans(occupancy, length):
+    """Runs of at least length edges with the occupancy unchanged: first edge, length, value."""
+    spans = []
+    first = 0
+    for edge in range(1, len(occupancy) + 1):
+        if edge == len(occupancy) or occupancy[edge] != occupancy[first]:
+            if edge - first >= length:
+                spans.append((first, edge - first, occupancy[first]))
+            first = edge
+    return spans
+
+
+def check_low_water(case, result):
+    side = result.side
+    occupancy = result.occupancy
+    start = side.start_edge
+    threshold = case.control.start_threshold
+    expect(not side.overflow, case, "rows dropped")
+    expect(any(edge < READY_EDGE for edge in case.edges), case, "no row before READY")
+    expect(max(occupancy[:READY_EDGE + 1]) == 0, case, "rows taken before READY")
+    spans = steady_spans(occupancy[:start], LOW_WATER_PAUSE)
+    expect([value for _, _, value in spans][1:] == [3, 13], case, "pauses before the start at %s" % spans)
+    expect(min(occupancy[start:start + LOW_WATER_HOLD]) == threshold, case, "occupancy under START_ROWS")
+
+    # Register requests leave on reg_clk edges, ten clk edges apart, so the bench needs rises in
+    # frame 0, and falls between the third and the fourth long stall, at every edge number modulo
+    # 10 to place a write on one.
+    rises = {edge % 10 for edge in rising_edges(occupancy, LOW_WATER_HOLD)
+             if start < edge < start + FRAME_CYCLES}
+    expect(len(rises) == 10, case, "rises in frame 0 only at %s modulo 10" % sorted(rises))
+    stalls = [(first + start, length) for first, length, _ in steady_spans(occupancy[start:], LOW_WATER_SPAN)]
+    expect(len(stalls) >= 4, case, "only %d stalls of %d cycles" % (len(stalls), LOW_WATER_SPAN))
+    falls = {edge % 10 for edge in range(stalls[2][0] + stalls[2][1], stalls[3][0] - 300)
+             if occupancy[edge] < occupancy[edge - 1]}
+    expect(len(falls) == 10, case, "falls after the third stall only at %s modulo 10" % sorted(falls))
 
 
 # case definitions
@@ -925,9 +977,69 @@ def wrap():
                 short_idle=True)
 
 
+# LOW_WATER
+
+LOW_WATER_PAUSE = 150
+LOW_WATER_HOLD = 150
+LOW_WATER_SPAN = 200
+LOW_WATER_LONG_GAPS = (420, 300, 520, 260)
+LOW_WATER_BURST = 60
+
+
+def low_water():
+    """Input for the LOW_WATER register: rows ignored before READY, no rows up to edge 300, two
+    pauses around a staircase of one row every three edges before the start at START_ROWS 16, then
+    a frame at the nominal rate and random gaps, four of them long enough to hold a few register
+    accesses."""
+    seed = 1313
+    rng = random.Random(seed)
+    threshold = 16
+    ignored = [READY_EDGE - 16 + 3 * row for row in range(6)]
+    start_edges = [300 + 3 * row for row in range(3)]
+    start_edges += [620 + 3 * row for row in range(10)]
+    start_edges += [820 + 2 * row for row in range(3)]
+    rows = 120 * 12 + 31
+    first = first_reads(rows)
+    points = stall_points(first)
+    last_time = first[rows] - 2 * FRAME_CYCLES
+    eligible = sorted(time for time, row in points.items()
+                      if row >= len(start_edges) and FRAME_CYCLES < time < last_time)
+
+    # one long gap in every other frame from frame 2, then random ones clear of them
+    planned = {}
+    for index, length in enumerate(LOW_WATER_LONG_GAPS):
+        frame = 2 * (index + 1)
+        planned[rng.choice([time for time in eligible if time // FRAME_CYCLES == frame])] = length
+    free = [time for time in eligible if all(abs(time - other) > 40 for other in planned)]
+    for time in rng.sample(free, 30):
+        if all(abs(time - other) > 2 for other in planned):
+            planned[time] = random_gap_length(rng)
+    arrival, lengths = gap_arrivals(first, points, planned, start_edges)
+
+    # Frame 0 comes at the nominal rate, so the occupancy never falls under START_ROWS there,
+    # but for 16 rows on consecutive edges, which make the occupancy rise at every edge. Later rows
+    # come up to 24 edges ahead of their last edge, except those that make a gap.
+    held = {points[time] for time in lengths}
+    nominal = nominal_edges(start_edges[-1] + 2, 120)
+    nominal[LOW_WATER_BURST:LOW_WATER_BURST + 16] = [nominal[LOW_WATER_BURST] + step for step in range(16)]
+    edges = list(ignored)
+    for row, latest in enumerate(arrival):
+        if row < len(start_edges) or row in held:
+            edges.append(latest)
+        elif row - len(start_edges) < len(nominal):
+            edges.append(max(min(latest, nominal[row - len(start_edges)]), edges[-1] + 1))
+        else:
+            edges.append(max(latest - rng.choice((0, 0, rng.randint(1, 24))), edges[-1] + 1))
+    channel = Channel(SIXTEEN_QAM)
+    return Case("low_water", "pauses before the start and random gaps after it, for LOW_WATER", seed,
+                Control(1, 9, threshold), edges, channel.rows(rng, len(edges)), check=check_low_water,
+                occupancy=True, short_idle=True)
+
+
 def all_cases():
     return [workload(), gaps(), enable_gaps(), late(1), late(2), late(3), dr2(), overflow(0), overflow(1),
-            saturate(), frame0(1), frame0(21), history(), frame0_late(), noise(), wrap()]
+            saturate(), frame0(1), frame0(21), history(), frame0_late(), noise(), wrap(),
+            low_water()]
 
 
 def cut_frame(trace):

@@ -15,3 +15,8 @@ tile_views = "build/dfe_top/tile_views"
 synth = "build/dfe_top/results/asap7/dfe_top/base/1_2_yosys.v"
 odb = "build/dfe_top/results/asap7/dfe_top/$variant/6_final.odb"
 gds = "build/dfe_top/results/asap7/dfe_top/$variant/6_final.gds"
+
+# The low-water test must fail on the register file of release 1.1, without LOW_WATER.
+[[fault]]
+patch = "tests/faults/low_water_removed.patch"
+fails = "bench"
