@@ -9,7 +9,9 @@ of the register port's reset rules (DR-18) that read only the requirements, the 
 and the interface description. Each of them was then checked against the RTL, which stays as
 it is, and the text was corrected where it was wrong or incomplete. Rows DR-29 to DR-36 came from a review of
 the ``LOW_WATER`` register and its ECO plan (release 1.2) that read only the requirements, the
-interface description and the plan, before the RTL patch was written.
+interface description and the plan, before the RTL patch was written. Rows DR-37 onward
+came from a review of the release 2.0 plan that read only the requirements, the specification
+and the plan, before the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +338,156 @@ interface description and the plan, before the RTL patch was written.
        found by random simulation of both syntheses and must be exactly the expected set.
      - ECO script (FLW-0980, FLW-0983 and the cone script's check); equivalence of the ECO
        netlist against the patched synthesis
+   * - DR-37
+     - The top has no root gate, so a top bank stops in a stall only if its own gate enable
+       says so, and the bank table gives the top's load conditions without a stall term. A
+       tile's outputs hold through a stall. With ``enable`` low for one cycle while chain 2
+       shows the last symbol of a reorder row, a gate opened by that beat alone passes two
+       edges, and a row address that counts on steps twice. With chain 0's slot at phase 240
+       stalled for two cycles, a gate opened by phase 240 alone passes three edges. The
+       initial set is committed before the engine starts, with ``enable`` low, so the term
+       cannot simply be added to every gate. A tile return reaches the top up to 1.0 ns after
+       the mean clock (0.25 ns and the 0.75 ns route), too late for a gate latch that closes
+       ahead of the leaves.
+     - moderate
+     - Each top gate's enable is the select of the hold mux that it replaces, with that
+       select's stall term. The reorder and sample banks keep the term, while the adaptation
+       banks and the commit of the initial set, which run with ``enable`` low, have none. Top
+       gate enables come from top registers, not from tile pins.
+     - extra bench run ``gate_enable_gap`` (``enable`` low for one and two cycles at phase 240,
+       at the last symbol of each chain's reorder rows and at each sample beat, output and
+       ``TAP_SET`` bit for bit); flat timing report of the gate enable paths
+   * - DR-38
+     - The bank table loads the look-ahead symbol on the row-start strobe, but the tile takes
+       it when ``row_next`` is high (section Schedule). Built as written, chain c loads symbol
+       0 of the warm-up row 15b - 1 at T(b, 0) instead of symbol 0 of row 15b + 15, which is on
+       the bus 50 cycles later (34 for chain 7). Symbol 255 of every sub-block then takes the
+       wrong x[n + 1] through the look-ahead tap, and its soft value and decision differ from
+       the model.
+     - moderate
+     - The load condition is the sample strobes and ``row_next``.
+     - every bit-exact bench run (workload and ``gaps``); extra tile bench run
+       ``tile_lookahead`` (a look-ahead row unlike the warm-up row)
+   * - DR-39
+     - A row of 16 soft symbols fills five 64-bit words, whose last symbols are 3, 6, 9, 12 and
+       15. A word's last beat therefore comes 75 times a sub-block (29% of cycles), while the
+       table's 5.9% is 15 loads a sub-block, one a row. A gate opened at each word's last beat
+       moves a counting row address after word 0, and words 1 to 4 of row r are written at
+       the address of row r + 1.
+     - minor
+     - The load condition is the last beat of a row's last word, or reset.
+     - every bit-exact bench run; the bank's edge count in the power run (5.9%)
+   * - DR-40
+     - The plan says that reset still opens every gate, and section Low-water ECO says that
+       every engine flop clears on the engine reset. Yet no tile bank, nor the top's next tap
+       set or sample buffer, has reset in its load condition. An ``rst_n`` after beats 0 and 1
+       of chain 3's set leaves them in the next weights through the reset. That is harmless,
+       because chain 3 takes all four beats in phases 98 to 101 before it starts at 102, and
+       each of these banks is loaded before its first use. The text says otherwise, and a
+       four-state run from unknown flops shows these banks unknown until that load.
+     - minor
+     - The table gets a reset column, and the text says that reset opens the root gate and
+       each gate whose bank has a synchronous reset. The four tile banks, the next tap set
+       and the sample buffer have none, since each is loaded before its first use after a
+       reset.
+     - four-state Icarus run (own check) with ``rst_n`` in mid-traffic; bench run ``resets``
+   * - DR-41
+     - ``scan_enable`` is a constant in both modes, so nothing times its change. Say it rises
+       in mode ``func`` 50 ps before an edge at a tile's leaves, after a bank gate's latch,
+       which closes a gate and its leaf buffers ahead of the leaves, has closed on a false
+       load condition. The flops see it at their SE pins, so the ungated flops of the chain
+       shift at that edge and the bank's flops keep their value. One bit of the unloaded
+       chain is repeated and one is lost. A late fall before the capture edge leaves the gate
+       open, and the bank takes its D input though its load condition is false. In release 1.2
+       the only tile gate was the root, which passes or stops a whole tile chain.
+     - minor
+     - ``scan_enable`` changes only while ``clk`` is stopped, or at least one shift period
+       before the next rising edge.
+     - own scan shift simulation, extended to enter shift from mode ``func`` with the bank
+       gates closed and to unload after one capture cycle, bit for bit
+   * - DR-42
+     - The input buffer is read in every cycle (5,888 of 5,888 in the memory table, no edge
+       saved), so its six read gates pass each edge. They save nothing, add their own clock
+       pin energy in each cycle, and put one more cell into the branch that must keep the
+       memory pins' lead.
+     - minor
+     - The six read pins of the input buffer take no gate and stay on the tree as in release
+       1.2 until the read skip is built.
+     - own clock check (gates and lead at each memory clock pin); memory edge count in the
+       power run
+   * - DR-43
+     - The memory pins' lead of 60 to 80 ps is given without a corner, and the hold that it
+       protects is checked at FF. Built from cells at SS, the lead shrinks at FF about as the
+       tile's register latency does (95.4 ps against 161.3 ps, section Clock edges), so 60 ps
+       at SS gives about 35 ps at FF, 2 ps above the 33 ps that the memory write pins miss
+       with no lead (design review DR-9). The gate changes the branch, and each picosecond
+       lost becomes hold cells on up to some 1,050 memory pins, against a top target of 2,200
+       hold cells.
+     - minor
+     - The lead is at most 80 ps at SS and at least 40 ps at FF, measured at each memory
+       clock pin behind its gate.
+     - own clock check at SS and FF (lead at each of the 24 memory clock pins); top hold at FF
+       in ``signoff run``
+   * - DR-44
+     - The tile's minimum budgets come from release 1.2's flat arrivals, but release 2.0
+       replaces its placer-repaired row and tap buses by a planned tree with at most 3,200
+       repeaters against 4,466, about 6.7 for each of the 480 bus bits against 9.6 on the row
+       bus. Each repeater fewer on the way to the nearest tile brings that pin earlier by its
+       FF delay. Below the budget, the tile's fast view fails hold at the top, and the top must
+       buy the hold at each tile pin, up to 5,824 cells (eight times the 728 that a tile buys
+       on ``row_data`` today) against a top target of 2,200. In mode ``shift`` each tile
+       chain's scan input comes from its own top port (section Scan) with no stated minimum
+       delay, which makes it the earliest arrival at a tile pin, and one minimum over all pins
+       and both modes would keep the row bus hold in the tile. The margin is not given.
+     - moderate
+     - Section Budgets gives a minimum for each pin group (row bus, tap bus, strobes, scan
+       inputs) and mode. The bus minimum is a floor that the repeater tree is built to meet at
+       FF, and the output minimums follow from the release 2.0 clocks of the top's capture
+       registers. An own check fails a tile pin that arrives earlier than its budget.
+     - own check of the earliest arrival at each tile pin at FF in both modes on the final
+       top; flat timing report; top hold cell count in the run record "Top hold and bus
+       repeaters"
+   * - DR-45
+     - The gated leaves arrive through one more cell, which the tree must balance, and the
+       plan does not say where that delay goes. If a sub-gate adds 30 ps at SS and the other
+       tile leaves are padded to match, the tile takes 280 ps instead of 250 ps. Either the
+       tile's registers are clocked at 625 ps, over the 595 ps insertion target, or the top
+       delivers the tile pins at 315 ps, and the enable, launched at 595 ps, must reach the
+       root gates by 1,315 ps instead of 1,345 ps. That is the path that the requirements
+       name as a known risk. The top's gated banks and memory pins meet the same choice.
+     - moderate
+     - Each gate takes the place of a buffer level that its bank's leaves already have, so
+       the tile's tree stays within 250 ps at SS and the top's insertion within 595 ps. The
+       enable path to the root gates and the decision loop are timed again after the tree.
+     - flat timing report (enable path at SS and FF); own clock check (tile latency and
+       insertion at each flop)
+   * - DR-46
+     - The top's banks hold 1,511 flops, which can skip at most 8.9 million edges in the
+       window of 5,888 cycles, yet the plan counts 11.1 million (1.6 mW). By the table's
+       shares they skip about 8.8 million, 1.3 mW. The 28 mW for the memories charges the
+       two-port pins' 1.345 pJ to the 10,989 saved edges of the single-port history and
+       accumulator pins as well, whose energy the plan does not give. The two-port pins alone
+       give 50,048 edges and 22.9 mW. The tile figure by the table is 57.4 million edges and
+       8.3 mW, and the top's hold baseline of 3,409 cells is release 1.1's.
+     - minor
+     - The figures are corrected as stated, the single-port saving is taken from those
+       memories' own Liberty, and the hold baseline is measured on release 1.2 with the other
+       baseline figures.
+     - the release 2.0 power run record (workload window, TT), with saved flop edges by bank
+       and memory edges by pin
+   * - DR-47
+     - A spare scan flop is on no clock net, so its clock pin is tied and its D, SI and SE pins
+       have no clock. Unless timing sees them as constants, each is an unconstrained endpoint,
+       which fails the CI flow, and an exception for them needs a written reason. The plan
+       also puts the spares' use in the interface description, which covers what is seen at
+       the ports and registers, not metal-only changes.
+     - minor
+     - Each input of a spare cell, the spare flops' clock pins included, is tied through a
+       tie cell, and the constraints give the reason for the spares, found by name, as
+       constant endpoints. Their use goes into the integration notes.
+     - CI flow run through global placement (no unconstrained endpoint); crossings check in
+       ``signoff run``; own placement check (a cluster near each unit, none on a chain or
+       clock net)
 
 The enable path to the tile root clock gates, the row and tap bus schedules, the reorder
 depth, the macro fits and the routing cut across the spine were worked through and close.

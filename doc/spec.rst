@@ -768,3 +768,225 @@ placement and the clock tree, except for the removed cone cells and the new flop
 the ECO adds are not start cells, so the table needs no exception for them. Equivalence
 proves the ECO netlist against the patched RTL in mode ``func``, and the scan shift
 simulation covers the longer chains.
+
+Release 2.0
+-----------
+
+Release 2.0 is a power and area revision of release 1.2 at the same outline, pins, clocks,
+limits and function, with ``LOW_WATER`` in the RTL. Release 1.2 spends power and cells where
+the function does not need them. Every flop that loads a few times a frame still takes every
+clock edge behind a mux that holds its value, both clock pins of every two-port memory take
+every edge, each tile buys its hold margin on every ``row_data`` bit, and the row and tap
+buses are repeated by the placer's repair, about ten buffers a bit. The levers below recover
+this. Their estimates come from the run records "Release 1.2 baseline" and "Power with the
+workload's activity" and from counts of the load conditions over the workload window of the
+top bench (5,888 cycles, ``enable`` high in all of them, no stall and no reset). The baseline
+is measured on release 1.2's own databases with the scripts that will measure release 2.0.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+A register bank whose load condition is true in a small share of the cycles gets its own
+clock gate (``dfe_clock_gate``), and its hold mux goes. In the tile the gates hang below the
+root gate, so ``enable`` low still freezes every flop at the next edge, and reset opens the
+root gate and each gate whose bank has a synchronous reset. The other banks are loaded before
+their first use after a reset. Each gate's enable is the bank's load condition, with ``rst``
+added where the bank has a synchronous reset, and its test enable is ``scan_enable``, so scan
+shift clocks every flop. A sub-gate's latch is open while the gated clock is low, so a load
+that falls due during an enable gap is taken at the first enabled edge.
+
+The top has no root gate. Each top gate's enable is the select of the hold mux that it
+replaces, with that select's stall term. The reorder and sample banks keep the term, while the
+adaptation banks and the commit of the initial tap set, which run with ``enable`` low, have
+none. Top gate enables come from top registers, never from tile pins, since a tile return
+arrives too late in the cycle for a gate. ``scan_enable`` changes only while ``clk`` is
+stopped, or at least one shift period before the next rising edge, because no mode times it
+and a bank gate latches it ahead of its bank's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bank
+     - Flops
+     - Load condition
+     - Share of cycles
+   * - tile
+     - feedback products
+     - 416
+     - first warm-up symbol of a sub-block (clear) or its first forward stage
+     - 0.78%
+   * - tile
+     - active weights of the three matrices
+     - 288
+     - ``held_flags.first``
+     - 0.39%
+   * - tile
+     - next weights of the three matrices, next feedback taps
+     - 384
+     - ``tap_load`` and the beat
+     - 0.39%
+   * - tile
+     - adaptation sample (symbols, errors, decisions), look-ahead symbol
+     - 136
+     - the sample strobes and ``row_next``
+     - 0.39%
+   * - top
+     - committed tap set and tap updates
+     - 417
+     - a commit, or reset
+     - 0.03%
+   * - top
+     - next tap set, one gate a tap
+     - 384
+     - a write of that tap
+     - 0.05% a tap
+   * - top
+     - sample capture buffer, one gate an entry
+     - 224
+     - a store into that entry
+     - 0.2% an entry
+   * - top
+     - history read word, energy sums, gradient sum, finished gradient, scaled gradient,
+       accumulator word
+     - 390
+     - their valid strobes, with reset where they have one
+     - 0.4% to 6.8%
+   * - top
+     - reorder row addresses, one gate a chain
+     - 96
+     - the last beat of a row's last word, or reset
+     - 5.9%
+
+The feedback products launch into the decision loop, the tile's critical path. Each gate takes
+the place of a buffer level that its bank's leaves already have, so the tile's tree stays
+within 250 ps at SS and the top's insertion within 595 ps. The enable path to the root gates
+and the decision loop are timed again after the tree. The next-weight gates take ``tap_load`` and ``tap_beat``, which
+arrive up to 550 ps after the mean clock. The gate's latch closes at the next rising edge, so
+about 300 ps remain after its decode.
+
+At about 0.85 fJ a flop clock edge (the clock pin's internal energy and pin charge at TT), the
+tile gates save 57.4 million flop edges a window over eight tiles, about 8.3 mW, and about as
+much again in the clock tree buffers that now sit behind them. They remove about 900 hold
+muxes a tile and add about 10 gates. The top's gates save about 8.8 million flop edges (at
+most 8.9 million), about 1.3 mW, remove about 1,370 muxes and add about 90 gates. Banks that load in most cycles, and
+the input row register, whose enable comes from a port with a 400 ps budget, keep the root
+clock.
+
+Memory port clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin except the input buffer's six read pins gets one clock gate in its
+wrapper, enabled by that port's own enable, with ``scan_enable`` as its test enable. The input
+buffer reads in every cycle, so its read pins stay on the tree as in release 1.2. The gates do not take ``enable``, because the memory
+ports run on the free clock (design review DR-1). The macro models of the testbench act only
+at an edge with their enable high and hold their outputs otherwise, so a stopped clock
+behaves as a low enable. The read and write gates of one two-port macro skew its two clocks.
+No result depends on a read and a write of one address at the same edge, which returns the
+old word. Each memory clock pin, behind its gate, must lead the register leaves by at most
+80 ps at SS and at least 40 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Pin
+     - Active edges in the window
+     - Edges saved
+   * - input buffer (six two-port)
+     - write clock
+     - 2,760 a macro
+     - 18,768
+   * - input buffer
+     - read clock
+     - 5,888 a macro (read in both cycles of each slot)
+     - 0
+   * - reorder (five two-port)
+     - read and write clocks
+     - 2,760 each a macro
+     - 31,280
+   * - history (single-port)
+     - clock
+     - 423
+     - 5,465
+   * - accumulators (single-port)
+     - clock
+     - 364
+     - 5,524
+
+Of the 141,312 rising clock pin edges of the window, 61,037 are saved (43%). The memories'
+Liberty charges a fixed 1.345 pJ on each rising and each falling edge of a two-port clock pin,
+so the 50,048 two-port edges save about 22.9 mW at TT, and the single-port pins save what their
+own Liberty charges. This figure rests on the typical-only memory views and is an estimate. A read skip in
+the input buffer, which repeats the read of each slot's first cycle, would save 17,664 more
+edges, but it changes the feeder and is not part of this release.
+
+Tile budgets from the flat arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section Budgets gives the tile a minimum input budget for each pin group (row bus, tap bus,
+strobes, scan inputs) and mode, derived from the earliest arrivals at its pins in the flat
+design of release 1.2 at FF, less a stated margin (run record "Tile budgets from flat
+arrivals"). The bus minimum is a floor that the planned repeater tree is built to meet at FF.
+The output minimums follow from the clocks of the top's capture registers. The flat check
+fails a tile pin that arrives earlier than its budget. The maximum budgets stay. The tile then buys no hold on the row
+bus, and the top answers for the minimum arrival through the tile's fast view and the flat
+check. The tile's 756 hold cells, 728 of them on ``row_data``, are to fall to at most 100,
+about 5,200 cells less over eight tiles.
+
+Top hold and bus repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets stay. The ``in_row`` capture registers and the registers that take the
+tile returns into the reorder and the adaptation get their hold at the cause: their clock
+arrival is set against the budget's reference within the skew target, and hold is repaired
+with the cell that gives the most delay per cell. The row and tap buses get a planned
+repeater tree a bit from the spine to the eight tiles, placed by script, so that no buffer is
+left off its net's path after the global route repair (about 176 were in release 1.1). Hold
+cells at the top are to fall from 3,409 to at most 2,200, and bus repeaters from 4,466 (3,682
+row and 784 tap) to at most 3,200, with the tile pin edge within 200 ps at SS and FF (run
+record "Top hold and bus repeaters").
+
+Spare cells
+~~~~~~~~~~~
+
+Each level gets spare cells for later metal-only changes, about 1% of its placed cells: small
+clusters of scan flops and common gates with their inputs tied and their outputs open, spread
+so that every unit has a cluster near it, named apart from the rest and on no scan chain or
+clock net. Each input of a spare cell, the spare flops' clock pins included, is tied through a
+tie cell, and the constraints give the reason for the spares, found by name, as constant
+endpoints (run record "Spare cells"). Their use is described in the integration notes.
+
+Targets
+~~~~~~~
+
+Release 2.0 is measured against release 1.2 with the same scripts and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - standard-cell power of the block (eight tiles and the top's own cells), workload
+       window, TT
+     - measured in the baseline
+     - at least 10% lower
+   * - memory clock pin edges over the workload window
+     - every edge at every clock pin
+     - at least 40% fewer
+   * - hold cells a tile
+     - 756
+     - at most 100
+   * - hold cells at the top
+     - 3,409 (release 1.1's final top), and release 1.2's own figure from the baseline
+     - at most 2,200
+   * - row and tap bus repeaters at the top
+     - 4,466
+     - at most 3,200, tile pin edge within its limit at SS and FF
+   * - spare cells
+     - none
+     - about 1% of each level's placed cells, counted apart
+
+Everything else holds: SIGNOFF PASS at both levels with setup and hold slack of at least 0,
+throughput 468.75, and every own check on the final layouts.
