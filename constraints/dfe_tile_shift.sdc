@@ -39,12 +39,42 @@ set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival, half the shift period each way less the top's share
 set outside [at_mean_arrival clk]
-set inputs [ports_matching {rst enable row_* tap_* scan_enable scan_in[*]}]
-set outputs [ports_matching {soft_* sample_* scan_out[*]}]
+set row_data [ports_matching {row_data[*]}]
+set row_strobes [ports_matching {row_load row_start row_next}]
+set tap_bus [ports_matching {tap_data[*] tap_beat[*] tap_load}]
+set control [ports_matching enable]
+set reset [ports_matching rst]
+set scan_inputs [ports_matching {scan_in[*]}]
+set scan_enable [ports_matching scan_enable]
+set returns [ports_matching {soft_* sample_*}]
+set scan_outputs [ports_matching {scan_out[*]}]
+set inputs [concat $row_data $row_strobes $tap_bus $control $reset $scan_inputs $scan_enable]
+set outputs [concat $returns $scan_outputs]
 if {[llength $inputs] + 1 != [llength [all_inputs]] || [llength $outputs] != [llength [all_outputs]]} {
   error "dfe_tile_shift.sdc: a port has no budget"
 }
 set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Minimum delays are the earliest arrivals at FF that the top must keep to, the
+# same in both modes. Where the top's wiring brings a pin in earlier, the top's
+# hold repair makes up the difference there, so the tile buys no hold for it.
+set_input_delay {*}$outside -min 30 $row_data
+set_input_delay {*}$outside -min 15 $row_strobes
+set_input_delay {*}$outside -min 20 $tap_bus
+set_input_delay {*}$outside -min 15 $control
+set_input_delay {*}$outside -min 5 $reset
+set_input_delay {*}$outside -min 35 $scan_inputs
+
+# scan_enable is held by case analysis in both modes, so this budget is never
+# timed. It is the top's earliest arrival less 20 ps.
+set_input_delay {*}$outside -min -55 $scan_enable
+
+# The top's return registers are clocked late enough that the returns must hold
+# until 13 ps after the mean arrival at FF and 26 ps at SS. The negative minimum
+# asks for 35 ps, which a register and its port buffer give without hold buffers.
+set_output_delay {*}$outside -min -35 $returns
+
+# scan_out feeds only the top's scan ports, whose hold lets it change up to
+# 64 ps before the mean arrival, so the budget lets it change 40 ps before.
+set_output_delay {*}$outside -min 40 $scan_outputs

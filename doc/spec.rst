@@ -665,10 +665,11 @@ neighbouring blocks are clocked by the same balanced chip clock.
    * - register port (south)
      - 4.5 ns each way
    * - tile inputs
-     - at most 0.55 ns after the mean clock at the tile's registers, with an edge of at most
-       200 ps at SS
+     - at least the minimum delay below and at most 0.55 ns after the mean clock at the
+       tile's registers, with an edge of at most 200 ps at SS
    * - tile outputs
-     - at most 0.25 ns after it, from a register through one buffer
+     - at most 0.25 ns after it, from a register through one buffer, and held until 35 ps
+       after it
    * - SLVT cells
      - at most 35% at each level
    * - standard cells, synthesized (``FF_TAPS`` = 3)
@@ -679,6 +680,20 @@ neighbouring blocks are clocked by the same balanced chip clock.
      - 15 rows every 32 cycles, 468.75 rows per 1000 cycles
 
 The tile output budget leaves the top 0.75 ns for the return route of about 330 um.
+
+From release 2.0 on, tile inputs also have a minimum delay, the earliest time after the mean
+clock arrival at the tile's registers at which the top may change them at FF. It is 30 ps on
+the row bus, 20 ps on the tap bus, 15 ps on the row strobes and the enable, 5 ps on the reset
+and 35 ps on ``scan_in``, in both modes. The tile holds ``soft_*`` and ``sample_*`` until
+35 ps after the mean arrival, and ``scan_out`` may change 40 ps before it. With these figures
+the tile needs no hold buffers on its ports. Each figure is the larger of the earliest flat
+arrival in release 1.2 less its margin (20 ps or a third of the arrival) and what the tile
+needs to hold the port without buffers, plus 5 ps. The second figure decides on the buses,
+because the top brings the row bus to the two west tiles within 6 to 11 ps of their mean
+arrival, where the first rule would give a negative budget and hold buffers on every tile.
+The top's hold repair delays those branches itself, from the requirement in the tile's fast
+view: about 150 buffers in the release 1.2 layout, against about 750 in each tile before
+(run record "Tile budgets from flat arrivals").
 
 RTL freeze
 ----------
@@ -925,9 +940,9 @@ Tile budgets from the flat arrivals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Section Budgets gives the tile a minimum input budget for each pin group (row bus, tap bus,
-strobes, scan inputs) and mode, derived from the earliest arrivals at its pins in the flat
-design of release 1.2 at FF, less a stated margin (run record "Tile budgets from flat
-arrivals"). The bus minimum is a floor that the planned repeater tree is built to meet at FF.
+strobes, enable, reset, scan inputs) and mode, from the earliest arrivals at its pins in the
+flat design of release 1.2 at FF and the tile's own hold need (run record "Tile budgets from
+flat arrivals"). The bus minimum is a floor that the top's repair meets at FF.
 The output minimums follow from the clocks of the top's capture registers. The flat check
 fails a tile pin that arrives earlier than its budget. The maximum budgets stay. The tile then buys no hold on the row
 bus, and the top answers for the minimum arrival through the tile's fast view and the flat

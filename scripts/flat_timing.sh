@@ -127,7 +127,7 @@ report=$work/flat_timing.rpt
     fi
     awk -v mode="$mode" -v corner="$corner" -v kind="$kind" '
       /^Worst path of/ { exit }
-      /^(enable|row_bus|row_strobes|tap_bus|soft_return|sample_return|scan_in|scan_out) / {
+      /^(enable|reset|row_bus|row_strobes|tap_bus|soft_return|sample_return|scan_in|scan_out) / {
         group = $1
         if (!(group in endpoints)) {
           names[++count] = group

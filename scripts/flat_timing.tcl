@@ -107,6 +107,7 @@ foreach gate $gates {
 # groups exist in shift only, since func holds every SDFH flop on D.
 set groups {
   enable        {enable}
+  reset         {rst}
   row_bus       {row_data*}
   row_strobes   {row_load row_start row_next}
   tap_bus       {tap_data* tap_beat* tap_load}

@@ -18,12 +18,104 @@ sdc = ["constraints/dfe_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/dfe_tile_shift.sdc"]
 
-# tile port budgets, counted from the mean clock arrival at the tile's registers
+# tile port budgets, counted from the mean clock arrival at the tile's registers.
+# The first entry that names a port binds, so the groups come ahead of "*".
+
+[[timing.port]]
+name = ["row_data*"]
+modes = ["func"]
+input_ns = [0.03, 0.55]
+
+[[timing.port]]
+name = ["row_load", "row_start", "row_next"]
+modes = ["func"]
+input_ns = [0.015, 0.55]
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = ["enable"]
+modes = ["func"]
+input_ns = [0.015, 0.55]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.005, 0.55]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.035, 0.55]
+
+[[timing.port]]
+name = ["scan_enable"]
+modes = ["func"]
+input_ns = [-0.055, 0.55]
+
+[[timing.port]]
+name = ["soft_*", "sample_*"]
+modes = ["func"]
+output_ns = [-0.035, 0.75]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.04, 0.75]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["row_data*"]
+modes = ["shift"]
+input_ns = [0.03, 5.0]
+
+[[timing.port]]
+name = ["row_load", "row_start", "row_next"]
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+
+[[timing.port]]
+name = ["tap_*"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = ["enable"]
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["shift"]
+input_ns = [0.005, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+
+[[timing.port]]
+name = ["scan_enable"]
+modes = ["shift"]
+input_ns = [-0.055, 5.0]
+
+[[timing.port]]
+name = ["soft_*", "sample_*"]
+modes = ["shift"]
+output_ns = [-0.035, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.04, 5.0]
 
 [[timing.port]]
 name = ["*"]
