@@ -42,7 +42,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb \
 	$(TILE_ORFS) do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
-		flow/dfe_tile/pins_and_chains.tcl flow/common/scan_stitch.tcl
+		flow/dfe_tile/pins_and_chains.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -180,7 +180,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/common/spare_cells.tcl
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl flow/dfe_top/post_cts.tcl \

@@ -439,7 +439,9 @@ def check_scan_enable(netlist):
         fail(f"{netlist.name}: scan_enable reaches {describe(endpoint)}" + (" inverted" if endpoint[3] else ""))
     if len(wrong) > 10:
         fail(f"{netlist.name}: scan_enable reaches {len(wrong) - 10} more pins that are not a scan enable")
-    scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
+    # Spare flops for metal-only changes hold SE low through their tie cell.
+    scan_flops = sum(1 for name, (master, _) in netlist.instances.items()
+                     if SCAN_FLOP.match(master) and not name.startswith("spare_"))
     gates = sum(1 for master, _ in netlist.instances.values() if CLOCK_GATE.match(master))
     if counts["flops"] != scan_flops or counts["gates"] != gates:
         fail(f"{netlist.name}: scan_enable reaches {counts['flops']} of {scan_flops} scan flop SE pins "

@@ -20,6 +20,9 @@ TOP_CHAINS = {"clk": range(16, 20), "reg_clk": range(20, 21)}
 TILE_CHAINS = 2
 ASYNC_PORTS = ("rst_n", "reg_rst_n")
 INSERTED = re.compile(r"^(place|wire|input|output|rebuffer|split|clone|hold|fanout|clkbuf|delay)\d+$")
+# Spare cells for metal-only changes are not synthesized logic, and their flops hold the
+# clock low and are on no chain.
+SPARE = re.compile(r"^spare_")
 
 failures = []
 
@@ -203,7 +206,7 @@ def check_flops_have_scan(layout):
         master = inst.getMaster()
         if master.isBlock() or not master.isSequential() or master.getName().startswith("ICG"):
             continue
-        if UNSCANNED.match(inst.getName()):
+        if UNSCANNED.match(inst.getName()) or SPARE.match(inst.getName()):
             continue
         if not master.getName().startswith("SDF"):
             fail("flop %s (%s) has no scan" % (inst.getName(), master.getName()))
@@ -579,7 +582,7 @@ def check_tile(layout, settings):
         fail("die is %.3f x %.3f um, not a %g:1 rectangle lying flat" % (width, height, TILE_ASPECT))
 
     cells = standard_cells(layout)
-    synthesized = [c for c in cells if not INSERTED.match(c.getName())]
+    synthesized = [c for c in cells if not INSERTED.match(c.getName()) and not SPARE.match(c.getName())]
     core_area = um(core.dx()) * um(core.dy())
     planned = area_of(layout, synthesized) / core_area
     placed = area_of(layout, cells) / core_area

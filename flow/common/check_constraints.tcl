@@ -33,8 +33,18 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-if {![check_setup -verbose]} {
+# Spare flops for metal-only changes hold their clock low through a tie cell, so the
+# check for unclocked registers is made here without them.
+if {![check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
+        -multiple_clock -loops -generated_clocks]} {
   error "check_constraints: check_setup is not clean for $::env(CHECK_SDC)"
+}
+set unclocked [lmap pin [all_registers -clock_pins] {
+  if {[sta::is_clock $pin] || [string match spare_* [get_name [get_cells -of_objects $pin]]]} continue
+  get_full_name $pin
+}]
+if {[llength $unclocked] > 0} {
+  error "check_constraints: [llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
 }
 
 report_worst_slack -max -digits 1

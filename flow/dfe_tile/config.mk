@@ -39,8 +39,10 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# placement: pins and scan chains after the first pass, supplies after each step
+# placement: pins and scan chains after the first pass, spare cells before the
+# second, supplies after each step
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/pins_and_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spare_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
