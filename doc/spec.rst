@@ -882,8 +882,8 @@ about 300 ps remain after its decode.
 
 At about 0.85 fJ a flop clock edge (the clock pin's internal energy and pin charge at TT), the
 tile gates save 57.4 million flop edges a window over eight tiles, about 8.3 mW, and about as
-much again in the clock tree buffers that now sit behind them. They remove about 900 hold
-muxes a tile and add about 10 gates. The top's gates save about 8.8 million flop edges (at
+much again in the clock tree buffers that now sit behind them. They remove the hold muxes of
+1,224 flops a tile and add 10 gates. The top's gates save about 8.8 million flop edges (at
 most 8.9 million), about 1.3 mW, remove about 1,370 muxes and add about 90 gates. Banks that load in most cycles, and
 the input row register, whose enable comes from a port with a 400 ps budget, keep the root
 clock.

@@ -2,6 +2,8 @@
 // a cycle into a three-symbol window, and the feedforward products are summed over three
 // registered stages. The decision loop then adds the precomputed feedback products in
 // carry-save form and slices in one cycle, and z, soft values and errors follow after it.
+// Banks that load a few times a sub-block sit behind their own clock gates below the root
+// gate, with their load conditions as enables and no hold muxes.
 module dfe_tile #(
   parameter int FF_TAPS = 3
 ) (
@@ -57,6 +59,11 @@ module dfe_tile #(
   } stage_flags_t;
 
   logic gated_clk;
+  logic switch_clk;
+  logic center_store_clk;
+  logic lag_store_clk;
+  logic feedback_store_clk;
+  logic product_clk;
 
   logic start;
   logic started;
@@ -179,21 +186,36 @@ module dfe_tile #(
     end
   end
 
+  // weight switch of all three matrices
+  dfe_clock_gate switch_gate (
+    .clk(gated_clk),
+    .enable(held_flags.first),
+    .test_enable(scan_enable),
+    .gated_clk(switch_clk)
+  );
+
   // feedforward products and row sums
   // Each matrix takes its new weights at the edge that brings the first warm-up symbol into
   // the window, while older symbols ahead of it keep the old set.
   if (FF_TAPS == MAX_FF_TAPS) begin : lookahead
+    logic next_symbol_clk;
     logic [SYMBOL_BITS-1:0] next_symbol;
     logic held_last;
+    logic lead_store_clk;
     logic [SYMBOL_BITS-1:0] lead_symbol;
     logic [COMPONENTS-1:0][DIGITS-1:0][2:0] lead_digit;
     logic [COMPONENTS-1:0][DIGITS-1:0][2:0] window_lead;
 
     // look-ahead for symbol 255
-    always_ff @(posedge gated_clk) begin
-      if (row_next & started) begin
-        next_symbol <= row_data[SYMBOL_BITS-1:0];
-      end
+    dfe_clock_gate next_symbol_gate (
+      .clk(gated_clk),
+      .enable(row_next & started),
+      .test_enable(scan_enable),
+      .gated_clk(next_symbol_clk)
+    );
+
+    always_ff @(posedge next_symbol_clk) begin
+      next_symbol <= row_data[SYMBOL_BITS-1:0];
     end
 
     always_ff @(posedge gated_clk) begin
@@ -215,15 +237,22 @@ module dfe_tile #(
       window_lead <= lead_digit;
     end
 
+    dfe_clock_gate lead_store_gate (
+      .clk(gated_clk),
+      .enable(tap_load & (tap_beat == 2'd0)),
+      .test_enable(scan_enable),
+      .gated_clk(lead_store_clk)
+    );
+
     dfe_tile_matrix #(
       .DIGITS(DIGITS),
       .PRODUCT_BITS(PRODUCT_BITS),
       .ROW_SUM_BITS(ROW_SUM_BITS)
     ) feedforward_lead (
       .clk(gated_clk),
+      .store_clk(lead_store_clk),
+      .switch_clk(switch_clk),
       .tap_data(tap_data),
-      .tap_store(tap_load & (tap_beat == 2'd0)),
-      .tap_switch(held_flags.first),
       .digit(window_lead),
       .row_sum(tap_sum[0])
     );
@@ -231,17 +260,31 @@ module dfe_tile #(
     assign tap_sum[0] = '0;
   end
 
+  dfe_clock_gate center_store_gate (
+    .clk(gated_clk),
+    .enable(tap_load & (tap_beat == 2'd1)),
+    .test_enable(scan_enable),
+    .gated_clk(center_store_clk)
+  );
+
   dfe_tile_matrix #(
     .DIGITS(DIGITS),
     .PRODUCT_BITS(PRODUCT_BITS),
     .ROW_SUM_BITS(ROW_SUM_BITS)
   ) feedforward_center (
     .clk(gated_clk),
+    .store_clk(center_store_clk),
+    .switch_clk(switch_clk),
     .tap_data(tap_data),
-    .tap_store(tap_load & (tap_beat == 2'd1)),
-    .tap_switch(held_flags.first),
     .digit(window_center),
     .row_sum(tap_sum[1])
+  );
+
+  dfe_clock_gate lag_store_gate (
+    .clk(gated_clk),
+    .enable(tap_load & (tap_beat == 2'd2)),
+    .test_enable(scan_enable),
+    .gated_clk(lag_store_clk)
   );
 
   dfe_tile_matrix #(
@@ -250,19 +293,32 @@ module dfe_tile #(
     .ROW_SUM_BITS(ROW_SUM_BITS)
   ) feedforward_lag (
     .clk(gated_clk),
+    .store_clk(lag_store_clk),
+    .switch_clk(switch_clk),
     .tap_data(tap_data),
-    .tap_store(tap_load & (tap_beat == 2'd2)),
-    .tap_switch(held_flags.first),
     .digit(window_lag),
     .row_sum(tap_sum[2])
   );
 
   // feedback taps
-  always_ff @(posedge gated_clk) begin
-    if (tap_load & (tap_beat == 2'(FEEDBACK_BEAT))) begin
-      next_feedback <= tap_data;
-    end
+  dfe_clock_gate feedback_store_gate (
+    .clk(gated_clk),
+    .enable(tap_load & (tap_beat == 2'(FEEDBACK_BEAT))),
+    .test_enable(scan_enable),
+    .gated_clk(feedback_store_clk)
+  );
+
+  always_ff @(posedge feedback_store_clk) begin
+    next_feedback <= tap_data;
   end
+
+  // feedback product gate
+  dfe_clock_gate product_gate (
+    .clk(gated_clk),
+    .enable(sum_flags.first | forward_flags.first),
+    .test_enable(scan_enable),
+    .gated_clk(product_clk)
+  );
 
   // one lane per output component
   for (genvar o = 0; o < COMPONENTS; o++) begin : lane
@@ -351,10 +407,10 @@ module dfe_tile #(
       assign single = {{(FEEDBACK_BITS - TAP_BITS){weight[TAP_BITS-1]}}, weight};
       assign triple = single + {single[FEEDBACK_BITS-2:0], 1'b0};
 
-      always_ff @(posedge gated_clk) begin
+      always_ff @(posedge product_clk) begin
         if (sum_flags.first) begin
           feedback_product[i] <= '0;
-        end else if (forward_flags.first) begin
+        end else begin
           feedback_product[i] <= {-triple, -single, triple, single};
         end
       end
@@ -417,6 +473,7 @@ module dfe_tile #(
   ) sample (
     .clk(gated_clk),
     .rst(rst),
+    .scan_enable(scan_enable),
     .capture_symbols(at_sample),
     .symbol_next(row_symbols[2 * SYMBOL_BITS - 1:SYMBOL_BITS]),
     .symbol_current(read_symbol),

@@ -1,7 +1,8 @@
 // One feedforward tap: its next and active 4x4 weights, 16 products and four row sums.
 // The symbol arrives as radix-4 Booth digits, so each 6x6 product is three partial products
 // and their correction bits, compressed and added in one stage. The row sums of four products
-// follow in the next stage.
+// follow in the next stage. The two weight banks have no hold mux, because the tile gates each
+// of their clocks to rise only on a load.
 module dfe_tile_matrix
   import dfe_pkg::*;
 #(
@@ -10,9 +11,9 @@ module dfe_tile_matrix
   parameter int ROW_SUM_BITS = PRODUCT_BITS + 2
 ) (
   input  logic                                    clk,
+  input  logic                                    store_clk,
+  input  logic                                    switch_clk,
   input  logic [TAP_BEAT_BITS-1:0]                tap_data,
-  input  logic                                    tap_store,
-  input  logic                                    tap_switch,
   input  logic [COMPONENTS-1:0][DIGITS-1:0][2:0]  digit,
   output logic [COMPONENTS-1:0][ROW_SUM_BITS-1:0] row_sum
 );
@@ -22,16 +23,12 @@ module dfe_tile_matrix
   logic [COMPONENTS-1:0][COMPONENTS-1:0][PRODUCT_BITS-1:0] product;
 
   // next and active weights
-  always_ff @(posedge clk) begin
-    if (tap_store) begin
-      next_weights <= tap_data;
-    end
+  always_ff @(posedge store_clk) begin
+    next_weights <= tap_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (tap_switch) begin
-      weights <= next_weights;
-    end
+  always_ff @(posedge switch_clk) begin
+    weights <= next_weights;
   end
 
   // products

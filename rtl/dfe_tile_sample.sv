@@ -1,4 +1,5 @@
-// Adaptation sample of symbol 128, captured field by field and sent in four beats
+// Adaptation sample of symbol 128, captured field by field and sent in four beats. Each field
+// has its own clock gate, opened by its capture strobe.
 module dfe_tile_sample
   import dfe_pkg::*;
 #(
@@ -6,6 +7,7 @@ module dfe_tile_sample
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_enable,
 
   // x[129], x[128] and x[127], while x[128] is read from the row register
   input  logic                              capture_symbols,
@@ -26,6 +28,9 @@ module dfe_tile_sample
   output logic [SAMPLE_BEAT_BITS-1:0]       sample_data
 );
 
+  logic symbol_clk;
+  logic decision_clk;
+  logic error_clk;
   logic [SYMBOL_BITS-1:0] sample_next;
   logic [SYMBOL_BITS-1:0] sample_current;
   logic [SYMBOL_BITS-1:0] sample_previous;
@@ -53,24 +58,39 @@ module dfe_tile_sample
   end
 
   // field capture
-  always_ff @(posedge clk) begin
-    if (capture_symbols) begin
-      sample_next <= symbol_next;
-      sample_current <= symbol_current;
-      sample_previous <= symbol_previous;
-    end
+  dfe_clock_gate symbol_gate (
+    .clk(clk),
+    .enable(capture_symbols),
+    .test_enable(scan_enable),
+    .gated_clk(symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    sample_next <= symbol_next;
+    sample_current <= symbol_current;
+    sample_previous <= symbol_previous;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_decisions) begin
-      sample_decisions <= decisions;
-    end
+  dfe_clock_gate decision_gate (
+    .clk(clk),
+    .enable(capture_decisions),
+    .test_enable(scan_enable),
+    .gated_clk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    sample_decisions <= decisions;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_errors) begin
-      sample_errors <= error;
-    end
+  dfe_clock_gate error_gate (
+    .clk(clk),
+    .enable(capture_errors),
+    .test_enable(scan_enable),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    sample_errors <= error;
   end
 
   assign word = {sample_decisions, sample_previous, sample_current, sample_next, sample_errors};
