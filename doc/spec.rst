@@ -847,9 +847,9 @@ and a bank gate latches it ahead of its bank's flops.
      - the sample strobes and ``row_next``
      - 0.39%
    * - top
-     - committed tap set and tap updates
-     - 417
-     - a commit, or reset
+     - committed tap set, and the tap update count with its own gate
+     - 384 and 33
+     - a commit, and for the count also reset
      - 0.03%
    * - top
      - next tap set, one gate a tap
@@ -884,7 +884,7 @@ At about 0.85 fJ a flop clock edge (the clock pin's internal energy and pin char
 tile gates save 57.4 million flop edges a window over eight tiles, about 8.3 mW, and about as
 much again in the clock tree buffers that now sit behind them. They remove the hold muxes of
 1,224 flops a tile and add 10 gates. The top's gates save about 8.8 million flop edges (at
-most 8.9 million), about 1.3 mW, remove about 1,370 muxes and add about 90 gates. Banks that load in most cycles, and
+most 8.9 million), about 1.3 mW, and take 1,521 flops off the free clock behind 90 gates. Banks that load in most cycles, and
 the input row register, whose enable comes from a port with a 400 ps budget, keep the root
 clock.
 

@@ -9,6 +9,7 @@ module dfe_adapt (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
+  input  logic         scan_enable,
   input  logic         running,
   input  logic         frame_start,
   input  logic [7:0]   frame_phase,
@@ -103,7 +104,9 @@ module dfe_adapt (
   logic                next_write;
   logic [5:0]          next_index;
   logic [ACC_BITS-1:0] next_value;
-  logic [TAP_BITS-1:0] next_taps [TAPS];
+  logic [TAP_BITS-1:0] next_rounded;
+  logic [383:0]        next_set;
+  logic                set_commit;
   logic                sample_parity;
   logic [111:0]        sample_word;
   logic                pass_word_valid;
@@ -158,6 +161,7 @@ module dfe_adapt (
     .clk          (clk),
     .rst          (rst),
     .enable       (enable),
+    .scan_enable  (scan_enable),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),
     .read_parity  (sample_parity),
@@ -168,6 +172,7 @@ module dfe_adapt (
     .clk             (clk),
     .rst             (rst),
     .enable          (enable),
+    .scan_enable     (scan_enable),
     .running         (running),
     .frame_phase     (frame_phase),
     .write_due       (write_due),
@@ -215,6 +220,7 @@ module dfe_adapt (
   dfe_adapt_gradient u_gradient (
     .clk             (clk),
     .rst             (rst),
+    .scan_enable     (scan_enable),
     .pass_start      (pass_start),
     .adapt_en        (adapt_en),
     .step_shift      (step_shift),
@@ -286,6 +292,7 @@ module dfe_adapt (
 
   dfe_ram_1p_64x28 u_accumulators (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .enable       (ram_enable),
     .write_enable (ram_write),
     .address      (ram_address),
@@ -330,10 +337,17 @@ module dfe_adapt (
     tag_word_index <= tag_output_index;
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_output_valid && tag_output_read) begin
-      acc_word <= ram_read_data;
-    end
+  logic word_clk;
+
+  dfe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (tag_output_valid && tag_output_read),
+    .test_enable (scan_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    acc_word <= ram_read_data;
   end
 
   assign acc_rdata = acc_word;
@@ -374,10 +388,24 @@ module dfe_adapt (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_write) begin
-      next_taps[next_index] <= round_tap(next_value);
+  assign next_rounded = round_tap(next_value);
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_next_tap
+    logic                tap_clk;
+    logic [TAP_BITS-1:0] tap_value;
+
+    dfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_write && next_index == 6'(tap)),
+      .test_enable (scan_enable),
+      .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      tap_value <= next_rounded;
     end
+
+    assign next_set[TAP_BITS*tap +: TAP_BITS] = tap_value;
   end
 
   // The pass commit lands one clock after the enabled cycle at phase 240, to keep the phase
@@ -392,11 +420,23 @@ module dfe_adapt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign set_commit = init_commit || pass_commit;
+
+  // commit count
+  logic count_clk;
+
+  dfe_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst || set_commit),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       tap_updates <= '0;
       init_done <= 1'b0;
-    end else if (init_commit || pass_commit) begin
+    end else begin
       tap_updates <= tap_updates + 32'd1;
       if (init_commit) begin
         init_done <= 1'b1;
@@ -405,12 +445,17 @@ module dfe_adapt (
   end
 
   // The set needs no reset, since the initial commit comes long before the engine can start.
-  always_ff @(posedge clk) begin
-    if (init_commit || pass_commit) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        tap_set[TAP_BITS*tap +: TAP_BITS] <= next_taps[tap];
-      end
-    end
+  logic set_clk;
+
+  dfe_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (set_commit),
+    .test_enable (scan_enable),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    tap_set <= next_set;
   end
 
 endmodule

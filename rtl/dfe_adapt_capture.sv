@@ -7,6 +7,7 @@ module dfe_adapt_capture (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
+  input  logic         scan_enable,
   input  logic [7:0]   sample_valid,
   input  logic [223:0] sample_data,
   input  logic         read_parity,
@@ -18,7 +19,7 @@ module dfe_adapt_capture (
 
   logic [1:0]           beat [TILES];
   logic [2:0]           group [TILES];
-  logic [BEAT_BITS-1:0] buffer [2][4];
+  logic [111:0]         buffer [2];
   logic [TILES-1:0]     wanted;
   logic                 take_parity;
   logic [1:0]           take_beat;
@@ -74,13 +75,27 @@ module dfe_adapt_capture (
     stored_data <= take_data;
   end
 
-  // sample buffers
-  always_ff @(posedge clk) begin
-    if (stored) begin
-      buffer[stored_parity][stored_beat] <= stored_data;
+  // sample buffers, one clock gate an entry
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic                 entry_clk;
+      logic [BEAT_BITS-1:0] entry_data;
+
+      dfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stored && stored_parity == 1'(parity) && stored_beat == 2'(entry)),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data <= stored_data;
+      end
+
+      assign buffer[parity][BEAT_BITS*entry +: BEAT_BITS] = entry_data;
     end
   end
 
-  assign sample_word = {buffer[read_parity][3], buffer[read_parity][2], buffer[read_parity][1], buffer[read_parity][0]};
+  assign sample_word = buffer[read_parity];
 
 endmodule

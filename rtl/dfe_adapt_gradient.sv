@@ -7,6 +7,7 @@
 module dfe_adapt_gradient (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_enable,
   input  logic               pass_start,
   input  logic               adapt_en,
   input  logic [3:0]         step_shift,
@@ -132,38 +133,61 @@ module dfe_adapt_gradient (
   end
 
   // sums over the eight samples, cleared after the last one of a group
+  logic sum_clk;
+  logic finished_clk;
+  logic scaled_clk;
+
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       sum_next[unit] = sum[unit] + (17'(product_high[unit]) <<< 3) + 17'(product_low[unit]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pass start comes from the engine enable through the frame decode, so this gate's
+  // enable arrives later than the others in the adaptation.
+  dfe_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (pass_start || product_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      if (pass_start || (product_valid && product_last)) begin
+      if (pass_start || product_last) begin
         sum[unit] <= '0;
-      end else if (product_valid) begin
+      end else begin
         sum[unit] <= sum_next[unit];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid && product_last) begin
-      for (int unit = 0; unit < UNITS; unit++) begin
-        finished[unit] <= sum_next[unit];
-      end
+  dfe_clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (product_valid && product_last),
+    .test_enable (scan_enable),
+    .gated_clk   (finished_clk)
+  );
+
+  always_ff @(posedge finished_clk) begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      finished[unit] <= sum_next[unit];
     end
   end
 
   // Step size. A pass with ADAPT_EN low leaves every accumulator as it is.
-  always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      if (adapt_active) begin
-        gradient_scaled <= 33'(finished[scale_unit]) <<< (scale_feedback ? 5'(step) + 5'd3 : 5'(step));
-      end else begin
-        gradient_scaled <= '0;
-      end
+  dfe_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (scale_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    if (adapt_active) begin
+      gradient_scaled <= 33'(finished[scale_unit]) <<< (scale_feedback ? 5'(step) + 5'd3 : 5'(step));
+    end else begin
+      gradient_scaled <= '0;
     end
   end
 

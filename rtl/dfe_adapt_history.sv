@@ -8,6 +8,7 @@ module dfe_adapt_history (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
+  input  logic         scan_enable,
   input  logic         running,
   input  logic [7:0]   frame_phase,
   input  logic         write_due,
@@ -99,6 +100,7 @@ module dfe_adapt_history (
   // The write data comes straight from the capture buffer, which holds sample k until frame k + 2.
   dfe_ram_1p_256x128 u_history (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .enable       (ram_enable),
     .write_enable (ram_write),
     .address      (ram_address),
@@ -124,10 +126,17 @@ module dfe_adapt_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_on_output) begin
-      read_word <= ram_read_data[111:0];
-    end
+  logic read_clk;
+
+  dfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_on_output),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= ram_read_data[111:0];
   end
 
   // Energy sequence: steps 0 to 3 take the new errors, 4 to 7 the old ones, 10 updates the sums.
@@ -169,35 +178,69 @@ module dfe_adapt_history (
     square_y <= error_y;
   end
 
-  always_ff @(posedge clk) begin
-    if (energy_active && energy_step == 4'd0) begin
+  // sum differences, one gate a polarization
+  logic delta_clear;
+  logic delta_step;
+  logic delta_x_clk;
+  logic delta_y_clk;
+
+  assign delta_clear = energy_active && energy_step == 4'd0;
+  assign delta_step = energy_active && energy_step >= 4'd2 && energy_step <= 4'd9 && (square_new || history_full);
+
+  dfe_clock_gate u_delta_x_gate (
+    .clk         (clk),
+    .enable      (delta_clear || (delta_step && !square_y)),
+    .test_enable (scan_enable),
+    .gated_clk   (delta_x_clk)
+  );
+
+  dfe_clock_gate u_delta_y_gate (
+    .clk         (clk),
+    .enable      (delta_clear || (delta_step && square_y)),
+    .test_enable (scan_enable),
+    .gated_clk   (delta_y_clk)
+  );
+
+  always_ff @(posedge delta_x_clk) begin
+    if (delta_clear) begin
       delta_x <= '0;
+    end else if (square_new) begin
+      delta_x <= delta_x + 17'(square);
+    end else begin
+      delta_x <= delta_x - 17'(square);
+    end
+  end
+
+  always_ff @(posedge delta_y_clk) begin
+    if (delta_clear) begin
       delta_y <= '0;
-    end else if (energy_active && energy_step >= 4'd2 && energy_step <= 4'd9) begin
-      if (square_new) begin
-        if (square_y) begin
-          delta_y <= delta_y + 17'(square);
-        end else begin
-          delta_x <= delta_x + 17'(square);
-        end
-      end else if (history_full) begin
-        if (square_y) begin
-          delta_y <= delta_y - 17'(square);
-        end else begin
-          delta_x <= delta_x - 17'(square);
-        end
-      end
+    end else if (square_new) begin
+      delta_y <= delta_y + 17'(square);
+    end else begin
+      delta_y <= delta_y - 17'(square);
     end
   end
 
   // running sums and write pointer
-  always_ff @(posedge clk) begin
+  logic sums_due;
+  logic sums_clk;
+
+  assign sums_due = energy_active && energy_step == 4'd10;
+
+  dfe_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (rst || sums_due),
+    .test_enable (scan_enable),
+    .gated_clk   (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (rst) begin
       energy_x <= '0;
       energy_y <= '0;
       write_pointer <= '0;
       history_full <= 1'b0;
-    end else if (energy_active && energy_step == 4'd10) begin
+    end else begin
       energy_x <= energy_x + 24'(delta_x);
       energy_y <= energy_y + 24'(delta_y);
       write_pointer <= write_pointer + 8'd1;

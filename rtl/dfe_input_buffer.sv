@@ -5,6 +5,7 @@
 module dfe_input_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_enable,
   input  logic         init_done,
 
   // input rows, west edge
@@ -81,9 +82,13 @@ module dfe_input_buffer (
   end
 
   // row macros
+  // The feeder reads in nearly every cycle, so a gate on the read clocks would save nothing.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    dfe_ram_2p_128x64 u_ram (
+    dfe_ram_2p_128x64 #(
+      .READ_GATE (1'b0)
+    ) u_ram (
       .clk           (clk),
+      .scan_enable   (scan_enable),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[64*m +: 64]),

@@ -1,6 +1,9 @@
-// Two-port 128x64 buffer memory: fakeregfile_128x64, one clock, full-word writes.
-module dfe_ram_2p_128x64 (
+// Two-port 128x64 buffer memory: fakeregfile_128x64 with a clock gate on each port, full-word writes.
+module dfe_ram_2p_128x64 #(
+  parameter bit READ_GATE = 1'b1
+) (
   input  logic        clk,
+  input  logic        scan_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -9,12 +12,35 @@ module dfe_ram_2p_128x64 (
   input  logic [63:0] write_data
 );
 
+  // port clock gates
+  // READ_GATE off leaves the read clock ungated, for a memory that is read in every cycle.
+  logic read_clk;
+  logic write_clk;
+
+  if (READ_GATE) begin : g_read_gate
+    dfe_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (read_clk)
+    );
+  end else begin : g_read_clock
+    assign read_clk = clk;
+  end
+
+  dfe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

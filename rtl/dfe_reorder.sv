@@ -86,8 +86,6 @@ module dfe_reorder (
         symbol_count[c] <= 8'd0;
         word_done[c] <= '0;
         row_last[c] <= 1'b0;
-        row_address[c] <= 7'(ROWS_PER_SUBBLOCK * c);
-        rows_written[c] <= 5'd0;
       end else begin
         if (symbol_taken[c]) begin
           symbol_count[c] <= symbol_count[c] + 8'd1;
@@ -96,12 +94,33 @@ module dfe_reorder (
           word_done[c][m] <= symbol_taken[c] && new_row && symbol == 4'(3 * m + 3);
         end
         row_last[c] <= symbol_count[c][7:4] == 4'd15;
-        if (word_done[c][MACROS-1]) begin
-          row_address[c] <= row_address[c] + (row_last[c] ? CHAIN_ROW_STEP : 7'd1);
-          rows_written[c] <= rows_written[c] + 5'd1;
-        end
       end
     end
+
+    // row address, stepped after a row's last word
+    logic       address_clk;
+    logic [6:0] address;
+    logic [4:0] written;
+
+    dfe_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (rst || word_done[c][MACROS-1]),
+      .test_enable (scan_enable),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      if (rst) begin
+        address <= 7'(ROWS_PER_SUBBLOCK * c);
+        written <= 5'd0;
+      end else begin
+        address <= address + (row_last[c] ? CHAIN_ROW_STEP : 7'd1);
+        written <= written + 5'd1;
+      end
+    end
+
+    assign row_address[c] = address;
+    assign rows_written[c] = written;
   end
 
   // write ports
@@ -163,9 +182,12 @@ module dfe_reorder (
     end
   end
 
+  // The read gates take read_now straight from the row counts, and their clock runs ahead of
+  // the register leaves with the macro pins, so that path has less than a cycle.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     dfe_ram_2p_128x64 u_ram (
       .clk           (clk),
+      .scan_enable   (scan_enable),
       .read_enable   (read_now),
       .read_address  (read_pointer),
       .read_data     (read_data[64*m +: 64]),

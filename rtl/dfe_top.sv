@@ -85,6 +85,7 @@ module dfe_top (
   dfe_input_buffer u_input_buffer (
     .clk          (clk),
     .rst          (engine_rst),
+    .scan_enable  (scan_enable),
     .init_done    (init_done),
     .in_valid     (in_valid),
     .in_row       (in_row),
@@ -366,6 +367,7 @@ module dfe_top (
     .clk          (clk),
     .rst          (engine_rst),
     .enable       (enable),
+    .scan_enable  (scan_enable),
     .running      (running),
     .frame_start  (frame_start),
     .frame_phase  (frame_phase),
