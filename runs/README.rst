@@ -441,6 +441,16 @@ decided something have a record of their own.
      - 0
      - 4,648
      - Low-water ECO
+   * - release 1.2 baseline: power and cells of the ``2cdf42e`` build, measured as release 2.0
+       will be
+     - final databases measured, no flow step run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 3,128 tile, 4,616 top (tie cells left out)
+     - Release 1.2 baseline
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

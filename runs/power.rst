@@ -71,6 +71,28 @@ The gate-level figures are the result. We checked the register mapping against t
 7,278 mapped flops of the top and ``u_tile0`` toggle at the same rate in both runs, within the
 one toggle that the SAIF writer adds for a bit that is high when the dump starts.
 
+The gate-level session also splits the clock power in two. OpenSTA's clock group holds the cells
+of the clock network (buffers, inverters, clock gates and the tree's dummy loads) with the
+switching power of the nets that they drive. A flop's clock pin counts in the sequential group
+instead, so the session then holds every net outside the clock network, and every input port
+but the clocks, at its share of time high with no transitions, and reports again. What the
+sequential group draws in that second report is the internal power that the flops' clock pins
+take at the edges that reach them, with the state-dependent tables of the clock pin weighted
+by the time high of ``D`` and ``QN`` in the run. The script stops if more than 0.1% of the
+data power of the first report is left in the second. The memories and tiles are reported one
+by one, and the memories must add up to OpenSTA's macro group.
+
+The script also counts the rising edges at each clock pin of each memory in the gate-level
+SAIF. The instances come from the top netlist and the clock pins from the memories' Liberty
+files (``rclk`` and ``wclk`` of each two-port macro, ``clk`` of the others). Since the SAIF
+writer counts that extra transition, half the transition count, rounded down, is exact for a
+pin that ends the window in the state in which it began, and one edge off otherwise. The
+``clk`` port must give exactly the window's cycles. A missing memory, clock pin or report
+section, or a line that cannot be read, stops the script with ``POWER FAIL``. Besides its
+tables, the script writes ``WORK/power.json`` with each level by group, the totals, the
+standard-cell power of the block and the edges at every memory clock pin, so that two releases
+can be compared.
+
 Results
 -------
 

@@ -4,8 +4,10 @@
 import argparse
 import glob
 import gzip
+import json
 import os
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -47,6 +49,7 @@ ADDED_RULES = [
     ("port buffers", r"^(input\d|output\d|input_scan_enable)"),
     ("placement repair buffers (slew, capacitance, long wires)", r"^(place\d|wire\d|load\d|max\d|load_slew|max_cap)"),
     ("timing repair buffers", r"^(rebuffer|split|clone)\d"),
+    ("spare cells for metal-only changes", r"^spare_"),
 ]
 SYNTHESIZED_NAME = re.compile(r"^_\d+_$|\$|^u_|^root_gate\.")
 
@@ -296,20 +299,70 @@ def final_table(path):
     for kind, labels in served.items():
         print(f"{kind} serve: " + ", ".join(f"{label} {count:,}" for label, count in labels.most_common(8)))
 
+    keys = {
+        "synthesized logic": "synthesized_logic",
+        "hold buffers": "hold_buffers",
+        "clock tree buffers and loads": "clock_tree_cells",
+        "port buffers": "port_buffers",
+        "placement repair buffers (slew, capacitance, long wires)": "placement_repair_buffers",
+        "timing repair buffers": "timing_repair_buffers",
+        "spare cells for metal-only changes": "spare_cells",
+        "other": "other",
+        "left out: tie, tap, fill and decap": "left_out",
+        "macros and tiles": "macros_and_tiles",
+    }
+    level = {"layout": layout_name(path)}
+    for kind in order:
+        level[keys[kind]] = {"cells": rows[kind]["cells"], "area_um2": round(area[kind], 3)}
+    level["placed_cells"] = synthesized + added
+    level["cell_area_um2"] = round(sum(area[kind] for kind in ["synthesized logic"] + classes + ["other"]), 3)
+    level["other_names"] = dict(Counter(re.sub(r"\d[\d_]*$", "", name) for name in unclassified).most_common())
+    level["served"] = {keys[kind]: dict(labels.most_common()) for kind, labels in served.items()}
+    return block.getName(), level
+
+
+def layout_name(path):
+    folder = os.path.dirname(os.path.abspath(path))
+    return os.path.basename(os.path.dirname(folder)) + "/" + os.path.basename(folder)
+
+
+def build_name(path):
+    try:
+        return subprocess.run(["git", "-C", os.path.dirname(os.path.abspath(path)), "rev-parse", "--short", "HEAD"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+
 
 parser = argparse.ArgumentParser(description=__doc__)
 subparsers = parser.add_subparsers(dest="mode", required=True)
 synthesis = subparsers.add_parser("synth", help="units of a hierarchical synthesized netlist")
 synthesis.add_argument("netlist")
 synthesis.add_argument("--flat", help="the flat synthesized netlist of the same level, for its total")
-final = subparsers.add_parser("final", help="origin of every cell of a final database")
-final.add_argument("database")
+final = subparsers.add_parser("final", help="origin of every cell of final databases")
+final.add_argument("database", nargs="+")
+final.add_argument("--json", help="also write the counts of every level to this file")
+final.add_argument("--build", help="name of the build in the summary, by default the commit of its checkout")
 arguments = parser.parse_args()
 
-design = arguments.netlist if arguments.mode == "synth" else arguments.database
-if not os.path.isfile(design) or os.path.getsize(design) == 0:
-    fail(f"no input at {design}")
+designs = [arguments.netlist] if arguments.mode == "synth" else arguments.database
+for design in designs:
+    if not os.path.isfile(design) or os.path.getsize(design) == 0:
+        fail(f"no input at {design}")
 if arguments.mode == "synth":
     synthesis_table(arguments.netlist, arguments.flat)
 else:
-    final_table(arguments.database)
+    levels = {}
+    for number, database in enumerate(arguments.database):
+        if number:
+            print()
+        name, level = final_table(database)
+        if name in levels:
+            fail(f"{database} holds {name} a second time")
+        levels[name] = level
+    if arguments.json:
+        builds = {arguments.build or build_name(database) for database in arguments.database}
+        summary = {"script": "scripts/unit_cells.py final", "build": ", ".join(sorted(builds)), "levels": levels}
+        with open(arguments.json, "w") as handle:
+            json.dump(summary, handle, indent=2)
+            handle.write("\n")
