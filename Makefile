@@ -306,6 +306,9 @@ cases:
 	python3 model/make_cases.py --directory build/cases_check
 	python3 model/make_tile_cases.py --directory build/cases_check
 	diff -r --exclude=README.rst tests/cases build/cases_check
+	python3 model/make_gate_cases.py --directory build/extra_check
+	for file in build/extra_check/*.hex; do cmp $$file tests/extra/$$(basename $$file); done
+	test $$(ls tests/extra/*.hex | wc -l) -eq $$(ls build/extra_check/*.hex | wc -l)
 
 function:
 	signoff run signoff/dfe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_tile
@@ -420,10 +423,24 @@ own-floorplan:
 	openroad -python -no_splash scripts/floorplan_check.py $(TOP_FINAL)/6_final.odb flow/dfe_top/config.mk
 	openroad -python -no_splash scripts/floorplan_check.py $(TILE_RESULTS)/6_final.odb flow/dfe_tile/config.mk
 
+# Release 2.0 targets against the release 1.2 baseline in runs/: power over the workload
+# window at TT with the gate-level activity of both final netlists, cells by origin, and
+# the table of the specification's targets, which fails on a miss.
+RELEASE_WORK = build/release
+.PHONY: release-targets
+release-targets:
+	mkdir -p $(RELEASE_WORK)
+	POWER_JOBS=4 scripts/power.sh $(RELEASE_WORK)/power $(TILE_RESULTS) $(TOP_FINAL) $(TOP_SNAPSHOT)
+	python3 scripts/unit_cells.py final $(TILE_RESULTS)/6_final.odb $(TOP_FINAL)/6_final.odb \
+	  --json $(RELEASE_WORK)/cells.json > $(RELEASE_WORK)/cells.rst
+	python3 scripts/release_targets.py runs/baseline_1_2_power.json $(RELEASE_WORK)/power/power.json \
+	  runs/baseline_1_2_cells.json $(RELEASE_WORK)/cells.json
+
 # From a clean checkout: the tile to GDS and its sign-off, the top against a snapshot of that
-# tile, its ECO and its sign-off, the views and the own checks on the ECO database. A build
-# step that fails stops the target; a failed sign-off, view or own check does not stop the
-# ones after it, and the target fails at the end, naming each one that failed.
+# tile, its ECO and its sign-off, the views, the own checks on the ECO database and the
+# release targets. A build step that fails stops the target; a failed sign-off, view, own
+# check or target does not stop the ones after it, and the target fails at the end, naming
+# each one that failed.
 signoff:
 	mkdir -p build && rm -f build/signoff_failed
 	$(MAKE) --no-print-directory tile-handoff
@@ -435,6 +452,7 @@ signoff:
 	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT) || echo views >> build/signoff_failed
 	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT) \
 	  || echo own-checks >> build/signoff_failed
+	$(MAKE) --no-print-directory release-targets || echo release-targets >> build/signoff_failed
 	@if [ -s build/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; \
 	  rm -f build/signoff_failed; exit 1; fi
-	@echo "make signoff: both sign-offs, the views and every own check passed"
+	@echo "make signoff: both sign-offs, the views, every own check and the release targets passed"

@@ -354,9 +354,13 @@ and the plan, before the RTL changed.
        select's stall term. The reorder and sample banks keep the term, while the adaptation
        banks and the commit of the initial set, which run with ``enable`` low, have none. Top
        gate enables come from top registers, not from tile pins.
-     - extra bench run ``gate_enable_gap`` (``enable`` low for one and two cycles at phase 240,
-       at the last symbol of each chain's reorder rows and at each sample beat, output and
-       ``TAP_SET`` bit for bit); flat timing report of the gate enable paths
+     - extra bench run ``gate_enable_gap`` (``enable`` low for one and two cycles at each of
+       the 23 points a frame where rows in order let it fall, which put a gap at the last
+       symbol of every chain's reorder rows, and at phases 238 and 254 of both commit frames;
+       output, ``TAP_SET`` and ``TAP_UPDATES`` bit for bit); flat timing report of the gate
+       enable paths. Not covered: no input can drop ``enable`` at phase 240 or at a sample
+       beat, so the stall terms of the tap set commit and the sample capture gates are
+       checked by reading the RTL only. Copies without them pass every run.
    * - DR-38
      - The bank table loads the look-ahead symbol on the row-start strobe, but the tile takes
        it when ``row_next`` is high (section Schedule). Built as written, chain c loads symbol

@@ -975,7 +975,11 @@ endpoints (run record "Spare cells"). Their use is described in the integration 
 Targets
 ~~~~~~~
 
-Release 2.0 is measured against release 1.2 with the same scripts and settings.
+Release 2.0 is measured against release 1.2 with the same scripts and settings (run record
+"Release 1.2 baseline"). ``make signoff`` ends with ``scripts/release_targets.py``, which reads
+the two releases' figures and fails on a miss. Hold cells count the flow's ``hold`` buffers and
+the ECO's ``eco_hold_`` buffers, and bus repeaters the placement buffers that serve the row and
+tap bus pins of the tiles with the planned ``bus_`` repeaters.
 
 .. list-table::
    :header-rows: 1
@@ -985,23 +989,33 @@ Release 2.0 is measured against release 1.2 with the same scripts and settings.
      - Release 2.0
    * - standard-cell power of the block (eight tiles and the top's own cells), workload
        window, TT
-     - measured in the baseline
-     - at least 10% lower
+     - 109.625 mW
+     - at most 98.663 mW
    * - memory clock pin edges over the workload window
-     - every edge at every clock pin
-     - at least 40% fewer
+     - 141,312, every edge at every clock pin
+     - at most 84,787
    * - hold cells a tile
      - 756
      - at most 100
    * - hold cells at the top
-     - 3,409 (release 1.1's final top), and release 1.2's own figure from the baseline
+     - 3,420 (3,409 ``hold`` and 11 ``eco_hold_``)
      - at most 2,200
    * - row and tap bus repeaters at the top
      - 4,466
      - at most 3,200, tile pin edge within its limit at SS and FF
    * - spare cells
      - none
-     - about 1% of each level's placed cells, counted apart
+     - 0.8% to 1.5% of each level's other placed cells
 
 Everything else holds: SIGNOFF PASS at both levels with setup and hold slack of at least 0,
 throughput 468.75, and every own check on the final layouts.
+
+Sign-off's ``power_mw`` gets a goal at each level from these estimates. The tile's figure comes
+from the tile bench's ``tile_all`` run, 9.374 mW in release 1.2. The tile's gates remove about
+a fifth of its workload power (8.3 mW of flop clock pins and about as much in tree buffers,
+against 85.9 mW for eight tiles), which gives about 7.6 mW, and the goal is at most 8.0 mW.
+The top's figure adds its own cells over the whole workload run, eight times the tile's figure,
+the memories' Liberty power and the 50 mW that the specification assumes for the memories, 206.7
+mW in release 1.2. With the tiles at 7.6 mW, the top's cells 10% lower, and the memory ports
+gated through the 10,000 cycles of register reads that end the run, it comes to about 155 mW,
+and the goal is at most 170 mW.

@@ -13,20 +13,17 @@ module dfe_ram_2p_128x64 #(
 );
 
   // port clock gates
-  // READ_GATE off leaves the read clock ungated, for a memory that is read in every cycle.
+  // A memory that is read in every cycle keeps its read gate open, so that both clock pins
+  // of every macro are one gate away from the tree.
   logic read_clk;
   logic write_clk;
 
-  if (READ_GATE) begin : g_read_gate
-    dfe_clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_enable),
-      .test_enable (scan_enable),
-      .gated_clk   (read_clk)
-    );
-  end else begin : g_read_clock
-    assign read_clk = clk;
-  end
+  dfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (READ_GATE ? read_enable : 1'b1),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
 
   dfe_clock_gate u_write_gate (
     .clk         (clk),

@@ -13,6 +13,8 @@ CHANNEL_MAX = 12.0
 TOP_ASPECT = 2.0
 TILE_ASPECT = 1.5
 TILE_UTILIZATION = 0.58
+# frozen outline (specification, section RTL freeze), which release 2.0 keeps
+TILE_DIE = (91.044, 60.480)
 MEMORY_SPACING = 1.5
 MEMORIES = {"fakeregfile_128x64": 11, "fakeram_256x128": 1, "fakeram7_64x28": 1}
 UPRIGHT = ("R0", "MY")
@@ -580,6 +582,8 @@ def check_tile(layout, settings):
     print("floorplan_check: die %.3f x %.3f um" % (width, height))
     if width < height or abs(width / height - TILE_ASPECT) > 0.015:
         fail("die is %.3f x %.3f um, not a %g:1 rectangle lying flat" % (width, height, TILE_ASPECT))
+    if abs(width - TILE_DIE[0]) > 0.001 or abs(height - TILE_DIE[1]) > 0.001:
+        fail("die is %.3f x %.3f um, not the frozen %.3f x %.3f um" % (width, height, *TILE_DIE))
 
     cells = standard_cells(layout)
     synthesized = [c for c in cells if not INSERTED.match(c.getName()) and not SPARE.match(c.getName())]
@@ -587,8 +591,10 @@ def check_tile(layout, settings):
     planned = area_of(layout, synthesized) / core_area
     placed = area_of(layout, cells) / core_area
     print("floorplan_check: %.1f%% of the core synthesized, %.1f%% placed" % (100 * planned, 100 * placed))
-    if abs(planned - TILE_UTILIZATION) > 0.03:
-        fail("synthesized cells fill %.1f%% of the core, not %.0f%% within 3 points" % (100 * planned, 100 * TILE_UTILIZATION))
+    # The first synthesis sized the frozen outline at 58%. The smaller netlist of release
+    # 2.0 fills less of it, so only the upper bound stays.
+    if planned > TILE_UTILIZATION + 0.03:
+        fail("synthesized cells fill %.1f%% of the core, more than %.0f%% and 3 points" % (100 * planned, 100 * TILE_UTILIZATION))
     density = float(settings.get("PLACE_DENSITY", "1"))
     if placed > density:
         fail("placed cells fill %.1f%% of the core, above the placement density %.2f" % (100 * placed, density))

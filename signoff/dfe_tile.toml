@@ -133,3 +133,14 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The look-ahead symbol, and enable gaps before every strobe of a sub-block
+[[extra_bench]]
+top = "dfe_tile_gate_tb"
+files = ["tests/extra/dfe_tile_gate_tb.sv"]
+plusargs = ["+test=tile_lookahead"]
+
+# release 2.0 estimate from the bank clock gates (specification, section Release 2.0)
+[[goal]]
+figure = "power_mw"
+max = 8.0

@@ -20,3 +20,16 @@ gds = "build/dfe_top/results/asap7/dfe_top/$variant/6_final.gds"
 [[fault]]
 patch = "tests/faults/low_water_removed.patch"
 fails = "bench"
+
+# Enable gaps where the bank gates load, and memory ports used after idle spans and resets
+[[extra_bench]]
+top = "dfe_gate_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x28.sv",
+         "tests/extra/dfe_gate_tb.sv"]
+plusargs = ["+test=gate_enable_gap", "+test=first_access +seed=5 +verilator+rand+reset+2 +verilator+seed+51"]
+
+# release 2.0 estimate from the bank and memory port clock gates (specification, section
+# Release 2.0)
+[[goal]]
+figure = "power_mw"
+max = 170.0

@@ -60,6 +60,16 @@ proc stitch_scan_chains {flops first_chain chain_count} {
       error "scan_stitch: chain $chain lost flops in banding"
     }
 
+    # Flops behind one clock gate stay together, each group in band order. A chain that
+    # stepped between gated and ungated leaves at every few flops would need a hold buffer
+    # at most of those steps, since a scan path is a bare wire.
+    set by_clock [dict create]
+    foreach inst $order {
+      set clock_net [[$inst findITerm CLK] getNet]
+      dict lappend by_clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $inst
+    }
+    set order [concat {*}[dict values $by_clock]]
+
     # scan_in, then QN to SI down the chain
     set previous [$scan_in getNet]
     foreach inst $order {

@@ -11,19 +11,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
 }
 
-# A 3:2 die whose core, inset by the margin on every side, holds the cells at 58%.
-# The margin keeps the core's M5 straps clear of the signal pins on the die edge.
-set utilization 0.58
+# The outline is the one that the first synthesis sized, a 3:2 die whose core, inset by
+# the margin on every side, held its cells at 58% (specification, section RTL freeze).
+# Release 2.0 keeps it, so its fewer cells fill less of the core. The margin keeps the
+# core's M5 straps clear of the signal pins on the die edge.
 set margin 1.08
-set core_needed [expr {$cell_area / $utilization}]
-set height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_needed))) / 3.0}]
-set width [expr {1.5 * $height}]
-
-# core on whole sites and an even number of rows, so the rails pair up
 set site_width 0.054
 set row_height 0.27
-set rows [expr {2 * round(($height - 2.0 * $margin) / $row_height / 2.0)}]
-set sites [expr {round(($width - 2.0 * $margin) / $site_width)}]
+set rows 216
+set sites 1646
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
