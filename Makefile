@@ -187,7 +187,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl fl
 		flow/dfe_top/clock_branches.tcl flow/dfe_top/clock_split.tcl flow/common/pre_cts.tcl flow/common/clock_wires.tcl flow/common/post_cts.tcl
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dfe_top/post_grt.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -415,8 +415,10 @@ and the plan, before the RTL changed.
        pin energy in each cycle, and put one more cell into the branch that must keep the
        memory pins' lead.
      - minor
-     - The six read pins of the input buffer take no gate and stay on the tree as in release
-       1.2 until the read skip is built.
+     - The six read pins of the input buffer would then sit one gate earlier than the write
+       pins of the same macro, with one branch for both. A read gate held open by a tie cell
+       left the read clock without an arrival in the timer. The read pins now take a gate on
+       the read enable, which passes every edge of the window and costs its clock pin energy.
      - own clock check (gates and lead at each memory clock pin); memory edge count in the
        power run
    * - DR-43

@@ -891,9 +891,11 @@ clock.
 Memory port clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each memory clock pin except the input buffer's six read pins gets one clock gate in its
-wrapper, enabled by that port's own enable, with ``scan_enable`` as its test enable. The input
-buffer reads in every cycle, so its read pins stay on the tree as in release 1.2. The gates do not take ``enable``, because the memory
+Each memory clock pin gets one clock gate in its wrapper, enabled by that port's own enable,
+with ``scan_enable`` as its test enable. The input buffer reads in every cycle of the window, so
+its six read gates save no edge there, but they keep every memory clock pin one gate from the
+tree, and the macro ignores an edge without its enable anyway. A read gate held open by a tie
+cell was tried first, and the timer then gave the read clock no arrival. The gates do not take ``enable``, because the memory
 ports run on the free clock (design review DR-1). The macro models of the testbench act only
 at an edge with their enable high and hold their outputs otherwise, so a stopped clock
 behaves as a low enable. The read and write gates of one two-port macro skew its two clocks.
@@ -979,7 +981,8 @@ Release 2.0 is measured against release 1.2 with the same scripts and settings (
 "Release 1.2 baseline"). ``make signoff`` ends with ``scripts/release_targets.py``, which reads
 the two releases' figures and fails on a miss. Hold cells count the flow's ``hold`` buffers and
 the ECO's ``eco_hold_`` buffers, and bus repeaters the placement buffers that serve the row and
-tap bus pins of the tiles with the planned ``bus_`` repeaters.
+tap bus pins of the tiles with the planned repeaters (``broadcast_``, which also repeat the
+enable, 40 cells in release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -82,11 +82,8 @@ module dfe_input_buffer (
   end
 
   // row macros
-  // The feeder reads in nearly every cycle, so a gate on the read clocks would save nothing.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    dfe_ram_2p_128x64 #(
-      .READ_GATE (1'b0)
-    ) u_ram (
+    dfe_ram_2p_128x64 u_ram (
       .clk           (clk),
       .scan_enable   (scan_enable),
       .read_enable   (read_enable),

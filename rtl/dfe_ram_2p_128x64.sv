@@ -1,7 +1,5 @@
 // Two-port 128x64 buffer memory: fakeregfile_128x64 with a clock gate on each port, full-word writes.
-module dfe_ram_2p_128x64 #(
-  parameter bit READ_GATE = 1'b1
-) (
+module dfe_ram_2p_128x64 (
   input  logic        clk,
   input  logic        scan_enable,
   input  logic        read_enable,
@@ -13,14 +11,12 @@ module dfe_ram_2p_128x64 #(
 );
 
   // port clock gates
-  // A memory that is read in every cycle keeps its read gate open, so that both clock pins
-  // of every macro are one gate away from the tree.
   logic read_clk;
   logic write_clk;
 
   dfe_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (READ_GATE ? read_enable : 1'b1),
+    .enable      (read_enable),
     .test_enable (scan_enable),
     .gated_clk   (read_clk)
   );

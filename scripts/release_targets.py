@@ -13,9 +13,10 @@ TOP_HOLD = 2200
 BUS_REPEATERS = 3200
 SPARE_SHARE = (0.008, 0.015)
 
-# buffers that serve the row and tap buses, as unit_cells.py names what they serve
+# buffers that serve the row and tap buses, as unit_cells.py names what they serve, and the
+# planned repeaters of broadcast.tcl, which also repeat the enable
 BUS_LABELS = ("tile row_data", "tile tap_data")
-BUS_PREFIXES = ("bus_",)
+BUS_PREFIXES = ("broadcast_",)
 # the ECO's hold buffers at endpoint pins, which unit_cells.py counts as other
 HOLD_PREFIXES = ("eco_hold_",)
 

@@ -15,7 +15,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design_helper
-repair_timing_helper
+if {[env_var_exists_and_non_empty HOLD_CELLS]} {
+  # Hold repair takes the buffer with the most delay per area, so with the kit's hold
+  # buffers free it inserts about a third as many cells. They stay barred for every other
+  # repair, and a last pass without them takes the endpoints whose setup slack is too small
+  # for one.
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(HOLD_CELLS)
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -62,6 +62,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
+# Spare cells go in after the chains are stitched, because the chain script takes every
+# scan flop and traces its clock to a port.
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/spare_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_connect.tcl
 
@@ -75,6 +78,15 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+
+# The kit's hold buffers, smallest first. DONT_USE_CELLS bars every *xp* cell, and the
+# hold repair after the tree and the input row port buffers may use these four.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Global route: the hook repairs in place of the flow, with the hold buffers for hold
+# only, and moves buffers that legalization put off their nets' paths back onto them
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 
 # The stage reports are not read, and skipping them saves about half a minute a stage.
 export SKIP_REPORT_METRICS = 1

@@ -72,15 +72,16 @@ foreach inst [$block getInsts] {
 }
 
 # Memory clock branches. A memory clock pin loads 25 fF, as much as a dozen tree buffers,
-# so no pin is hung on a tree net directly. Each memory gets a buffer beside its pins, and
-# the buffers of one unit (input buffer, reorder, adaptation) hang on one unit buffer. That
-# buffer is fed from the clock path of the flop nearest the unit, at the tree buffer that
-# puts the pins about 80 ps ahead of the mean register leaf, so the memories' 55 ps of
-# derated hold is met at FF without hold buffers on some 1,050 memory inputs. The aim is
-# 20 ps above the 60 ps of the first run, because after legalization and repair the first
-# run's reorder memories came out 46 ps ahead where this estimate had 60.
-set memory_lead 80.0
-set branch_delay 60.0
+# so no pin is hung on a tree net directly. Each memory gets a buffer beside its pins, which
+# drives the port clock gates in front of its clock pins, and the buffers of one unit (input
+# buffer, reorder, adaptation) hang on one unit buffer. That buffer is fed from the clock
+# path of the flop nearest the unit, at the tree buffer that puts the pins ahead of the mean
+# register leaf, so the memories' 55 ps of derated hold is met at FF without hold buffers on
+# some 1,050 memory inputs. The lead must stay within 80 ps at SS and above 40 ps at FF, so
+# the aim is 75 ps. The branch takes about 60 ps through the two buffers and 25 ps more
+# through the gate.
+set memory_lead 75.0
+set branch_delay 85.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set outside [ord::microns_to_dbu 4.0]
 
@@ -110,8 +111,7 @@ proc clock_buffer {name x y master} {
 
 set units [dict create]
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend units [lindex [split $inst_name .] 0] [list $inst_name $pin_name]
+  dict lappend units [lindex [split [lindex $entry 0] .] 0] $entry
 }
 
 set branches {}
@@ -120,8 +120,8 @@ dict for {unit pins} $units {
   set unit_x 0.0
   set unit_y 0.0
   foreach entry $pins {
-    lassign $entry inst_name pin_name
-    dict lappend memories $inst_name $pin_name
+    lassign $entry inst_name pin_name net_name gate_name
+    dict lappend memories $inst_name [list $pin_name $gate_name]
     lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
     set unit_x [expr {$unit_x + $x / double([llength $pins])}]
     set unit_y [expr {$unit_y + $y / double([llength $pins])}]
@@ -130,15 +130,19 @@ dict for {unit pins} $units {
   # a buffer for each memory, just outside its pin edge
   set unit_net [odb::dbNet_create $block clknet_memory_$unit]
   $unit_net setSigType CLOCK
-  dict for {inst_name pin_names} $memories {
+  dict for {inst_name gated_pins} $memories {
     set memory [$block findInst $inst_name]
     set box [$memory getBBox]
-    lassign [[$memory findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    lassign [[$memory findITerm [lindex $gated_pins 0 0]] getAvgXY] found pin_x pin_y
     set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside / 4}]
     set buffer [clock_buffer clkbuf_[string map {. _ \\ {} [ _ ] _} $inst_name] $x $pin_y $buffer_master]
     [$buffer findITerm A] connect $unit_net
-    foreach pin_name $pin_names {
-      [$memory findITerm $pin_name] connect [[$buffer findITerm Y] getNet]
+    # The port gates go beside the buffer, so that each memory's pins see one short branch.
+    foreach gated_pin $gated_pins {
+      set gate [$block findInst [lindex $gated_pin 1]]
+      $gate setLocation [expr {int($x)}] [expr {int($pin_y)}]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
     }
   }
 
@@ -174,7 +178,7 @@ detailed_placement
 estimate_parasitics -placement
 foreach branch $branches {
   lassign $branch unit_buffer tap path pin
-  set error [expr {[rise_arrival [join $pin /]] - ($leaf_mean - $memory_lead)}]
+  set error [expr {[rise_arrival [join [lrange $pin 0 1] /]] - ($leaf_mean - $memory_lead)}]
   set moved [tap_on $path [expr {[rise_arrival [$tap getName]/Y] - $error}]]
   if {$moved ne $tap} {
     [$unit_buffer findITerm A] disconnect
@@ -205,5 +209,42 @@ foreach tile [get_cells -filter "ref_name == dfe_tile"] {
     [get_full_name $tile] $arrival [expr {$leaf_mean - $arrival}]]
 }
 puts [format "post_cts: mean register leaf of clk at %.1f ps over %d flops" $leaf_mean $leaf_count]
+
+# Input port buffers as hold cells
+# Each in_row bit passes its port buffer on the way to its register, and the row leaves the
+# neighbour at the mean clock arrival with no minimum delay. The input delay's reference
+# pin gets no credit for the clock path that it shares with the register, so the 5% derate
+# on the whole insertion counts against hold (about 45 ps at SS and 30 ps at FF). Where the
+# register misses hold by more than the flow's margin, its port buffer becomes the smallest
+# of the kit's hold buffers that meets it, so that the bit needs no hold buffer of its own.
+# The aim is 5 ps above the margin, because global route's estimate reads these paths
+# faster than the placement estimate here.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common clock_wires.tcl]
+estimate_parasitics -placement
+set swapped [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match in_row* [$bterm getName]]} {
+    continue
+  }
+  set buffer_pins [[$bterm getNet] getITerms]
+  set port_buffer [[lindex $buffer_pins 0] getInst]
+  set register_pins [lsearch -all -inline -not [[[$port_buffer findITerm Y] getNet] getITerms] [$port_buffer findITerm Y]]
+  if {[llength $buffer_pins] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]] \
+        || [llength $register_pins] != 1 || [[[lindex $register_pins 0] getMTerm] getName] ne "D"} {
+    utl::error FLW 956 "[$bterm getName] does not reach one register through one port buffer"
+  }
+  set register_pin [get_pins [[[lindex $register_pins 0] getInst] getName]/D]
+  foreach master $::env(HOLD_CELLS) {
+    if {[get_property $register_pin slack_min] >= $::env(HOLD_SLACK_MARGIN) + 5.0} {
+      break
+    }
+    replace_cell [get_cells [$port_buffer getName]] $master
+  }
+  dict incr swapped [[$port_buffer getMaster] getName]
+}
+utl::info FLW 957 "in_row port buffers: $swapped"
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -14,11 +14,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend ::memory_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+
+    # Each memory clock pin sits behind its port's clock gate in the wrapper, so the gate's
+    # clock pin comes off the net and the gate stays between the tree and the memory.
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 936 "the memory clock pin [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::memory_clock_pins [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
+    $gate_clock disconnect
   }
 }
 if {[llength $::memory_clock_pins] != 24} {
   utl::error FLW 931 "expected 24 memory clock pins, found [llength $::memory_clock_pins]"
 }
-utl::info FLW 932 "[llength $::memory_clock_pins] memory clock pins taken off the clock net"
+utl::info FLW 932 "the clock gates of [llength $::memory_clock_pins] memory clock pins taken off the clock net"
