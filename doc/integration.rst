@@ -15,6 +15,23 @@ with every own check passing, unless a row names an earlier build. The pin table
 an earlier layout ("Top route to sign-off") whose pin script is unchanged. A figure that no
 run has recorded is marked as not measured.
 
+Release 2.0
+-----------
+
+Release 2.0 is a power and area revision (specification, section Release 2.0), in progress on
+main and not yet signed off at the top. For the chip team it changes the following:
+
+- The pins, their order, the outline of both levels, the clocks, the locked limits and the
+  function are those of release 1.2. ``LOW_WATER`` comes from the RTL, not from an ECO.
+- Register banks that load rarely, and every memory clock pin, sit behind clock gates. Scan
+  shift (``scan_enable`` high) opens every gate, so every flop shifts. The chains keep the
+  flops behind one gate together, so their order and lengths differ from release 1.2, and
+  the scan patterns must be generated again.
+- The tile's inputs carry minimum delays (section Port budgets). A chip that builds its own
+  tile array must deliver each tile input no earlier than its minimum after the mean clock
+  arrival at the tile's registers at FF. The top's own port budgets do not change.
+- Both levels carry spare cells for metal-only changes (section Spare cells).
+
 Release 1.2
 -----------
 
@@ -378,7 +395,10 @@ the clock pin. The neighbours are clocked by the same balanced chip clock, so th
 switch at that time too. The SDCs take the reference from the sign-off tool's
 ``at_mean_arrival``. Once the tree is built it names a reference pin, a register clock pin that
 stands for the mean arrival, and the SDC that the flow writes carries that pin in its port delays.
-The minimum delays are 0.
+The top's minimum delays are 0. From release 2.0 on, the tile's inputs carry minimum delays
+of 30 ps on ``row_data``, 20 ps on the tap bus, 15 ps on the row strobes and ``enable``, 5 ps
+on ``rst`` and 35 ps on ``scan_in``, in both modes, and the tile holds ``soft_*`` and
+``sample_*`` until 35 ps after the mean arrival (specification, section Budgets).
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +476,31 @@ mean arrival with no minimum delay.
      - 500 ps (sign-off)
      - 7.5 ps, 70 port registers
      - Top closure, clean build at ``17d19e4`` (sign-off)
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for metal-only changes, in clusters of 22
+cells: a ``TIELOx1`` tie cell and 21 RVT cells (four ``SDFHx1`` scan flops, three
+``NAND2x1``, three ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and
+``OAI22x1``, two ``XOR2x1``, two ``INVx1``, and one each of ``INVx3``, ``BUFx2`` and
+``BUFx4``). Each tile has ten clusters, five across its width at a quarter and at three
+quarters of its height (``spare_south0`` to ``spare_south4`` and ``spare_north0`` to
+``spare_north4``, from the west). The top has fifteen: at both ends of the spine beside the
+port registers, on the pin side of each of the six memory columns, at the middle of the
+feeder, the adaptation, its sample capture, the register file and the register port, and in
+the spine at the middle of the two inner tile columns. A cell is named after its cluster
+(``spare_feeder_7``), with the tie cell ``spare_CLUSTER_tie`` on the net ``spare_CLUSTER_low``.
+
+Every input of a spare cell, the flops' ``CLK``, ``SE`` and ``SI`` included, is on that net,
+and every output is open, so the flops are on no scan chain and no clock tree. The cells are
+placed FIRM and the gates are dont_touch. A metal-only change takes the pins that it needs off
+the tie net, wires them on the metal and via layers only, and leaves the other pins tied. A
+spare flop that is used takes its clock from a nearby leaf of the tree and stays off the
+chains unless the chains and their patterns are made again. The spare cells must stay in the
+netlist and the layout: they must not be removed as unused or constant logic, or moved.
+Chip-level checks that list unclocked registers or constant nets will name the spare flops'
+``CLK`` pins and the tie nets, which are tied on purpose.
 
 Hand-off views
 --------------

@@ -451,6 +451,24 @@ decided something have a record of their own.
      - not measured
      - 3,128 tile, 4,616 top (tie cells left out)
      - Release 1.2 baseline
+   * - release 2.0 ``dfe_tile`` at ``838003a``
+     - signed off
+     - +30.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,933
+     - Tile of release 2.0
+   * - release 2.0 ``dfe_top``, first build (stopped in detailed route)
+     - global route
+     - -45.2
+     - not read
+     - -8.6
+     - 0
+     - not routed
+     - 4,546
+     - Top of release 2.0, first build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

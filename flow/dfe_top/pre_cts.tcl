@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
     }
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      utl::error FLW 936 "the memory clock pin [$inst getName]/$pin is not driven by a clock gate"
+      utl::error FLW 986 "the memory clock pin [$inst getName]/$pin is not driven by a clock gate"
     }
     set gate_clock [$gate findITerm CLK]
     lappend ::memory_clock_pins [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]

@@ -1,0 +1,61 @@
+Top of release 2.0, first build
+===============================
+
+The top of release 2.0 was built against the signed-off tile of release 2.0 (run record
+"Tile of release 2.0") with the flow of the run record "Top hold and bus repeaters", first with
+the RTL of ``838003a`` and then with every memory read clock gated, as committed in
+``166ba6e``. The build did not reach a usable layout, and it was stopped in detailed
+routing. Its clock tree stage ran while the flow's memory branch code was still being changed
+in the working tree, so it cannot be rebuilt from a commit. The figures below are global-route
+estimates and serve to find the causes.
+
+First, with the input buffer's read gates held open by a tie cell, the timer gave those read
+clock pins no arrival (``-inf`` in the tree hook's report). The read clocks now take a gate on
+the read enable, and the build was restarted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after global route
+     - Release 1.2 (final)
+     - Release 2.0 first build
+   * - hold cells
+     - 3,420
+     - 4,388 (2,479 on logic paths, 796 on memory inputs, 714 on the input rows)
+   * - row and tap bus repeaters
+     - 4,506
+     - 1,961 (1,928 planned repeaters, 33 repair buffers)
+   * - placed cells, spare cells among them
+     - 32,702, none
+     - 29,481, 315
+   * - worst setup at SS, hold at FF (repair's own figures)
+     - +13.4 ps, +9.6 ps (sign-off)
+     - -45.2 ps, -8.6 ps
+   * - overflow, wire length
+     - 0
+     - 0, 708,435 um
+
+The memory clock pins, which must lead the mean register leaf by 40 to 80 ps, came out between
+43.8 ps behind it and 253.1 ps ahead (mean leaf 600.4 ps at SS). The reorder and input buffer
+memories lag, because the unit buffer that feeds each memory column hangs on its tap through
+one unsplit wire of about 160 ps. The adaptation memories lead by about 240 ps. Hold repair then
+put 796 cells on memory inputs.
+
+Two trials of the tree stage on the same placement (variants ``m1`` and ``m2``) moved each
+unit's tap after the balancing and splitting of the tree, once with the wires split again and
+once without. Neither converged: the unit error went from 88 to 93 ps and from 93 to 60 ps,
+and in ``m2`` the pins spread from 44.6 ps behind to 237.7 ps ahead. In ``m2`` the enable of a
+reorder read gate missed setup by 35.1 ps, since the gate is clocked with the memory pins ahead
+of the leaves and its enable (``read_now``) passes a select, two subtractions and a compare.
+Both trials were taken back.
+
+Open for the next build:
+
+- the memory branches: with the port gates, each memory needs its own measured lead, and the
+  unit buffers must sit near their taps or be split, so that the lead lands within 40 to 80 ps
+  at each pin;
+- the reorder read gate enables, which need either a later gate clock than the memory pins or
+  a registered enable;
+- the 2,479 hold cells on logic paths, which follow from the clock spread between gated and
+  ungated leaves at the top (413 to 535 ps at SS in the flow's trial ``h8``);
+- the input rows (run record "Top hold and bus repeaters").
