@@ -73,15 +73,14 @@ foreach inst [$block getInsts] {
 
 # Memory clock branches. A memory clock pin loads 25 fF, as much as a dozen tree buffers,
 # so no pin is hung on a tree net directly. Each memory gets a buffer beside its pins, which
-# drives the port clock gates in front of its clock pins, and the buffers of one unit (input
-# buffer, reorder, adaptation) hang on one unit buffer. That buffer is fed from the clock
-# path of the flop nearest the unit, at the tree buffer that puts the pins ahead of the mean
-# register leaf, so the memories' 55 ps of derated hold is met at FF without hold buffers on
-# some 1,050 memory inputs. The lead must stay within 80 ps at SS and above 40 ps at FF, so
-# the aim is 75 ps. The branch takes about 60 ps through the two buffers and 25 ps more
-# through the gate.
-set memory_lead 75.0
-set branch_delay 85.0
+# drives the port clock gates in front of its clock pins, and the buffer is fed from the clock
+# path of the register nearest to it, so that its wire stays short. The memory pins must
+# lead the mean register leaf by at most 80 ps at SS and at least 40 ps at FF, so that the
+# memories' 55 ps of derated hold is met at FF without hold buffers on some 1,050 memory
+# inputs. The aim is 70 ps at SS. The tap is first chosen for about 60 ps through the buffer
+# and the gate, and is tuned on the measured pins once the rest of the tree stands.
+set memory_lead 70.0
+set branch_delay 60.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set outside [ord::microns_to_dbu 4.0]
 
@@ -109,49 +108,35 @@ proc clock_buffer {name x y master} {
   return $buffer
 }
 
-set units [dict create]
+set memories [dict create]
 foreach entry $::memory_clock_pins {
-  dict lappend units [lindex [split [lindex $entry 0] .] 0] $entry
+  lassign $entry inst_name pin_name net_name gate_name
+  dict lappend memories $inst_name [list $pin_name $gate_name]
 }
 
 set branches {}
-dict for {unit pins} $units {
-  set memories [dict create]
-  set unit_x 0.0
-  set unit_y 0.0
-  foreach entry $pins {
-    lassign $entry inst_name pin_name net_name gate_name
-    dict lappend memories $inst_name [list $pin_name $gate_name]
-    lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
-    set unit_x [expr {$unit_x + $x / double([llength $pins])}]
-    set unit_y [expr {$unit_y + $y / double([llength $pins])}]
+dict for {inst_name gated_pins} $memories {
+  set memory [$block findInst $inst_name]
+  set box [$memory getBBox]
+  lassign [[$memory findITerm [lindex $gated_pins 0 0]] getAvgXY] found pin_x pin_y
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside / 4}]
+  set buffer [clock_buffer clkbuf_[string map {. _ \\ {} [ _ ] _} $inst_name] $x $pin_y $buffer_master]
+
+  # The port gates go beside the buffer, so that each memory's pins see one short branch.
+  set pins {}
+  foreach gated_pin $gated_pins {
+    set gate [$block findInst [lindex $gated_pin 1]]
+    $gate setLocation [expr {int($x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    lappend pins $inst_name/[lindex $gated_pin 0]
   }
 
-  # a buffer for each memory, just outside its pin edge
-  set unit_net [odb::dbNet_create $block clknet_memory_$unit]
-  $unit_net setSigType CLOCK
-  dict for {inst_name gated_pins} $memories {
-    set memory [$block findInst $inst_name]
-    set box [$memory getBBox]
-    lassign [[$memory findITerm [lindex $gated_pins 0 0]] getAvgXY] found pin_x pin_y
-    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside / 4}]
-    set buffer [clock_buffer clkbuf_[string map {. _ \\ {} [ _ ] _} $inst_name] $x $pin_y $buffer_master]
-    [$buffer findITerm A] connect $unit_net
-    # The port gates go beside the buffer, so that each memory's pins see one short branch.
-    foreach gated_pin $gated_pins {
-      set gate [$block findInst [lindex $gated_pin 1]]
-      $gate setLocation [expr {int($x)}] [expr {int($pin_y)}]
-      $gate setPlacementStatus PLACED
-      [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
-    }
-  }
-
-  # the unit buffer, at the pins' centre, fed from the nearest flop's clock path
   set nearest ""
   set nearest_distance 1e12
   foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $unit_x) + abs($y - $unit_y)}]
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $pin_y)}]
     if {$distance < $nearest_distance} {
       set nearest $flop
       set nearest_distance $distance
@@ -159,35 +144,82 @@ dict for {unit pins} $units {
   }
   set path [buffer_path $nearest]
   set tap [tap_on $path [expr {$leaf_mean - $memory_lead - $branch_delay}]]
-  set unit_buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$unit]
-  $unit_buffer setLocation [expr {int($unit_x)}] [expr {int($unit_y)}]
-  $unit_buffer setPlacementStatus PLACED
-  [$unit_buffer findITerm A] connect [[$tap findITerm Y] getNet]
-  [$unit_buffer findITerm Y] connect $unit_net
-  lappend branches [list $unit_buffer $tap $path [lindex $pins 0]]
+  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+  lappend branches [list $buffer $tap $path $pins]
 }
 global_connect
 
-# The branch wire is not known before it exists, and a unit buffer at the pins' centre
-# can land on a memory, so the buffers are legalized first, and each tap is then moved
-# once along its path by the error that the first choice left.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-estimate_parasitics -placement
-foreach branch $branches {
-  lassign $branch unit_buffer tap path pin
-  set error [expr {[rise_arrival [join [lrange $pin 0 1] /]] - ($leaf_mean - $memory_lead)}]
-  set moved [tap_on $path [expr {[rise_arrival [$tap getName]/Y] - $error}]]
-  if {$moved ne $tap} {
-    [$unit_buffer findITerm A] disconnect
-    [$unit_buffer findITerm A] connect [[$moved findITerm Y] getNet]
-  }
-}
 
 source [file join [file dirname [info script]] clock_branches.tcl]
 split_long_clock_nets 2
+
+# Memory lead, on the tree as it now stands. A branch whose pins are late takes as its tap
+# the tree buffer within 60 um of its memory buffer whose output is earlier by the error,
+# and one whose pins are early by more than half a delay buffer gets delay buffers in front
+# of its memory buffer, about 18 ps each.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend tree_buffers $inst
+  }
+}
+set reach [ord::microns_to_dbu 60.0]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set target [expr {[mean_leaf] - $memory_lead}]
+  set changed 0
+  set tuned {}
+  foreach branch $branches {
+    lassign $branch buffer tap path pins
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [rise_arrival $pin]}]
+    }
+    set late [expr {$sum / [llength $pins] - $target}]
+    if {$late > 9.0} {
+      lassign [$buffer getLocation] x y
+      set aim [expr {[rise_arrival [$tap getName]/Y] - $late}]
+      set best $tap
+      set best_error [expr {abs([rise_arrival [$tap getName]/Y] - $aim)}]
+      foreach candidate $tree_buffers {
+        lassign [$candidate getLocation] candidate_x candidate_y
+        if {abs($candidate_x - $x) + abs($candidate_y - $y) > $reach || $candidate eq $buffer} {
+          continue
+        }
+        set error [expr {abs([rise_arrival [$candidate getName]/Y] - $aim)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      if {$best ne $tap} {
+        set tap $best
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+        set changed 1
+      }
+    } elseif {$late < -9.0} {
+      set count [expr {int((-$late + 9.0) / 18.0)}]
+      lassign [$buffer getLocation] x y
+      delay_before [$buffer findITerm A] $count $x $y [$buffer getName]_$pass
+      set changed 1
+    }
+    utl::info FLW 985 [format "%s pass %d: memory pins %.1f ps late against the aim" \
+      [$buffer getName] $pass $late]
+    lappend tuned [list $buffer $tap $path $pins]
+  }
+  set branches $tuned
+  if {!$changed} {
+    break
+  }
+}
+detailed_placement
 
 estimate_parasitics -placement
 set leaf_sum 0.0
