@@ -49,11 +49,20 @@ reorder read gate missed setup by 35.1 ps, since the gate is clocked with the me
 of the leaves and its enable (``read_now``) passes a select, two subtractions and a compare.
 Both trials were taken back.
 
+A branch of its own for each memory then replaced the unit buffers (``fe893c7``). Each memory
+buffer is fed from the tree near it, and once the tree's balancing and splitting are done the
+mean lead of its pins is measured and tuned in up to six passes: a late branch takes the tree
+buffer within 60 um whose output is earlier by the error, and an early one takes delay buffers.
+On the same placement, trial ``m3`` with the unit branches of ``166ba6e`` gave memory pins from
+129.5 ps behind to 74.9 ps ahead of the mean leaf, and trial ``m6`` with the new branches gave
+27.5 to 74.8 ps ahead at SS. Four pins (two input buffer memories) stay below the 40 ps aim,
+since the passes end with them about 33 ps late. After the tree stage of ``m6`` only 11 of its
+879 hold cells sit on memory inputs, 349 are the input row port buffers sized as hold cells and
+378 are on logic paths.
+
 Open for the next build:
 
-- the memory branches: with the port gates, each memory needs its own measured lead, and the
-  unit buffers must sit near their taps or be split, so that the lead lands within 40 to 80 ps
-  at each pin;
+- the memory branches: the two input buffer memories whose pins lead by less than 40 ps;
 - the reorder read gate enables, which need either a later gate clock than the memory pins or
   a registered enable;
 - the 2,479 hold cells on logic paths, which follow from the clock spread between gated and
