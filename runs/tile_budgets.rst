@@ -203,7 +203,11 @@ cheaper to buy it there, at the top. Each budget is therefore the larger of two 
 Where the second figure wins, the top has to delay its early pins. Its hold repair reads
 the requirement from the tile's fast view, so it does this without any change to the top's
 constraints. The last column counts the pins of release 1.2 that arrive too early, and the
-hold cells at about 12 ps each that the top would add for them.
+hold cells at about 12 ps each that the top would add for them. The flat check's arrival test,
+added later, counts 174 early ``row_data`` pins on the same build (66 on ``u_tile0``, 98 on
+``u_tile4``, 10 on ``u_tile5``), 10 early strobes and 16 early tap bus pins. It takes the
+earliest arrival over every clock at each load inside the tile, and the count below was not
+renewed against it.
 
 .. list-table::
    :header-rows: 1

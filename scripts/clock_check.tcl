@@ -1,5 +1,6 @@
-# Clock slew at every clock tree pin, and insertion delay and skew across dfe_top and
-# its tiles, for one mode and one corner; dfe_tile alone for its own tree
+# Clock slew at every clock tree pin, insertion delay and skew across dfe_top and its
+# tiles, and the lead of the memory clock pins, for one mode and one corner; dfe_tile
+# alone for its own tree
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -310,6 +311,102 @@ if {$mode eq "func" && $corner eq "SS"} {
       $high_pin $derated_high]
     puts $channel [format "earliest %7.1f ps at %s" $low $low_pin]
     puts $channel [format "spread   %7.1f ps" $spread]
+  }
+}
+
+# Clock gates between the clock port and a pin, found by walking back through
+# the drivers of its net, which must be buffers, inverters or gates.
+proc clock_gates_ahead {pin} {
+  set gates {}
+  set start [get_full_name $pin]
+  for {set step 0} {$step < 100} {incr step} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+      return $gates
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      fail "the clock net of $start has [llength $drivers] drivers at [get_full_name $net]"
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      lappend gates [get_full_name $cell]
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $pin] != 1} {
+        fail "$master [get_full_name $cell] lies on the clock path of $start"
+      }
+    }
+  }
+  fail "the clock path of $start is longer than 100 cells"
+}
+
+# Memory clock pins lead the top's register leaves by 40 to 80 ps, so that their
+# typical-only hold holds at FF. The lead is taken at each pin, behind its gate where
+# it has one, from the mean of the top's own flops, without the OCV derate.
+if {$level eq "dfe_top" && $mode eq "func"} {
+  set memory_clock_pins 24
+  lassign [dict get {SS {most 80.0} FF {least 40.0}} $corner] bound lead_limit
+  unset_timing_derate
+
+  set leaves 0
+  set sum 0.0
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match u_tile* $name] || [string match ICG* $master]} continue
+    if {![string match *_ASAP7_75t_* $master]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      fail "no clock arrival at $name"
+    }
+    incr leaves
+    set sum [expr {$sum + $arrival}]
+  }
+  if {$leaves == 0} {
+    fail "the top has no flop on clk"
+  }
+  set mean [expr {$sum / $leaves}]
+
+  set rows {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {![sta::is_clock $pin]} continue
+      set name [get_full_name $pin]
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+        fail "clk does not reach the memory clock pin $name"
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        fail "no clock arrival at $name"
+      }
+      set gates [clock_gates_ahead $pin]
+      set lead [expr {$mean - $arrival}]
+      set miss [expr {$bound eq "most" ? $lead > $lead_limit : $lead < $lead_limit}]
+      lappend rows [list $lead $arrival $name [expr {[llength $gates] ? [join $gates ,] : "-"}] $miss]
+    }
+  }
+
+  puts $channel ""
+  puts $channel [format "Memory clock pins against the mean of %d top flops on clk (%.1f ps), lead at %s %.0f ps" \
+    $leaves $mean $bound $lead_limit]
+  puts $channel [format "%9s %11s  %-8s %-48s %s" "lead (ps)" "arrival" "" "pin" "clock gate"]
+  set misses 0
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row lead arrival name gate miss
+    puts $channel [format "%9.1f %11.1f  %-8s %-48s %s" $lead $arrival [expr {$miss ? "MISS" : "ok"}] $name $gate]
+    incr misses $miss
+  }
+  set gated [llength [lsearch -all -index 3 -not -exact $rows -]]
+  puts $channel "[llength $rows] memory clock pins, $gated behind a clock gate, $misses outside the lead limit"
+  if {[llength $rows] != $memory_clock_pins} {
+    puts $channel "expected $memory_clock_pins memory clock pins"
+    incr failures
+  }
+  if {$misses > 0} {
+    incr failures
   }
 }
 close $channel

@@ -74,6 +74,16 @@ constraints=${FLAT_CONSTRAINTS:-constraints}
 sessions="func:SS func:FF shift:SS shift:FF"
 script=$([ "$check" = paths ] && echo scripts/flat_timing.tcl || echo scripts/clock_check.tcl)
 
+# the tile's minimum input budgets of each mode, for the hold sessions
+if [ "$check" = paths ]; then
+  for mode in func shift; do
+    FLAT_STEP=budgets FLAT_LIBS="$fast_libraries" FLAT_SDC=$constraints/dfe_tile_$mode.sdc \
+      FLAT_BUDGETS=$work/budgets_$mode.txt sta -no_init -exit scripts/flat_timing.tcl \
+      >"$work/budgets_$mode.log" 2>&1 || fail "no budgets from the tile's $mode constraints, see $work/budgets_$mode.log"
+    [ -s "$work/budgets_$mode.txt" ] || fail "no budgets from the tile's $mode constraints, see $work/budgets_$mode.log"
+  done
+fi
+
 # three sessions at a time, four at most
 jobs=${FLAT_JOBS:-3}
 [ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] || fail "FLAT_JOBS must lie between 1 and 4"
@@ -86,6 +96,7 @@ for session in $sessions; do
   libraries=$([ $corner = SS ] && echo "$slow_libraries" || echo "$fast_libraries")
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libraries$memory_libraries" \
     FLAT_SDC=$constraints/${FLAT_LEVEL}_$mode.sdc FLAT_REPORT=$work/${check}_${mode}_$corner.rpt \
+    FLAT_BUDGETS=$work/budgets_$mode.txt \
     sta -no_init -exit $script >"$work/${check}_${mode}_$corner.log" 2>&1 &
 done
 wait || true
@@ -152,6 +163,23 @@ report=$work/flat_timing.rpt
       }' "$rpt"
     grep '^note: ' "$rpt" | sed "s/^note: /$mode $corner: /" || true
   done
+
+  # earliest tile inputs at FF against their minimum budgets
+  echo
+  printf '%-6s %-6s %-12s %5s %6s %13s %12s  %s\n' mode corner group pins early "earliest (ps)" \
+    "budget (ps)" "earliest pin"
+  for session in $sessions; do
+    mode=${session%:*}
+    corner=${session#*:}
+    rpt=$work/${check}_${mode}_$corner.rpt
+    [ "$corner" = FF ] || continue
+    if ! grep -q '^arrival ' "$rpt" 2>/dev/null; then
+      printf '%-6s %-6s no arrivals, see %s\n' "$mode" "$corner" "${rpt%.rpt}.log"
+      continue
+    fi
+    awk -v mode="$mode" -v corner="$corner" '/^arrival / {
+      printf "%-6s %-6s %-12s %5d %6d %13s %12s  %s\n", mode, corner, $2, $3, $4, $5, $6, $7 }' "$rpt"
+  done
   for session in $sessions; do
     rpt=$work/${check}_${session/:/_}.rpt
     if [ -s "$rpt" ]; then
@@ -162,5 +190,5 @@ report=$work/flat_timing.rpt
 sed -n '/^Worst path of/q; p' "$report"
 echo "the worst enable, row bus and tap bus paths in full: $report"
 
-[ "$failed" -eq 0 ] || fail "a group has a negative slack, an untimed pin or no path, or a session failed"
+[ "$failed" -eq 0 ] || fail "a group has a negative slack, an untimed pin or no path, a tile input arrives ahead of its budget, or a session failed"
 echo "$verdict PASS"

@@ -1,4 +1,5 @@
-# Flat timing of dfe_top with its eight tiles, for one mode and one corner
+# Flat timing of dfe_top with its eight tiles, for one mode and one corner, or
+# with FLAT_STEP=budgets the tile's minimum input budgets from its own SDC
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -12,6 +13,59 @@ proc fail {message} {
   puts "flat_timing: $message"
   puts "FLAT TIMING FAIL"
   exit 1
+}
+
+# The tile's minimum input delays as its SDC of the mode sets them, in a session
+# of the tile alone. A second link_design in the flat session cuts the nets
+# across the tile pins, so this step runs on its own.
+if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "budgets"} {
+  foreach library [setting FLAT_LIBS] {
+    read_liberty $library
+  }
+  read_verilog [setting FLAT_TILE_NETLIST]
+  link_design dfe_tile
+
+  set budgets {}
+  rename set_input_delay sdc_set_input_delay
+  proc set_input_delay {args} {
+    set value ""
+    set sides {}
+    for {set index 0} {$index < [llength $args] - 1} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-clock -reference_pin}} {
+        incr index
+      } elseif {$word in {-min -max}} {
+        lappend sides $word
+      } elseif {$word ne "-add_delay"} {
+        if {![string is double -strict $word] || $value ne ""} {
+          error "flat_timing cannot read set_input_delay $args"
+        }
+        set value $word
+      }
+    }
+    if {$value eq ""} {
+      error "flat_timing cannot read set_input_delay $args"
+    }
+    if {"-min" in $sides || [llength $sides] == 0} {
+      foreach port [lindex $args end] {
+        dict set ::budgets [get_full_name $port] $value
+      }
+    }
+    sdc_set_input_delay {*}$args
+  }
+  if {[catch {read_sdc [setting FLAT_SDC]} message]} {
+    fail "reading [setting FLAT_SDC]: $message"
+  }
+  if {[dict size $budgets] == 0} {
+    fail "[setting FLAT_SDC] sets no minimum input delay"
+  }
+  set channel [open [setting FLAT_BUDGETS] w]
+  dict for {port value} $budgets {
+    puts $channel "$port $value"
+  }
+  close $channel
+  puts "flat_timing: [dict size $budgets] minimum input budgets from [setting FLAT_SDC]"
+  exit 0
 }
 
 set mode [setting FLAT_MODE]
@@ -42,9 +96,18 @@ if {[llength $tiles] != 8} {
   fail "expected eight tiles, found [llength $tiles]: $tiles"
 }
 
-# The SDC goes in ahead of the parasitics, since a load set after read_spef is
-# timed wrongly until the SPEF is read again. The layouts have their trees, so
-# the port budgets count from the clock arrival at the registers.
+# The parasitics go in ahead of the SDC, so that at_mean_arrival picks the top
+# ports' reference register on the extracted tree, as the flow and sign-off do.
+# A load set after read_spef is timed wrongly until the SPEF is read again, so
+# every SPEF is read once more after the SDC. The top's alone would drop the
+# tile side of each net across a tile pin.
+proc read_parasitics {tiles} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  }
+}
+read_parasitics $tiles
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -62,10 +125,7 @@ if {$mode eq "shift"} {
   lappend notes "scan_enable left free: the constraints' case analysis of 1 was removed for this session"
 }
 
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(FLAT_TILE_SPEF)
-}
+read_parasitics $tiles
 
 # Drivers that the SPEF files leave out are tolerated only on nets without loads,
 # such as unused macro outputs and tie cells.
@@ -191,6 +251,109 @@ foreach {group patterns} $groups {
   }
 }
 
+# Earliest arrival at each tile input at FF against the tile's minimum budget of
+# the mode, from the mean clock arrival at that tile's registers (each register
+# midway between its early and late arrival, as at_mean_arrival takes it). A tile
+# pin has no timing node, so its earliest load inside the tile stands for it.
+# scan_enable is held in both of the tile's modes, so its budget is never timed.
+set arrival_rows {}
+if {$check eq "hold"} {
+  set budgets {}
+  set channel [open [setting FLAT_BUDGETS] r]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      fail "cannot read the budget line '$line'"
+    }
+    dict set budgets {*}$line
+  }
+  close $channel
+
+  set sums {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set tile [lindex [split $name /] 0]
+    if {$tile ni $tiles || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20
+        || abs($late) > 1e20} {
+      fail "no clock arrival at $name"
+    }
+    dict lappend sums $tile [expr {($early + $late) / 2}]
+  }
+  set means {}
+  foreach tile $tiles {
+    if {![dict exists $sums $tile]} {
+      fail "$tile has no register on clk"
+    }
+    set values [dict get $sums $tile]
+    dict set means $tile [list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+
+  set input_groups [dict remove $groups soft_return sample_return scan_out]
+  dict set input_groups scan_in {scan_in*}
+  set grouped {}
+  foreach {group patterns} $input_groups {
+    set earliest ""
+    set pins 0
+    set early {}
+    foreach tile $tiles {
+      set mean [lindex [dict get $means $tile] 1]
+      foreach pin [get_pins [lmap pattern $patterns {string cat $tile / $pattern}]] {
+        set name [get_full_name $pin]
+        set port [string range $name [string length $tile/] end]
+        dict set grouped $name 1
+        incr pins
+        if {![dict exists $budgets $port]} {
+          fail "the tile's constraints give $port no minimum delay"
+        }
+        set budget [dict get $budgets $port]
+        set arrival ""
+        foreach load [sta::net_connected_pins [get_nets -of_objects $pin]] {
+          if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+          if {![string match $tile/* [get_full_name $load]]} continue
+          foreach edge {rise fall} {
+            set time [get_property $load arrival_min_$edge]
+            if {[string is double -strict $time] && abs($time) < 1e20 && ($arrival eq "" || $time < $arrival)} {
+              set arrival $time
+            }
+          }
+        }
+        if {$arrival eq ""} {
+          fail "no arrival at a load of $name"
+        }
+        set arrival [expr {$arrival - $mean}]
+        if {$arrival < $budget} {
+          lappend early [list $arrival $name]
+        }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+          set earliest [list $arrival $budget $name]
+        }
+      }
+    }
+    if {$pins == 0} {
+      fail "no tile pin matches the group $group"
+    }
+    lassign $earliest arrival budget name
+    lappend arrival_rows [list $group $pins [llength $early] [format %.1f $arrival] $budget $name]
+    if {[llength $early] > 0} {
+      set first [lmap entry [lrange [lsort -real -index 0 $early] 0 3] {format "%2\$s at %1\$.1f ps" {*}$entry}]
+      lappend notes "$group: [llength $early] pins arrive ahead of their minimum budget, earliest [join $first {, }]"
+      incr failures
+    }
+  }
+
+  # Every tile input but the clock and scan_enable must be in a group.
+  foreach tile $tiles {
+    foreach pin [get_pins $tile/* -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {![dict exists $grouped $name] && $name ni [list $tile/clk $tile/scan_enable]} {
+        fail "the tile input $name belongs to no group"
+      }
+    }
+  }
+}
+
 # summary, then the worst path of the broadcast groups in full
 set channel [open $report w]
 puts $channel "Flat timing of dfe_top, mode $mode, $corner, $check"
@@ -199,6 +362,17 @@ puts $channel [format "%-14s %-8s %5s %8s %9s %12s  %s" group tile pins untimed 
   "worst path"]
 foreach row $rows {
   puts $channel [format "%-14s %-8s %5s %8s %9s %12s  %s" {*}$row]
+}
+if {[llength $arrival_rows] > 0} {
+  puts $channel ""
+  puts $channel "Earliest arrival at the tile inputs in ps after the mean clock arrival at each tile's registers"
+  dict for {tile figures} $means {
+    puts $channel [format "mean %-8s %5d registers %8.1f ps" $tile {*}$figures]
+  }
+  puts $channel [format "%-14s %-12s %5s %6s %9s %7s  %s" "" group pins early earliest budget "earliest pin"]
+  foreach row $arrival_rows {
+    puts $channel [format "%-14s %-12s %5s %6s %9s %7s  %s" arrival {*}$row]
+  }
 }
 if {[llength $notes] > 0} {
   puts $channel ""
