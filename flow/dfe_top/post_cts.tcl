@@ -82,6 +82,7 @@ foreach inst [$block getInsts] {
 set memory_lead 70.0
 set branch_delay 60.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set outside [ord::microns_to_dbu 4.0]
 
 proc tap_on {path target} {
@@ -123,9 +124,12 @@ dict for {inst_name gated_pins} $memories {
   set buffer [clock_buffer clkbuf_[string map {. _ \\ {} [ _ ] _} $inst_name] $x $pin_y $buffer_master]
 
   # The port gates go beside the buffer, so that each memory's pins see one short branch.
+  # Synthesis maps every gate onto ICGx2, which leaves about 146 ps of edge at a memory
+  # clock pin at SS, so the memory gates take the x5 gate.
   set pins {}
   foreach gated_pin $gated_pins {
     set gate [$block findInst [lindex $gated_pin 1]]
+    $gate swapMaster $gate_master
     $gate setLocation [expr {int($x)}] [expr {int($pin_y)}]
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect [[$buffer findITerm Y] getNet]
