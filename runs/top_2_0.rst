@@ -1,5 +1,5 @@
-Top of release 2.0, first build
-===============================
+Top of release 2.0, first builds
+================================
 
 The top of release 2.0 was built against the signed-off tile of release 2.0 (run record
 "Tile of release 2.0") with the flow of the run record "Top hold and bus repeaters", first with
@@ -68,3 +68,40 @@ Open for the next build:
 - the 2,479 hold cells on logic paths, which follow from the clock spread between gated and
   ungated leaves at the top (413 to 535 ps at SS in the flow's trial ``h8``);
 - the input rows (run record "Top hold and bus repeaters").
+
+Second build
+------------
+
+The second build ran from the tree stage with the per-memory branches of ``fe893c7`` and went
+through detailed routing and into the ECO. Its placement is the first build's, made from the
+committed flow of ``166ba6e`` (no flow file of the stages up to placement changed after it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Second build
+   * - hold cells after global route
+     - 3,280
+     - 1,149 (495 on logic paths, 418 on the input rows, 11 on memory inputs)
+   * - row and tap bus repeaters after global route
+     - 4,506
+     - 1,956 (1,928 planned, 28 repair buffers)
+   * - placed cells after global route, spare cells among them
+     - 32,702 (final)
+     - 26,260, 315
+   * - setup at SS, hold at FF after the global route repair
+     - not recorded
+     - +12.4 ps, +1.7 ps
+   * - detailed route violations
+     - 0
+     - 0
+
+The ECO's clock session then read 145 to 149 ps of edge at every memory clock pin at SS,
+against the 100 ps clock path limit. Each pin is driven by its port gate, an ICGx2, which
+cannot drive the memory's 25 fF, and the session leaves a pin that no buffer drives as it is.
+The memory port gates now take the x5 gate (``a792a06``). In a trial of the tree stage on the
+same placement (``m7``) the worst memory clock pin edge is 65.7 ps on placement parasitics,
+and the pins lead the mean leaf by 27.4 to 108.9 ps, so the tuning of the lead is not done.
+This build, whose memory pins are too slow, serves only to find what is left.
