@@ -104,4 +104,7 @@ cannot drive the memory's 25 fF, and the session leaves a pin that no buffer dri
 The memory port gates now take the x5 gate (``a792a06``). In a trial of the tree stage on the
 same placement (``m7``) the worst memory clock pin edge is 65.7 ps on placement parasitics,
 and the pins lead the mean leaf by 27.4 to 108.9 ps, so the tuning of the lead is not done.
+Taken on through global route (``m8``), that tree gives 1,359 hold cells (638 on logic paths,
+406 on the input rows, 84 on memory inputs), 26,475 placed cells, setup +13.9 ps and hold
++1.6 ps.
 This build, whose memory pins are too slow, serves only to find what is left.
