@@ -120,8 +120,9 @@ foreach net $off_path_nets {
 # On the database of the clock session (ECO_CLOCK=1) the moves, made outside the repair,
 # leave the estimator with nets marked for a new estimate, and repair_design then stops
 # (EST-0104). There the estimates are made again and the SPEF read over them, so the moved
-# buffers' nets keep their extracted parasitics as said above.
-if {[llength $off_path_nets] > 0 && [info exists ::env(ECO_AFTER_CLOCK)] && $::env(ECO_AFTER_CLOCK) eq "1"} {
+# buffers' nets keep their extracted parasitics as said above. The first release 2.0 build
+# stopped the same way with no buffer moved, so this runs after every clock session.
+if {[info exists ::env(ECO_AFTER_CLOCK)] && $::env(ECO_AFTER_CLOCK) eq "1"} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
