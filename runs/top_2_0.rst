@@ -108,3 +108,9 @@ Taken on through global route (``m8``), that tree gives 1,359 hold cells (638 on
 406 on the input rows, 84 on memory inputs), 26,475 placed cells, setup +13.9 ps and hold
 +1.6 ps.
 This build, whose memory pins are too slow, serves only to find what is left.
+
+The second build's ECO then stopped in ``repair_design`` with ``[ERROR EST-0104] inconsistent
+parasitics state`` after the clock session, with no off-path buffer moved. The ECO script now
+makes the estimates again and reads the SPEF over them after every clock session, which it had
+done only after a move. A third build from the tree stage with the x5 memory gates and this
+change was started at the end of the session and is not recorded here.
