@@ -113,4 +113,7 @@ The second build's ECO then stopped in ``repair_design`` with ``[ERROR EST-0104]
 parasitics state`` after the clock session, with no off-path buffer moved. The ECO script now
 makes the estimates again and reads the SPEF over them after every clock session, which it had
 done only after a move. A third build from the tree stage with the x5 memory gates and this
-change was started at the end of the session and is not recorded here.
+change was started at the end of the session. Its tree stage (eight threads) inserted 974 hold
+cells and its global route left 1,359 hold cells, setup +13.9 ps and hold +1.6 ps, exactly as
+trial ``m8`` of the same stage on four threads, so on this placement the tree's hold repair
+repeats from run to run. Its detailed route and ECO are not recorded here.
