@@ -116,4 +116,5 @@ done only after a move. A third build from the tree stage with the x5 memory gat
 change was started at the end of the session. Its tree stage (eight threads) inserted 974 hold
 cells and its global route left 1,359 hold cells, setup +13.9 ps and hold +1.6 ps, exactly as
 trial ``m8`` of the same stage on four threads, so on this placement the tree's hold repair
-repeats from run to run. Its detailed route and ECO are not recorded here.
+repeats from run to run. Its detailed route ended with no violation and 644,284 um of wire.
+Its ECO had not finished when the session ended.
