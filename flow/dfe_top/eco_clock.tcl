@@ -12,9 +12,21 @@
 # Every clock tree pin whose slew at SS on the extracted wires is over the limit less a
 # 10 ps margin gets a repeater: a copy of its net's driver at the centre of the failing
 # loads, which then drives them. The long wire then carries one input pin instead of
-# several, and the failing loads get a short net. Only the new cells are legalized, only
-# the changed nets are routed again, and the result is extracted, so that the second
-# session (eco.tcl) times its slew and hold repair on the changed clock.
+# several, and the failing loads get a short net.
+#
+# Register clock pins have a tighter limit: sign-off's clocks check holds them to 60 ps at
+# TT. On the fifth release 2.0 build (make signoff of 26414b3) one gated leaf of the
+# adaptation's capture unit, a BUFx12f beside its gate that drove ten registers 24 um west
+# and 10 um south on M1 to M3, gave 62.2 ps at TT, 65.4 at SS and 62.0 at FF there: the edge
+# came from the wire, and a stronger or faster driver took it only to 61.0 ps. The session
+# has no TT view, and on such wire-bound leaves SS reads the highest of the three corners, so
+# a register clock pin over 55 ps at SS counts as failing. Its net's driver is cloned: the
+# copy takes the failing registers at their centre and hangs on the driver's own input net,
+# so that they keep the same number of stages and about the same arrival.
+#
+# Only the new cells are legalized, only the changed nets are routed again, and the result
+# is extracted, so that the second session (eco.tcl) times its slew and hold repair on the
+# changed clock.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
@@ -29,8 +41,15 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# the SDC's clock path limit (set_max_transition -clock_path 100) less the margin
+# the SDC's clock path limit (set_max_transition -clock_path 100) less the margin, and the
+# register clock pin limit of sign-off at TT (60 ps) less a margin, judged at SS
 set clock_slew_target 90.0
+set register_slew_target 55.0
+proc is_register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]
+    && [[$iterm getMTerm] getName] eq "CLK"}]
+}
 
 set block [ord::get_db_block]
 proc signature {inst} {
@@ -55,16 +74,24 @@ proc clock_input_slews {} {
   return $slews
 }
 
-# load pins over the target, by net; only nets that a buffer drives can be repeated
+# load pins over the target, by net; only nets that a buffer drives can be repeated. A net
+# with a failing tree pin gets a repeater; one with failing register pins alone a clone.
 set failing [dict create]
+set cloned [dict create]
 set worst 0.0
+set worst_register 0.0
 foreach entry [clock_input_slews] {
   lassign $entry pin slew
-  set worst [expr {max($worst, $slew)}]
-  if {$slew <= $clock_slew_target} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set register [is_register_clock_pin $iterm]
+  if {$register} {
+    set worst_register [expr {max($worst_register, $slew)}]
+  } else {
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$slew <= ($register ? $register_slew_target : $clock_slew_target)} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   if {[llength [$net getBTerms]] > 0 || $driver eq "NULL" \
@@ -74,44 +101,91 @@ foreach entry [clock_input_slews] {
     continue
   }
   dict lappend failing [$net getName] $iterm
+  if {!$register} {
+    dict set cloned [$net getName] 0
+  } elseif {![dict exists $cloned [$net getName]]} {
+    dict set cloned [$net getName] 1
+  }
   utl::info FLW 960 [format "clock slew: %s %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
 }
-utl::info FLW 961 [format "clock slew: worst %.1f ps on the extracted wires, %d nets over %.0f ps" \
-  $worst [dict size $failing] $clock_slew_target]
+utl::info FLW 961 [format "clock slew: worst %.1f ps at tree pins (over %.0f ps fails) and %.1f ps at register\
+  clock pins (over %.0f ps fails) on the extracted wires, %d nets failing" \
+  $worst $clock_slew_target $worst_register $register_slew_target [dict size $failing]]
 
-# Memory leads and early leaves on the extracted wires. The tree stage tunes both on
+# Memory leads and early registers on the extracted wires. The tree stage tunes both on
 # placement estimates, and the routed wires moved them: on the fourth release 2.0 build
 # (trial m17 routed) four memory clock pins led the mean register leaf by 84 to 86 ps at SS
 # (at most 80) and six by 36 to 38 ps at FF (at least 40), and the sample capture registers
 # behind their gate were clocked 104.2 ps ahead of the latest tile register (skew at most
-# 100). Arrivals here are the slow corner's with the late derate, as the timer reads them
-# with both corners loaded, so the limits are scaled by the derate.
+# 100). With both corners loaded the timer's late arrivals are the slow corner's with the
+# late derate (1.05) and its early arrivals the fast corner's with the early derate (0.95),
+# so each lead is divided by its derate, as the flat check reads it without derates.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set ::removed_taps [dict create]
-proc late_arrival {pin_name} {
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+proc clock_arrival {pin_name side} {
+  set arrival [get_property [get_pins $pin_name] [expr {$side eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
   if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
     utl::error FLW 994 "no clock arrival at $pin_name"
   }
   return $arrival
 }
-set leaf_sum 0.0
+proc late_arrival {pin_name} {
+  return [clock_arrival $pin_name late]
+}
+set late_derate 1.05
+set early_derate 0.95
+set derate $late_derate
+set late_sum 0.0
+set early_sum 0.0
 set leaf_count 0
+set register_arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set leaf_sum [expr {$leaf_sum + [get_property $pin arrival_max_rise]}]
+    set late [clock_arrival [get_full_name $pin] late]
+    set late_sum [expr {$late_sum + $late}]
+    set early_sum [expr {$early_sum + [clock_arrival [get_full_name $pin] early]}]
+    lappend register_arrivals [list [get_full_name $pin] $late]
     incr leaf_count
   }
 }
-set leaf_mean [expr {$leaf_sum / $leaf_count}]
-set derate 1.05
+if {$leaf_count == 0} {
+  utl::error FLW 997 "no scan register on clk"
+}
+set leaf_mean [expr {$late_sum / $leaf_count}]
+set leaf_mean_early [expr {$early_sum / $leaf_count}]
+utl::info FLW 998 [format "clock leaves: %d registers, mean %.1f ps at SS and %.1f ps at FF, without derates" \
+  $leaf_count [expr {$leaf_mean / $late_derate}] [expr {$leaf_mean_early / $early_derate}]]
+foreach entry [lrange [lsort -real -index 1 $register_arrivals] 0 4] {
+  lassign $entry name late
+  utl::info FLW 999 [format "clock leaves: early register %s %.1f ps ahead of the mean at SS" $name \
+    [expr {($leaf_mean - $late) / $late_derate}]]
+}
 set delay_step 18.0
-# memory branches: the buffer beside each memory (clkbuf_u_*) drives its port gates
-set lead_changes {}
-foreach buffer [$block getInsts] {
-  if {![regexp {^clkbuf_u_} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
-    continue
-  }
+
+# Memory branches: the buffer beside each memory (clkbuf_u_*) drives its port gates. The
+# flat check wants each memory clock pin at most 80 ps ahead of the mean register leaf at SS
+# and at least 40 ps ahead at FF. The two corners do not move together: on the fifth
+# release 2.0 build the input buffer branches kept only 0.56 to 0.61 of their SS lead at FF
+# and the reorder branches 0.70 to 0.78, so an input buffer memory met both only between
+# about 70 and 80 ps at SS, a window narrower than one delay buffer (18 ps at SS).
+#
+# The session's FF lead reads below the flat check's on the same database: on the fifth
+# build's ECO database by 2.6 to 3.6 ps on the reorder branches and 4.7 to 5.9 ps on the
+# others (the flat check reads each corner alone, without the tiles' views), while the SS
+# leads agree to 0.1 ps. The session therefore holds a branch to at most 77.5 ps at SS and
+# at least 37.5 ps at FF in its own reading.
+#
+# A branch outside them takes the candidate with the widest margin to both:
+#   - the memory buffer and its own delay buffer (clkbuf_delay_*) each in SLVT, LVT or RVT,
+#     read in the timer (a flavour of the same footprint keeps the wires and parasitics);
+#   - the own delay buffer removed, or one or two BUFx12f delay buffers (any flavour) added
+#     ahead of the memory buffer. These change connections, and the timer drops the
+#     extracted parasitics of a net whose pins change, so they are not tried: each stage
+#     counts as the delay from an own delay buffer's input to the memory buffer's input, read
+#     with that buffer in each flavour (the branch's own, or the first branch's that has one).
+set lead_most 77.5
+set lead_least 37.5
+proc branch_pins {buffer} {
   set pins {}
   foreach gate_pin [[[$buffer findITerm Y] getNet] getITerms] {
     set gate [$gate_pin getInst]
@@ -120,30 +194,163 @@ foreach buffer [$block getInsts] {
     }
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[[[$pin getInst] getMaster] isBlock]} {
-        lappend pins [$pin getInst] [[$pin getMTerm] getName]
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
       }
     }
   }
+  return $pins
+}
+# the branch's highest lead at SS and lowest at FF, in ps without derates
+proc branch_leads {pins} {
+  set slow -1e9
+  set fast 1e9
+  foreach pin $pins {
+    set slow [expr {max($slow, ($::leaf_mean - [clock_arrival $pin late]) / $::late_derate)}]
+    set fast [expr {min($fast, ($::leaf_mean_early - [clock_arrival $pin early]) / $::early_derate)}]
+  }
+  return [list $slow $fast]
+}
+proc lead_margin {leads} {
+  lassign $leads slow fast
+  return [expr {min($::lead_most - $slow, $fast - $::lead_least)}]
+}
+proc flavour {master_name vt} {
+  return [regsub {_(L|R|SL)$} $master_name _$vt]
+}
+proc flavour_of {inst} {
+  regexp {_(L|R|SL)$} [[$inst getMaster] getName] -> vt
+  return $vt
+}
+proc swap_flavour {inst vt} {
+  $inst swapMaster [[ord::get_db] findMaster [flavour [[$inst getMaster] getName] $vt]]
+}
+# the own delay buffer that drives the memory buffer alone, or NULL
+proc own_delay {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match "clkbuf_delay_*_[$buffer getName]_*" [[$driver getInst] getName]]
+      && [llength [$net getITerms]] == 2} {
+    return [$driver getInst]
+  }
+  return NULL
+}
+# a delay stage at SS and FF in ps without derates: from the delay buffer's input to the
+# memory buffer's input, for each flavour of the delay buffer
+proc stage_delays {delay buffer} {
+  set stages [dict create]
+  set was [flavour_of $delay]
+  set input "[$delay getName]/A"
+  set output "[$buffer getName]/A"
+  foreach vt {SL L R} {
+    swap_flavour $delay $vt
+    dict set stages $vt [list \
+      [expr {([clock_arrival $output late] - [clock_arrival $input late]) / $::late_derate}] \
+      [expr {([clock_arrival $output early] - [clock_arrival $input early]) / $::early_derate}]]
+  }
+  swap_flavour $delay $was
+  return $stages
+}
+set reference_stages {}
+foreach buffer [$block getInsts] {
+  if {[regexp {^clkbuf_u_} [$buffer getName]] && [own_delay $buffer] ne "NULL"} {
+    set reference_stages [stage_delays [own_delay $buffer] $buffer]
+    utl::info FLW 1004 "memory lead: a delay stage reads [join [lmap {vt pair} $reference_stages {format "%s %.1f/%.1f" $vt {*}$pair}] ", "] ps at SS/FF"
+    break
+  }
+}
+set lead_changes {}
+foreach buffer [$block getInsts] {
+  if {![regexp {^clkbuf_u_} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pins [branch_pins $buffer]
   if {[llength $pins] == 0} {
     continue
   }
-  set sum 0.0
-  foreach {inst pin} $pins {
-    set sum [expr {$sum + [late_arrival [$inst getName]/$pin]}]
+  set leads [branch_leads $pins]
+  set margin [lead_margin $leads]
+  if {$margin >= 0.0} {
+    utl::info FLW 995 [format "memory lead: %s %.1f ps at SS and %.1f at FF, kept" [$buffer getName] {*}$leads]
+    continue
   }
-  set lead [expr {($leaf_mean - $sum / ([llength $pins] / 2)) / $derate}]
-  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  set own_delay [expr {$driver ne "NULL" && [string match "clkbuf_delay_*_[$buffer getName]_*" [[$driver getInst] getName]]}]
-  if {$lead > 78.0} {
-    lappend lead_changes [list $buffer add [expr {int(($lead - 70.0) / $delay_step + 0.5)}] $lead]
-  } elseif {$lead < 64.0 && $own_delay && $lead + $delay_step <= 78.0} {
-    lappend lead_changes [list $buffer remove 1 $lead]
-  } else {
-    utl::info FLW 995 [format "memory lead: %s %.1f ps at SS, kept" [$buffer getName] $lead]
+  set delay [own_delay $buffer]
+  set buffer_was [flavour_of $buffer]
+  set delay_was [expr {$delay eq "NULL" ? "-" : [flavour_of $delay]}]
+  set stages [expr {$delay eq "NULL" ? $reference_stages : [stage_delays $delay $buffer]}]
+  # candidate: {buffer_vt delay_vt added added_vt} with delay_vt "-" (none) or "removed"
+  set best [list $buffer_was $delay_was 0 L]
+  set best_leads $leads
+  set best_margin $margin
+  set best_cost 0
+  foreach vt {SL L R} {
+    swap_flavour $buffer $vt
+    foreach delay_vt [expr {$delay eq "NULL" ? {-} : {SL L R removed}}] {
+      if {$delay_vt in {SL L R}} {
+        swap_flavour $delay $delay_vt
+      } elseif {$delay_vt eq "removed"} {
+        swap_flavour $delay $delay_was
+      }
+      set read [branch_leads $pins]
+      if {$delay_vt eq "removed"} {
+        lassign [dict get $stages $delay_was] slow fast
+        set read [list [expr {[lindex $read 0] + $slow}] [expr {[lindex $read 1] + $fast}]]
+      }
+      foreach added {0 1 2} {
+        if {$added && ([llength $stages] == 0 || $delay_vt eq "removed")} {
+          continue
+        }
+        foreach added_vt [expr {$added ? {SL L R} : {L}}] {
+          set trial $read
+          if {$added} {
+            lassign [dict get $stages $added_vt] slow fast
+            set trial [list [expr {[lindex $read 0] - $added * $slow}] [expr {[lindex $read 1] - $added * $fast}]]
+          }
+          set cost [expr {($vt ne $buffer_was) + ($delay_vt ne $delay_was) + 2 * $added}]
+          set trial_margin [lead_margin $trial]
+          # a change must gain at least 1 ps of margin, and a costlier one 1 ps more
+          if {$trial_margin > $best_margin + 1.0 || ($trial_margin > $best_margin && $cost <= $best_cost)} {
+            set best [list $vt $delay_vt $added $added_vt]
+            set best_leads $trial
+            set best_margin $trial_margin
+            set best_cost $cost
+          }
+        }
+      }
+    }
   }
+  swap_flavour $buffer $buffer_was
+  if {$delay ne "NULL"} {
+    swap_flavour $delay $delay_was
+  }
+  set again [branch_leads $pins]
+  if {abs([lindex $again 0] - [lindex $leads 0]) > 0.05 || abs([lindex $again 1] - [lindex $leads 1]) > 0.05} {
+    utl::error FLW 1000 [format "memory lead: %s reads %.1f/%.1f ps after its trials against %.1f/%.1f before" \
+      [$buffer getName] {*}$again {*}$leads]
+  }
+  lappend lead_changes [list $buffer $delay $best $leads $best_leads]
 }
-# early leaves: a leaf net of registers only, behind gates or not, more than 30 ps ahead
+
+# Early registers: more than 40 ps ahead of the mean at SS. The flat check bounds the skew
+# across tiles and top to 100 ps, and the latest tile registers of the fifth release 2.0
+# build came 46.4 ps after the top's mean (562.1 against 515.7 ps), so 40 ps keeps about
+# 14 ps in hand and leaves the many leaves between 30 and 40 ps as routed. A leaf net whose
+# registers are all early on average gets delay buffers ahead of its driver; one on which
+# only some are early gets a tap beside them that takes them off the leaf. The tree
+# builder's dummy loads (clkload*, an inverter or buffer whose output drives nothing) do not
+# count as loads: on the fifth build the earliest register, sample_data[88], was left 56 ps
+# early because its leaf also drove such a load. Input row registers (in_row_q) keep their
+# lead.
+set early_limit 40.0
+proc dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {![string match clkload* [$inst getName]] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output eq "NULL" || [$output getNet] eq "NULL"}]
+}
 set leaf_changes {}
+set tap_changes {}
 foreach driver [$block getInsts] {
   if {![string match BUF* [[$driver getMaster] getName]]} {
     continue
@@ -154,35 +361,66 @@ foreach driver [$block getInsts] {
   }
   set sum 0.0
   set loads 0
+  set others 0
+  set early_pins {}
   foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [dummy_load $iterm]} {
       continue
     }
     set inst [$iterm getInst]
     if {![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
         || [string match *in_row_q* [$inst getName]]} {
-      set loads 0
-      break
+      incr others
+      continue
     }
-    set sum [expr {$sum + [late_arrival [$inst getName]/CLK]}]
+    set arrival [late_arrival [$inst getName]/CLK]
+    set sum [expr {$sum + $arrival}]
     incr loads
+    if {($leaf_mean - $arrival) / $derate > $early_limit} {
+      lappend early_pins $iterm
+    }
   }
   if {$loads == 0 || ![on_clk_tree $driver]} {
     continue
   }
   set early [expr {($leaf_mean - $sum / $loads) / $derate}]
-  if {$early > 30.0} {
+  if {$others == 0 && $early > $early_limit} {
     lappend leaf_changes [list $driver [expr {int(($early - 12.0) / $delay_step + 0.5)}] $early $loads]
+  } elseif {[llength $early_pins] > 0} {
+    lappend tap_changes [list $driver $early_pins]
   }
 }
+proc describe_candidate {candidate} {
+  lassign $candidate buffer_vt delay_vt added added_vt
+  set parts [list "memory buffer in $buffer_vt"]
+  if {$delay_vt eq "removed"} {
+    lappend parts "its delay buffer removed"
+  } elseif {$delay_vt ne "-"} {
+    lappend parts "its delay buffer in $delay_vt"
+  }
+  if {$added} {
+    lappend parts "$added BUFx12f_$added_vt added"
+  }
+  return [join $parts ", "]
+}
 if {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY) eq "1"} {
+  dict for {net_name iterms} $failing {
+    puts [format "dry: slew %s %d failing loads, %s" $net_name [llength $iterms] \
+      [expr {[dict get $cloned $net_name] ? "clone" : "repeater"}]]
+  }
   foreach change $lead_changes {
-    lassign $change buffer action number lead
-    puts [format "dry: memory lead %s %.1f ps, %s %d" [$buffer getName] $lead $action $number]
+    lassign $change buffer delay candidate leads best_leads
+    puts [format "dry: memory lead %s %.1f/%.1f ps at SS/FF, %s: %.1f/%.1f" [$buffer getName] {*}$leads \
+      [describe_candidate $candidate] {*}$best_leads]
   }
   foreach change $leaf_changes {
     lassign $change driver number early loads
     puts [format "dry: leaf %s %d registers %.1f ps early, %d delay buffers" [$driver getName] $loads $early $number]
+  }
+  foreach change $tap_changes {
+    lassign $change driver pins
+    puts [format "dry: tap on %s for %d early registers: %s" [[[$driver findITerm Y] getNet] getName] [llength $pins] \
+      [join [lmap pin $pins {format "%s %.1f" [[$pin getInst] getName] [expr {($leaf_mean - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]}] ", "]]
   }
   exit
 }
@@ -193,9 +431,8 @@ global_route -start_incremental
 
 set touched [dict create]
 set count 0
-dict for {net_name iterms} $failing {
-  set net [$block findNet $net_name]
-  set driver [[$net getFirstOutput] getInst]
+set swaps 0
+proc centre {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -203,8 +440,13 @@ dict for {net_name iterms} $failing {
     lappend xs $x
     lappend ys $y
   }
-  set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+dict for {net_name iterms} $failing {
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [centre $iterms] x y
   set name eco_clkbuf_$count
   set repeater [odb::dbInst_create $block [$driver getMaster] $name]
   if {$repeater eq "NULL"} {
@@ -218,17 +460,26 @@ dict for {net_name iterms} $failing {
     $iterm disconnect
     $iterm connect $repeated_net
   }
-  [$repeater findITerm A] connect $net
+  # a clone hangs on the driver's input net, a repeater on the driver's output
+  if {[dict get $cloned $net_name]} {
+    set source [[$driver findITerm A] getNet]
+    set kind "a clone of [$driver getName]"
+  } else {
+    set source $net
+    set kind "a repeater"
+  }
+  [$repeater findITerm A] connect $source
   [$repeater findITerm Y] connect $repeated_net
   dict set touched $net_name $net
+  dict set touched [$source getName] $source
   dict set touched [$repeated_net getName] $repeated_net
-  utl::info FLW 963 [format "clock slew: %s drives %d of the loads of %s from (%.1f, %.1f)" $name \
+  utl::info FLW 963 [format "clock slew: %s, %s, drives %d of the loads of %s from (%.1f, %.1f)" $name $kind \
     [llength $iterms] $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr count
 }
-utl::info FLW 964 "clock slew: $count repeaters"
+utl::info FLW 964 "clock slew: $count repeaters and clones"
 
-# the lead and leaf changes found above, by delay buffers (eco_clkdelay_*)
+# the lead and leaf changes found above, by delay buffers (eco_clkdelay_*) and flavours
 set delays 0
 proc eco_delay_before {pin count x y} {
   upvar delays delays
@@ -250,25 +501,38 @@ proc eco_delay_before {pin count x y} {
     incr delays
   }
 }
+set branch 0
 foreach change $lead_changes {
-  lassign $change buffer action number lead
-  lassign [$buffer getLocation] x y
-  if {$action eq "add"} {
-    eco_delay_before [$buffer findITerm A] $number $x $y
-  } else {
-    # the delay buffer nearest the memory buffer goes
+  lassign $change buffer delay candidate leads best_leads
+  lassign $candidate buffer_vt delay_vt added added_vt
+  if {$buffer_vt ne [flavour_of $buffer]} {
+    swap_flavour $buffer $buffer_vt
+    incr swaps
+  }
+  if {$delay_vt eq "removed"} {
     set input_net [[$buffer findITerm A] getNet]
-    set delay [[$input_net getFirstOutput] getInst]
     set upper [[$delay findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $upper
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $input_net
     dict set touched [$upper getName] $upper
+    incr count
+  } elseif {$delay_vt ne "-" && $delay_vt ne [flavour_of $delay]} {
+    swap_flavour $delay $delay_vt
+    incr swaps
   }
-  utl::info FLW 995 [format "memory lead: %s %.1f ps at SS, %s %d delay buffers" [$buffer getName] $lead \
-    [expr {$action eq "add" ? "added" : "removed"}] $number]
-  incr count
+  lassign [$buffer getLocation] x y
+  set first $delays
+  eco_delay_before [$buffer findITerm A] $added $x $y
+  for {set index $first} {$index < $delays} {incr index} {
+    swap_flavour [$block findInst eco_clkdelay_$index] $added_vt
+  }
+  if {$added} {
+    incr count
+  }
+  utl::info FLW 995 [format "memory lead: %s %.1f ps at SS and %.1f at FF, %s, about %.1f and %.1f" \
+    [$buffer getName] {*}$leads [describe_candidate $candidate] {*}$best_leads]
 }
 foreach change $leaf_changes {
   lassign $change driver number early loads
@@ -278,16 +542,47 @@ foreach change $leaf_changes {
     [$driver getName] $loads $early $number]
   incr count
 }
+# a tap for the early registers of a mixed leaf: buffers beside them, fed from the leaf
+foreach change $tap_changes {
+  lassign $change driver pins
+  set leaf [[$driver findITerm Y] getNet]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ($leaf_mean - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]
+  }
+  set early [expr {$sum / [llength $pins]}]
+  set number [expr {max(1, int(($early - 12.0) / $delay_step + 0.5))}]
+  lassign [centre $pins] x y
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_clkdelay_tap$count]
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block eco_clkdelaynet_tap$count]
+  $tap_net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  [$tap findITerm Y] connect $tap_net
+  [$tap findITerm A] connect $leaf
+  dict set touched [$leaf getName] $leaf
+  dict set touched [$tap_net getName] $tap_net
+  eco_delay_before [$tap findITerm A] [expr {$number - 1}] $x $y
+  utl::info FLW 1002 [format "early registers: %d on %s, %.1f ps ahead at SS on average, a tap of %d buffers" \
+    [llength $pins] [$leaf getName] $early $number]
+  incr count
+}
+utl::info FLW 1001 "clock ECO: $count changes of the tree's connections, $swaps cells in another flavour"
 global_connect
 
-# Without a repeater the clock is as routed: the database and its parasitics pass on as they
-# are, and the second session (eco.tcl) takes the nets cut on a gcell line itself. On the
-# third release 2.0 build a session with no repeater spent an hour routing those nets alone.
+# Without a change of connections the clock is as routed (a cell in another flavour of the
+# same footprint needs no new wire): the database and its parasitics pass on, and the second
+# session (eco.tcl) takes the nets cut on a gcell line itself. On the third release 2.0
+# build a session with no repeater spent an hour routing those nets alone.
 if {$count == 0} {
   global_route -end_incremental
   write_db $::env(RESULTS_DIR)/5_3_clock.odb
   file copy -force $::env(ECO_SPEF) $::env(RESULTS_DIR)/5_3_clock.spef
-  utl::info FLW 993 "clock slew: no repeater, the routed database and its parasitics pass on unchanged"
+  utl::info FLW 993 "clock ECO: no new cell, the routed wires and their parasitics pass on unchanged"
   exit
 }
 
@@ -343,13 +638,39 @@ foreach corner {slow fast} {
 }
 set worst 0.0
 set over 0
+set worst_register 0.0
+set over_register 0
 foreach entry [clock_input_slews] {
   lassign $entry pin slew
-  set worst [expr {max($worst, $slew)}]
-  if {$slew > 100.0} {
-    incr over
+  if {[is_register_clock_pin [sta::sta_to_db_pin $pin]]} {
+    set worst_register [expr {max($worst_register, $slew)}]
+    if {$slew > $register_slew_target} {
+      incr over_register
+    }
+  } else {
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 100.0} {
+      incr over
+    }
   }
 }
-utl::info FLW 967 [format "clock slew after the repair, extracted: worst %.1f ps, %d pins over 100 ps" $worst $over]
+utl::info FLW 967 [format "clock slew after the repair, extracted: worst %.1f ps at tree pins, %d over 100 ps;\
+  worst %.1f ps at register clock pins, %d over %.0f ps" $worst $over $worst_register $over_register $register_slew_target]
+set late_sum 0.0
+set early_sum 0.0
+foreach entry $register_arrivals {
+  set name [lindex $entry 0]
+  set late_sum [expr {$late_sum + [clock_arrival $name late]}]
+  set early_sum [expr {$early_sum + [clock_arrival $name early]}]
+}
+set leaf_mean [expr {$late_sum / $leaf_count}]
+set leaf_mean_early [expr {$early_sum / $leaf_count}]
+foreach buffer [$block getInsts] {
+  if {[regexp {^clkbuf_u_} [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]
+      && [llength [branch_pins $buffer]] > 0} {
+    utl::info FLW 1003 [format "memory lead after the repair, extracted: %s %.1f ps at SS and %.1f at FF" \
+      [$buffer getName] {*}[branch_leads [branch_pins $buffer]]]
+  }
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
