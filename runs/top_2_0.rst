@@ -317,10 +317,15 @@ Excerpt of the top's sign-off (``signoff run signoff/dfe_top.toml -D variant=eco
              power_mw=149.99 period_ns=1 setup_slack_ns=0.040983 hold_slack_ns=0.005368 timed_endpoints=29970
     SIGNOFF FAIL dfe_top (not signed off): 28 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt
 
-``record`` compares with ``runs/signoff.csv``, which held release 1.1's top. The figures of this
-build were then written there by a second run of the same sign-off on the same database with
-``--record`` (next paragraph). ``lock`` was not applicable in the clone, which has no locked
-copy beside it; the second run compared the lock and passed it.
+``record`` compares with ``runs/signoff.csv``, which held release 1.1's top. ``lock`` was not
+applicable in the clone, which has no locked copy beside it; a second run of the same sign-off
+from the repository compared the lock and passed it, and was stopped before its other checks
+ended. The figures of this build were then written to ``runs/signoff.csv`` by a third run on
+the same database in the clone, ``signoff run signoff/dfe_top.toml -D variant=fifth -j 6
+--record`` (the ECO database copied to the variant ``fifth`` before the sixth build replaced
+it). It repeated the first run's verdict: SIGNOFF FAIL on ``clocks`` alone (the same nine
+pins at 62.167 ps), 28 checks passed, ``record`` written and not compared; drc took 2,679 s
+of its 45 min on six cores.
 
 The nine register clock pins over 60 ps at TT all hang on one gated leaf net of the
 adaptation's capture unit: a BUFx12f drives twelve registers and a dummy load of the tree
@@ -361,7 +366,28 @@ folders of their own while its sign-off of the top ran:
      - PASS: four runs of the enable-gap case on the final netlists (random start seeds 1 to 3
        and all ones), 4,364 rows each, none mismatched
    * - ``scan_shift.sh`` top
-     - not ended when this record was written
+     - PASS: 21 chains (16 of 1,449 or 1,450 flops through the tiles, four of 1,172 or 1,173 at
+       the top and one of 73), no bit wrong after the loads, the capture or the flush; 212 of 212
+       clock gates with their enable low at the entry to shift
    * - ``release_targets.py`` (``make release-targets``)
-     - not ended when this record was written: the power bench's compile alone took 37 min for
-       the RTL view
+     - PASS, every target met (next table); it ended after the records of the last session had
+       landed, and is recorded here from its log
+
+Release targets of the fifth build (``make release-targets RELEASE_WORK=build/early_release`` on
+the ECO database, against the release 1.2 baseline of the run record "Release 1.2 baseline")::
+
+    release 2.0 (26414b3, 26414b3) against release 1.2 (2cdf42e, 2cdf42e)
+    target                                           1.2               2.0  bound                                       verdict
+    standard-cell power of the block (mW)        109.625            87.744  at most 98.663                              met
+    memory clock-pin edges                       141,312            80,275  at most 84,787                              met
+    hold cells a tile                                756                33  at most 100                                 met
+    hold cells at the top                           3420              1553  at most 2200                                met
+    row and tap bus repeaters at the top            4506              2000  at most 3200                                met
+    spare cells, tile                                  0       210 (1.09%)  0.8% to 1.5% of the other placed cells      met
+    spare cells, top                                   0       315 (1.20%)  0.8% to 1.5% of the other placed cells      met
+    TARGETS PASS
+
+Power over the workload window at TT with the gate-level activity of both final netlists (same
+run): standard cells of the block 87.744 mW (eight tiles 67.074, top cells 20.670), memories
+38.496 mW, block 126.240 mW; clock 28.628 mW in the tiles (tree 12.913, flop clock pins 15.716)
+and 11.196 mW at the top (tree 7.758, flop clock pins 3.438).
