@@ -19,7 +19,9 @@ Release 2.0
 -----------
 
 Release 2.0 is a power and area revision (specification, section Release 2.0), in progress on
-main and not yet signed off at the top. For the chip team it changes the following:
+main. Its sixth build gives SIGNOFF PASS at both levels (run record "Top of release 2.0, first
+builds", section Sixth build), but no ``make signoff`` from an empty ``build/`` has yet run its
+files to the end, so its views are not released. For the chip team it changes the following:
 
 - The pins, their order, the outline of both levels, the clocks, the locked limits and the
   function are those of release 1.2. ``LOW_WATER`` comes from the RTL, not from an ECO.
@@ -34,6 +36,9 @@ main and not yet signed off at the top. For the chip team it changes the followi
   the clock pin for ``row_data`` in the tile of release 2.0), so a hold repair against the
   view keeps to the budget. The top's own port budgets do not change.
 - Both levels carry spare cells for metal-only changes (section Spare cells).
+- The top's clock tree has more delay buffers and taps after its routed ECO (specification,
+  section Clock tree): on the sixth build the flat insertion is 562.2 ps at most and the skew
+  89.0 ps, against 488.8 and 74.1 ps in release 1.2, both within the 595 and 100 ps limits.
 
 Release 1.2
 -----------

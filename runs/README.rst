@@ -496,6 +496,15 @@ decided something have a record of their own.
      - 0
      - 4,252
      - Top of release 2.0, first builds (Fifth build)
+   * - sixth build: the fifth build's routed base, ECO of ``4b57e78`` (``dfe_top`` eco)
+     - GDS, sign-off PASS
+     - +41.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,250
+     - Top of release 2.0, first builds (Sixth build)
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

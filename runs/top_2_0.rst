@@ -391,3 +391,141 @@ Power over the workload window at TT with the gate-level activity of both final 
 run): standard cells of the block 87.744 mW (eight tiles 67.074, top cells 20.670), memories
 38.496 mW, block 126.240 mW; clock 28.628 mW in the tiles (tree 12.913, flop clock pins 15.716)
 and 11.196 mW at the top (tree 7.758, flop clock pins 3.438).
+
+Sixth build: the ECO clock session of ``a89b8de`` on the fifth build's route
+----------------------------------------------------------------------------
+
+The fifth build's clone was fast-forwarded to ``4b57e78``, whose files differ from ``26414b3``
+only in ``flow/dfe_top/eco_clock.tcl`` (``a89b8de``) and in ``runs/``. ``make top-eco
+TOP_TILE_VIEWS=build/dfe_top/tile_views`` then ran the ECO again from the fifth build's routed
+base, which make found up to date: the clock session 72 min, the repair session 72 min and the
+final report and GDS 6 min (151 min in all), on
+eight threads, while another run shared the machine. The top's sign-off (``signoff run
+signoff/dfe_top.toml -D variant=eco -j 6``, 58 min) and the own checks then ran on the ECO
+database, each into a folder of its own. This is not a ``make signoff`` from an empty
+``build/``: the tile and the top's base are the fifth build's.
+
+.. image:: dfe_top_2_0_route.png
+   :width: 700
+   :alt: routed dfe_top of the sixth build after the ECO
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Sixth build
+   * - ECO clock session, on the base route
+     - the capture leaf that failed sign-off cloned (ten registers at 63.3 to 66.2 ps at SS);
+       one slew repeater beside input buffer memory 1's delay buffer (113.8 ps); memory
+       branches: input buffer memory 1 lost a delay buffer, 2 lost one and took its memory
+       buffer in RVT, 4 took both in RVT, 5 and 0 their memory buffer in RVT, 3 unchanged; three
+       early leaves with two delay buffers each, and taps of two buffers for 42 early sample
+       registers on five mixed leaves; route 1,396, 1,285, 1,285, 19, 5, 4, 4, 0 violations
+   * - the same session, extracted
+     - worst tree pin 114.1 ps at SS (the repeater's input, whose wire stayed as it was), worst
+       register clock pin 55.5 ps at SS; setup +38.8 ps, hold -7.8 ps before the repair
+   * - ECO repair session
+     - 73 slew buffers on 63 nets, 21 hold buffers and 12 at endpoint pins; its own figures
+       setup +40.8 ps, hold +10.0 ps; route 3,979, 1,392, 1,380, 9, 3, 3, 0 violations;
+       642,176 um of wire
+   * - sign-off of ``dfe_top``
+     - SIGNOFF PASS, 30 checks
+
+Excerpt of the top's sign-off::
+
+    PASS  slack        42 of 42 items passed, 1208 s
+    PASS  clocks       16 of 16 items passed, 1622 s
+    PASS  ir           2 of 2 items passed, 1828 s
+    PASS  drc          3 of 3 items passed, 3205 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_rows_per_kcycle=468.75 ... synth_cells=20186 cell_area_um2=4249.7
+             wire_length_um=6.4218e+05 power_mw=149.92 period_ns=1 setup_slack_ns=0.040993
+             hold_slack_ns=0.005551 timed_endpoints=29970 exceptions=20 excepted_endpoints=388
+    SIGNOFF PASS dfe_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The register clock pins now reach 50.6 ps at TT at most (``slew/func/TT``, limit 60), at
+another entry of the capture unit; the cloned leaf's registers are below that. IR drop is
+1.42% on VDD and 1.57% on VSS (at most 2.5%). ``record`` compares with the fifth build's
+figures, which ``runs/signoff.csv`` holds, and every figure lies within its tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (same commands as ``make own-checks``)
+     - Result
+   * - ``vt_share.py``
+     - PASS: SLVT 11.2% of the tile, 5.1% of the top (at most 35%)
+   * - ``m7_tracks.py``
+     - PASS: 2,205 of 6,615 M7 tracks reserved
+   * - ``flat_timing.sh paths``
+     - PASS: every group positive in both modes; worst hold 3.2 ps (``soft_return``) and 5.3 ps
+       (``sample_return``); no tile pin ahead of its budget, earliest row bus pin 59.7 ps (30),
+       ``row_load`` 52.3 ps (15), ``tap_data`` 54.3 ps (20), scan inputs 73.5 ps (35). A first
+       run of it was stopped while the machine was short of memory, and it passed when run again
+   * - ``flat_timing.sh clock``
+     - PASS: latest 562.2 ps (at most 595), earliest 473.2 ps at ``sample_data[118]``, skew
+       89.0 ps (at most 100); worst clock tree pin 87.1 ps at SS and 80.5 ps at FF (the
+       repeater's input); memory leads 64.7 to 79.6 ps at SS (at most 80) and 40.7 to 55.9 ps
+       at FF (at least 40)
+   * - ``flat_timing.sh clock-tile``, ``scan_shift.sh`` tile
+     - PASS
+   * - ``exception_check.py``, ``floorplan_check.py``, ``fourstate.sh``
+     - PASS
+   * - ``gate_sim.sh``
+     - PASS: four runs of the enable-gap case, 4,364 rows each, none mismatched
+
+Two memory leads pass by less than 1 ps: input buffer memory 0 at 79.6 ps at SS and input
+buffer memory 1 at 40.7 ps at FF. The session's own reading had memory 1 at 26.8 ps at FF
+after its route. Its repeater had taken the place of the delay buffer removed below it (the
+repeater's input read 114.1 ps, as the delay buffer's had), and the repair session's route
+then moved that wire (80.5 ps at FF in the flat check), which raised the lead by about 14 ps.
+The margin therefore comes from the route, not from the session's choice.
+
+Levers against their estimates (fifth build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lever of the specification's section "Release 2.0" against what the fifth build gave,
+from the release targets run above and the run record "Release 1.2 baseline" (power at TT over
+the workload window with gate-level activity, in mW). Only the totals are measured: the share
+of one lever in a group that several levers change is not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate
+     - Release 1.2
+     - Fifth build
+   * - tile bank clock gates
+     - about 8.3 mW of flop clock pins over eight tiles, and about as much in tree buffers
+     - eight tiles' flop clock pins 27.434, clock tree 19.352
+     - 15.716 (-11.7) and 12.913 (-6.4)
+   * - top bank clock gates
+     - about 1.3 mW
+     - top flop clock pins 5.211, clock tree 7.390
+     - 3.438 (-1.8) and 7.758 (+0.4)
+   * - memory port clock gates
+     - 61,037 of 141,312 edges saved (43%), about 22.9 mW at the two-port pins
+     - 141,312 edges, memories 66.379
+     - 80,275 edges (61,037 saved), memories 38.496 (-27.9)
+   * - tile budgets from the flat arrivals
+     - hold cells a tile from 756 to at most 100
+     - 756
+     - 33
+   * - top hold at the cause
+     - hold cells at the top from 3,409 to at most 2,200
+     - 3,420
+     - 1,553
+   * - planned bus repeaters
+     - from 4,466 to at most 3,200
+     - 4,506 as ``release_targets.py`` counts them
+     - 2,000
+   * - spare cells
+     - about 1% of each level's placed cells
+     - none
+     - 1.09% of the tile, 1.20% of the top
+
+Standard-cell power of the block fell from 109.625 to 87.744 mW (-20.0%): eight tiles from
+85.883 to 67.074 mW and the top's own cells from 23.743 to 20.670 mW. The combinational group
+fell too (tiles 32.466 to 31.814 mW, top 9.154 to 7.392 mW), from the hold muxes that the bank
+gates replace and the hold and repeater cells that the budgets and the planned buses save.
