@@ -632,7 +632,8 @@ builds missed (run record "Top of release 2.0, first builds"):
   failing registers at their centre, which keeps the number of stages.
 - Repeaters on long wires. A repeater whose failing loads lie more than 60 um from the driver
   goes halfway along the wire. Beside its loads, on the sixth build, one left a 145 um wire
-  at 114.1 ps at its own input.
+  at 114.1 ps at its own input; halfway, on the seventh build, the worst clock tree pin read
+  79.8 ps at SS after the session's route.
 - Memory leads at both corners. Each memory clock pin must lead the mean register leaf by at
   most 80 ps at SS and at least 40 ps at FF (section "Memory port clock gates"). The input
   buffer branches keep only 0.56 to 0.61 of their SS lead at FF, so their window at SS is

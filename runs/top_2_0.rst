@@ -481,6 +481,45 @@ repeater's input read 114.1 ps, as the delay buffer's had), and the repair sessi
 then moved that wire (80.5 ps at FF in the flat check), which raised the lead by about 14 ps.
 The margin therefore comes from the route, not from the session's choice.
 
+Seventh build: the ECO clock session of ``513dd36``, a trial
+------------------------------------------------------------
+
+``513dd36`` puts a slew repeater whose loads lie more than 60 um from its driver halfway along
+the wire, leaves a memory branch behind such a repeater to a second pass, and adds that pass:
+on the extracted result, each memory branch still outside 77.5 ps at SS and 37.5 ps at FF (the
+session's own reading) takes the flavours of its memory buffer and of up to three buffers above
+it with the widest margin. A copy of the fifth build's clone with its tile and routed base,
+fast-forwarded to ``513dd36``, ran ``make top-eco`` while the sixth build's checks ran. Its
+clock session took 85 min, on a busier machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, session's reading on the extracted wires
+     - Sixth build
+     - Seventh build
+   * - worst clock tree pin at SS
+     - 114.1 ps (repeater beside the delay buffer)
+     - 79.8 ps (repeater at (95.3, 91.8), halfway)
+   * - worst register clock pin at SS
+     - 55.5 ps
+     - 55.5 ps
+   * - input buffer memory 1, lead at SS and FF
+     - 61.0 and 26.8 ps
+     - 57.3 and 29.0 ps before the second pass, 72.1 and 33.3 ps after it (four buffers in
+       SLVT)
+   * - input buffer memory 0, lead at SS and FF
+     - 79.5 and 41.4 ps
+     - 79.4 and 41.4 ps (its memory buffer already in RVT, nothing left to try)
+   * - route of the clock session
+     - 1,396, 1,285, 1,285, 19, 5, 4, 4, 0 violations
+     - 1,426, 1,285, 1,285, 14, 4, 4, 0 violations
+
+The session's FF lead of input buffer memory 1 read 13.9 ps under the flat check's on the
+sixth build, whose repair session had rerouted that wire, so these readings do not yet say
+whether the seventh build meets 40 ps at FF there. Its repair session, sign-off and own checks
+had not ended when these records were written.
+
 Levers against their estimates (fifth build)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
