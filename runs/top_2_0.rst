@@ -473,6 +473,9 @@ figures, which ``runs/signoff.csv`` holds, and every figure lies within its tole
      - PASS
    * - ``gate_sim.sh``
      - PASS: four runs of the enable-gap case, 4,364 rows each, none mismatched
+   * - ``scan_shift.sh`` top
+     - PASS: 21 chains as in the fifth build, no bit wrong after the loads, the capture or the
+       flush; 212 of 212 clock gates with their enable low at the entry to shift
 
 Two memory leads pass by less than 1 ps: input buffer memory 0 at 79.6 ps at SS and input
 buffer memory 1 at 40.7 ps at FF. The session's own reading had memory 1 at 26.8 ps at FF
