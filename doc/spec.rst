@@ -620,8 +620,8 @@ closure", section ECO route past DRT-1231). On the routed top of the clean build
 ``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``),
 and the clean build at ``17d19e4``, which runs it by default, gave the same figure.
 
-Release 2.0 gives the session four more rules, from what the fifth and sixth release 2.0
-builds missed (run record "Top of release 2.0, first builds"):
+Release 2.0 gives the session three more rules, from what the fifth release 2.0 build missed
+(run record "Top of release 2.0, first builds"):
 
 - Register clock pins. Sign-off holds every register clock pin to 60 ps at TT. On the fifth
   build one gated leaf of the adaptation's capture unit drove ten registers 24 um away on M1
@@ -630,10 +630,6 @@ builds missed (run record "Top of release 2.0, first builds"):
   reads the highest of the three corners, so a register clock pin over 55 ps at SS fails
   there. Its leaf driver is cloned: the copy hangs on the driver's input net and takes the
   failing registers at their centre, which keeps the number of stages.
-- Repeaters on long wires. A repeater whose failing loads lie more than 60 um from the driver
-  goes halfway along the wire. Beside its loads, on the sixth build, one left a 145 um wire
-  at 114.1 ps at its own input; halfway, on the seventh build, the worst clock tree pin read
-  79.8 ps at SS after the session's route.
 - Memory leads at both corners. Each memory clock pin must lead the mean register leaf by at
   most 80 ps at SS and at least 40 ps at FF (section "Memory port clock gates"). The input
   buffer branches keep only 0.56 to 0.61 of their SS lead at FF, so their window at SS is
@@ -642,8 +638,8 @@ builds missed (run record "Top of release 2.0, first builds"):
   in the timer, counts a removed or added delay buffer by the measured stage delay (17.0,
   20.5 and 26.6 ps at SS, 10.6, 11.9 and 14.3 ps at FF, by flavour), and keeps the candidate
   with the widest margin to 77.5 ps at SS and 37.5 ps at FF in its own reading. Its FF lead
-  reads 2.6 to 5.9 ps under the flat check's on the same database. A second pass sets the
-  flavours again on the extracted result, which needs no new route.
+  reads 2.6 to 5.9 ps under the flat check's on the same database, and on a branch whose
+  wires the later repair session moves, by up to 13.9 ps.
 - Early registers. Skew across tiles and top is at most 100 ps, and the latest tile registers
   come about 46 ps after the top's mean leaf, so top registers more than 40 ps ahead of that
   mean at SS are delayed: a leaf of such registers by delay buffers ahead of its driver, the

@@ -484,8 +484,8 @@ repeater's input read 114.1 ps, as the delay buffer's had), and the repair sessi
 then moved that wire (80.5 ps at FF in the flat check), which raised the lead by about 14 ps.
 The margin therefore comes from the route, not from the session's choice.
 
-Seventh build: the ECO clock session of ``513dd36``, a trial
-------------------------------------------------------------
+Seventh build: the ECO clock session of ``513dd36``, a trial that stopped
+--------------------------------------------------------------------------
 
 ``513dd36`` puts a slew repeater whose loads lie more than 60 um from its driver halfway along
 the wire, leaves a memory branch behind such a repeater to a second pass, and adds that pass:
@@ -519,9 +519,19 @@ clock session took 85 min, on a busier machine.
      - 1,426, 1,285, 1,285, 14, 4, 4, 0 violations
 
 The session's FF lead of input buffer memory 1 read 13.9 ps under the flat check's on the
-sixth build, whose repair session had rerouted that wire, so these readings do not yet say
-whether the seventh build meets 40 ps at FF there. Its repair session, sign-off and own checks
-had not ended when these records were written.
+sixth build, whose repair session had rerouted that wire, so these readings do not say whether
+the seventh build would meet 40 ps at FF there.
+
+The repair session (``eco.tcl``, unchanged) then stopped in the first iteration of its
+detailed route with a segmentation fault (make's error 139), after the router had reported
+connectivity breaks and unvisited pins on many nets that neither session touched (``_00000_``,
+``broadcast_17798_1_net``, ``out_row[25]`` and others) and 120 ``bp.y() >= ep.y()`` errors,
+none of which appear in the sixth build's repair session. The run took 112 min to that point.
+Its cause was not found: the database that the repair session read differs from the sixth
+build's in the repeater's place, 12 changes of the tree's connections and four cells that the
+second pass set in SLVT after the extraction and wrote again, and no run separated them. Main
+therefore went back to the ECO clock session of ``4b57e78``, which built the sixth build, and
+``513dd36`` stays a trial in the history.
 
 Levers against their estimates (fifth build)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

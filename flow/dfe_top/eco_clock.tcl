@@ -51,28 +51,6 @@ proc is_register_clock_pin {iterm} {
     && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
-# A repeater at the centre of its failing loads leaves the long wire as it was when those
-# loads sit together at its far end: on the sixth release 2.0 build the one tree pin over
-# 90 ps, the input of an input buffer memory's delay buffer 145 um from its driver, read
-# 114.1 ps at the input of the repeater put beside it. A repeater whose loads lie more than
-# 60 um from the driver therefore goes halfway between the two, and splits the wire.
-set far_repeater_distance 60.0
-proc centre {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
-}
-proc far_repeater {driver x y} {
-  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-  return [expr {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $::far_repeater_distance}]
-}
-
 set block [ord::get_db_block]
 proc signature {inst} {
   return [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -223,49 +201,14 @@ proc branch_pins {buffer} {
   return $pins
 }
 # the branch's highest lead at SS and lowest at FF, in ps without derates
-proc branch_leads {pins {shift {0.0 0.0}}} {
+proc branch_leads {pins} {
   set slow -1e9
   set fast 1e9
   foreach pin $pins {
     set slow [expr {max($slow, ($::leaf_mean - [clock_arrival $pin late]) / $::late_derate)}]
     set fast [expr {min($fast, ($::leaf_mean_early - [clock_arrival $pin early]) / $::early_derate)}]
   }
-  return [list [expr {$slow - [lindex $shift 0]}] [expr {$fast - [lindex $shift 1]}]]
-}
-# Slew repeaters that the session is about to put ahead of a branch. On the fifth and sixth
-# release 2.0 builds the one clock tree pin over 90 ps was the input of input buffer memory
-# 1's first own delay buffer, 145 um from its driver, and a repeater went beside it. On the
-# sixth its wire stayed as it was (114.1 ps), and it delayed the memory by a full stage, which
-# took back the gain of the delay buffer removed below it; on the fifth its wire was rerouted
-# (83.0 ps), which sped up the stages after it, and it cost 3 ps. A repeater beside its loads
-# counts as one stage of the driver's flavour. One halfway along the wire shortens the wire
-# as well, by an amount that the timer cannot read before the route, so a branch behind it
-# (-1 here) is left as it is, and the second pass below sets its flavours on the extracted
-# result.
-proc repeaters_ahead {buffer} {
-  set count 0
-  set inst $buffer
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set net [$input getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    if {[dict exists $::failing [$net getName]] && ![dict get $::cloned [$net getName]]
-        && [lsearch -exact [dict get $::failing [$net getName]] $input] >= 0} {
-      lassign [centre [dict get $::failing [$net getName]]] x y
-      if {[far_repeater [[$net getFirstOutput] getInst] $x $y]} {
-        return -1
-      }
-      incr count
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-  }
-  return $count
+  return [list $slow $fast]
 }
 proc lead_margin {leads} {
   lassign $leads slow fast
@@ -324,21 +267,7 @@ foreach buffer [$block getInsts] {
   if {[llength $pins] == 0} {
     continue
   }
-  set repeaters [repeaters_ahead $buffer]
-  if {$repeaters < 0} {
-    utl::info FLW 1009 "memory lead: [$buffer getName] has a slew repeater halfway along a wire ahead, left to the flavour pass"
-    continue
-  }
-  set shift {0.0 0.0}
-  if {$repeaters && [llength $reference_stages] == 0} {
-    utl::error FLW 1006 "memory lead: [$buffer getName] has a slew repeater ahead and no delay stage was read"
-  }
-  if {$repeaters} {
-    set shift [lmap value [dict get $reference_stages L] {expr {$repeaters * $value}}]
-    utl::info FLW 1005 [format "memory lead: %s has %d slew repeaters ahead, counted as %.1f ps at SS and %.1f at FF" \
-      [$buffer getName] $repeaters {*}$shift]
-  }
-  set leads [branch_leads $pins $shift]
+  set leads [branch_leads $pins]
   set margin [lead_margin $leads]
   if {$margin >= 0.0} {
     utl::info FLW 995 [format "memory lead: %s %.1f ps at SS and %.1f at FF, kept" [$buffer getName] {*}$leads]
@@ -361,7 +290,7 @@ foreach buffer [$block getInsts] {
       } elseif {$delay_vt eq "removed"} {
         swap_flavour $delay $delay_was
       }
-      set read [branch_leads $pins $shift]
+      set read [branch_leads $pins]
       if {$delay_vt eq "removed"} {
         lassign [dict get $stages $delay_was] slow fast
         set read [list [expr {[lindex $read 0] + $slow}] [expr {[lindex $read 1] + $fast}]]
@@ -393,7 +322,7 @@ foreach buffer [$block getInsts] {
   if {$delay ne "NULL"} {
     swap_flavour $delay $delay_was
   }
-  set again [branch_leads $pins $shift]
+  set again [branch_leads $pins]
   if {abs([lindex $again 0] - [lindex $leads 0]) > 0.05 || abs([lindex $again 1] - [lindex $leads 1]) > 0.05} {
     utl::error FLW 1000 [format "memory lead: %s reads %.1f/%.1f ps after its trials against %.1f/%.1f before" \
       [$buffer getName] {*}$again {*}$leads]
@@ -461,95 +390,6 @@ foreach driver [$block getInsts] {
     lappend tap_changes [list $driver $early_pins]
   }
 }
-# Second pass, on the extracted result: each memory branch still outside the bounds takes the
-# flavours (SLVT, LVT, RVT) of its memory buffer and of up to three buffers above it that
-# feed it alone (its own and the session's delay buffers, a repeater) with the widest margin.
-# A flavour keeps the footprint and the wires, so the timer reads each candidate on the
-# extracted parasitics, and the database needs no new route.
-proc branch_chain {buffer} {
-  set chain [list $buffer]
-  set inst $buffer
-  while {[llength $chain] < 4} {
-    set net [[$inst findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]
-        || ![regexp {^(clkbuf_delay_|eco_clk)} [$inst getName]]} {
-      break
-    }
-    lappend chain $inst
-  }
-  return $chain
-}
-proc flavour_pass {apply} {
-  set block [ord::get_db_block]
-  set swapped 0
-  foreach buffer [$block getInsts] {
-    if {![regexp {^clkbuf_u_} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set pins [branch_pins $buffer]
-    if {[llength $pins] == 0} {
-      continue
-    }
-    set leads [branch_leads $pins]
-    set margin [lead_margin $leads]
-    if {$margin >= 0.0} {
-      continue
-    }
-    set chain [branch_chain $buffer]
-    set was [lmap inst $chain {flavour_of $inst}]
-    set best $was
-    set best_leads $leads
-    set best_margin $margin
-    set best_cost 0
-    set combos {{}}
-    foreach inst $chain {
-      set next {}
-      foreach combo $combos {
-        foreach vt {SL L R} {
-          lappend next [concat $combo $vt]
-        }
-      }
-      set combos $next
-    }
-    foreach combo $combos {
-      foreach inst $chain vt $combo {
-        swap_flavour $inst $vt
-      }
-      set trial [branch_leads $pins]
-      set trial_margin [lead_margin $trial]
-      set cost 0
-      foreach vt $combo old $was {
-        incr cost [expr {$vt ne $old}]
-      }
-      if {$trial_margin > $best_margin + 0.5 || ($trial_margin > $best_margin && $cost <= $best_cost)} {
-        set best $combo
-        set best_leads $trial
-        set best_margin $trial_margin
-        set best_cost $cost
-      }
-    }
-    foreach inst $chain vt [expr {$apply ? $best : $was}] {
-      swap_flavour $inst $vt
-    }
-    if {$apply} {
-      foreach vt $best old $was {
-        incr swapped [expr {$vt ne $old}]
-      }
-    }
-    utl::info FLW 1007 [format "flavour pass: %s %.1f ps at SS and %.1f at FF; %s: %.1f and %.1f" [$buffer getName] \
-      {*}$leads [join [lmap inst $chain vt $best {format "%s %s" [$inst getName] $vt}] ", "] {*}$best_leads]
-  }
-  return $swapped
-}
-if {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY) eq "2"} {
-  flavour_pass 0
-  exit
-}
 proc describe_candidate {candidate} {
   lassign $candidate buffer_vt delay_vt added added_vt
   set parts [list "memory buffer in $buffer_vt"]
@@ -592,17 +432,21 @@ global_route -start_incremental
 set touched [dict create]
 set count 0
 set swaps 0
+proc centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
 dict for {net_name iterms} $failing {
   set net [$block findNet $net_name]
   set driver [[$net getFirstOutput] getInst]
   lassign [centre $iterms] x y
-  set placed "at the centre of those loads"
-  if {![dict get $cloned $net_name] && [far_repeater $driver $x $y]} {
-    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-    set placed "halfway from the driver"
-  }
   set name eco_clkbuf_$count
   set repeater [odb::dbInst_create $block [$driver getMaster] $name]
   if {$repeater eq "NULL"} {
@@ -629,8 +473,8 @@ dict for {net_name iterms} $failing {
   dict set touched $net_name $net
   dict set touched [$source getName] $source
   dict set touched [$repeated_net getName] $repeated_net
-  utl::info FLW 963 [format "clock slew: %s, %s, drives %d of the loads of %s from (%.1f, %.1f), %s" $name $kind \
-    [llength $iterms] $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $placed]
+  utl::info FLW 963 [format "clock slew: %s, %s, drives %d of the loads of %s from (%.1f, %.1f)" $name $kind \
+    [llength $iterms] $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr count
 }
 utl::info FLW 964 "clock slew: $count repeaters and clones"
@@ -736,7 +580,6 @@ global_connect
 # build a session with no repeater spent an hour routing those nets alone.
 if {$count == 0} {
   global_route -end_incremental
-  flavour_pass 1
   write_db $::env(RESULTS_DIR)/5_3_clock.odb
   file copy -force $::env(ECO_SPEF) $::env(RESULTS_DIR)/5_3_clock.spef
   utl::info FLW 993 "clock ECO: no new cell, the routed wires and their parasitics pass on unchanged"
@@ -828,11 +671,6 @@ foreach buffer [$block getInsts] {
     utl::info FLW 1003 [format "memory lead after the repair, extracted: %s %.1f ps at SS and %.1f at FF" \
       [$buffer getName] {*}[branch_leads [branch_pins $buffer]]]
   }
-}
-set swapped [flavour_pass 1]
-if {$swapped > 0} {
-  write_db $::env(RESULTS_DIR)/5_3_clock.odb
-  utl::info FLW 1008 "flavour pass: $swapped cells in another flavour, database written again on the same wires"
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
