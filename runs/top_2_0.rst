@@ -476,6 +476,13 @@ figures, which ``runs/signoff.csv`` holds, and every figure lies within its tole
    * - ``scan_shift.sh`` top
      - PASS: 21 chains as in the fifth build, no bit wrong after the loads, the capture or the
        flush; 212 of 212 clock gates with their enable low at the entry to shift
+   * - ``release_targets.py`` (``make release-targets RELEASE_WORK=build/release6``)
+     - TARGETS PASS: standard-cell power of the block 87.719 mW (at most 98.663; eight tiles
+       67.074, top cells 20.646), memory clock-pin edges 80,275 (at most 84,787), hold cells
+       33 a tile and 1,524 at the top (at most 100 and 2,200), bus repeaters 2,000 (at most
+       3,200), spare cells 1.09% and 1.20%; memories 38.496 mW, block 126.216 mW
+
+``make views`` then wrote both levels' views from this build (18 files, 8 min).
 
 Two memory leads pass by less than 1 ps: input buffer memory 0 at 79.6 ps at SS and input
 buffer memory 1 at 40.7 ps at FF. The session's own reading had memory 1 at 26.8 ps at FF
