@@ -26,9 +26,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift holds scan_enable high, so every register takes its scan input and the
-# root clock gate stays open whatever enable does.
-set_case_analysis 1 [ports_matching scan_enable]
+# scan_enable is left free in shift, so that its paths to the SE pins of the scan
+# flops and to the test enables of the clock gates are timed at the shift clock
+# against its port budget.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -66,8 +66,8 @@ set_input_delay {*}$outside -min 15 $control
 set_input_delay {*}$outside -min 5 $reset
 set_input_delay {*}$outside -min 35 $scan_inputs
 
-# scan_enable is held by case analysis in both modes, so this budget is never
-# timed. It is the top's earliest arrival less 20 ps.
+# scan_enable is timed in this mode only, since func holds it at 0. Its minimum is
+# the top's earliest arrival less 20 ps.
 set_input_delay {*}$outside -min -55 $scan_enable
 
 # The top's return registers are clocked late enough that the returns must hold

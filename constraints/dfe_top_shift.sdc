@@ -45,9 +45,9 @@ foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_64x28} {
   set_timing_derate -late 1.10 -cell_delay [lib_cells_matching */$macro]
 }
 
-# Shift holds scan_enable high, so every register takes its scan input and every
-# clock gate stays open whatever the engine enable does.
-set_case_analysis 1 [ports_matching scan_enable]
+# scan_enable is left free in shift, so that its paths to the SE pins of the scan
+# flops and to the test enables of the clock gates are timed at the shift clock
+# against its 4500 ps budget on both clocks.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,6 +11,7 @@ module dfe_feeder (
   input  logic         ready,
   input  logic [7:0]   write_count,
   output logic [7:0]   oldest_row,
+  output logic         oldest_release,
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [383:0] read_data,
@@ -112,12 +113,17 @@ module dfe_feeder (
   end
 
   // The oldest row still to be read belongs to the oldest running sub-block. After that
-  // sub-block's last slot it jumps to the next chain's pending row, 13 or 14 rows on.
+  // sub-block's last slot it jumps to the next chain's pending row, 13 or 14 rows on. The
+  // oldest row's own slot is its last read, and oldest_release marks the cycle in which it
+  // runs: the row bus register has taken the row, and the edge ending the cycle frees its
+  // address.
+  assign oldest_release = slot_runs && slot_chain == oldest_chain && slot_index != 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_row <= 8'd0;
       oldest_chain <= 3'd0;
-    end else if (slot_runs && slot_chain == oldest_chain && slot_index != 4'd0) begin
+    end else if (oldest_release) begin
       if (slot_index == 4'd15) begin
         oldest_row <= next_row[oldest_chain + 3'd1];
         oldest_chain <= oldest_chain + 3'd1;

@@ -1,7 +1,9 @@
 // Input buffer: the west input register, READY, and six two-port macros holding rows by index.
 // A registered row is accepted while fewer than 128 rows lie between the oldest row that the
-// feeder still needs and the next free index, and is written in the following cycle at
-// address r mod 128. The write side never stops, so late rows keep arriving during a stall.
+// feeder still needs and the next free index, or while exactly 128 do and the oldest row's own
+// slot runs in this cycle, which frees that row's address at the edge that writes the new row.
+// An accepted row is written at that edge at address r mod 128. The write side never stops, so
+// late rows keep arriving during a stall.
 module dfe_input_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -14,6 +16,7 @@ module dfe_input_buffer (
 
   // feeder side
   input  logic [7:0]   oldest_row,
+  input  logic         oldest_release,
   input  logic         read_enable,
   input  logic [6:0]   read_address,
   output logic [383:0] read_data,
@@ -69,9 +72,14 @@ module dfe_input_buffer (
   end
 
   // accept or drop
+  // The occupancy is at most 128: at 128 a row is accepted only in a cycle whose edge also
+  // moves the oldest row on.
+  logic room;
+
   assign occupancy = write_count - oldest_row;
-  assign row_accepted = in_valid_q & ready & ~occupancy[7];
-  assign row_dropped = in_valid_q & ready & occupancy[7];
+  assign room = ~occupancy[7] | (occupancy == 8'd128 & oldest_release);
+  assign row_accepted = in_valid_q & ready & room;
+  assign row_dropped = in_valid_q & ready & ~room;
 
   always_ff @(posedge clk) begin
     if (rst) begin

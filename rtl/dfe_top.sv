@@ -75,6 +75,7 @@ module dfe_top (
   logic         init_done;
   logic [7:0]   write_count;
   logic [7:0]   oldest_row;
+  logic         oldest_release;
   logic [7:0]   occupancy;
   logic         row_accepted;
   logic         row_dropped;
@@ -83,21 +84,22 @@ module dfe_top (
   logic [383:0] read_data;
 
   dfe_input_buffer u_input_buffer (
-    .clk          (clk),
-    .rst          (engine_rst),
-    .scan_enable  (scan_enable),
-    .init_done    (init_done),
-    .in_valid     (in_valid),
-    .in_row       (in_row),
-    .oldest_row   (oldest_row),
-    .read_enable  (read_enable),
-    .read_address (read_address),
-    .read_data    (read_data),
-    .ready        (ready),
-    .write_count  (write_count),
-    .occupancy    (occupancy),
-    .row_accepted (row_accepted),
-    .row_dropped  (row_dropped)
+    .clk            (clk),
+    .rst            (engine_rst),
+    .scan_enable    (scan_enable),
+    .init_done      (init_done),
+    .in_valid       (in_valid),
+    .in_row         (in_row),
+    .oldest_row     (oldest_row),
+    .oldest_release (oldest_release),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_data      (read_data),
+    .ready          (ready),
+    .write_count    (write_count),
+    .occupancy      (occupancy),
+    .row_accepted   (row_accepted),
+    .row_dropped    (row_dropped)
   );
 
   // feeder and enable
@@ -116,27 +118,28 @@ module dfe_top (
   logic [7:0]   tap_load;
 
   dfe_feeder u_feeder (
-    .clk          (clk),
-    .rst          (engine_rst),
-    .ready        (ready),
-    .write_count  (write_count),
-    .oldest_row   (oldest_row),
-    .read_enable  (read_enable),
-    .read_address (read_address),
-    .read_data    (read_data),
-    .start_rows   (start_rows),
-    .tap_set      (tap_set),
-    .enable       (enable),
-    .running      (running),
-    .frame_start  (frame_start),
-    .frame_phase  (frame_phase),
-    .row_data     (row_data),
-    .row_load     (row_load),
-    .row_start    (row_start),
-    .row_next     (row_next),
-    .tap_data     (tap_data),
-    .tap_beat     (tap_beat),
-    .tap_load     (tap_load)
+    .clk            (clk),
+    .rst            (engine_rst),
+    .ready          (ready),
+    .write_count    (write_count),
+    .oldest_row     (oldest_row),
+    .oldest_release (oldest_release),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_data      (read_data),
+    .start_rows     (start_rows),
+    .tap_set        (tap_set),
+    .enable         (enable),
+    .running        (running),
+    .frame_start    (frame_start),
+    .frame_phase    (frame_phase),
+    .row_data       (row_data),
+    .row_load       (row_load),
+    .row_start      (row_start),
+    .row_next       (row_next),
+    .tap_data       (tap_data),
+    .tap_beat       (tap_beat),
+    .tap_load       (tap_load)
   );
 
   // tiles

@@ -112,15 +112,14 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# Shift leaves scan_enable free, as in the flat path sessions. Held at 1, it makes
-# OpenSTA drop the clock gates' rising CLK to GCLK arc, so no rising clock edge
-# would reach the branches behind a gate.
+# Shift leaves scan_enable free, as in the flat path sessions. Held at 1, it
+# would make OpenSTA drop the clock gates' rising CLK to GCLK arc, so no rising
+# clock edge would reach the branches behind a gate.
 if {$mode eq "shift"} {
   set scan_enable [get_ports scan_enable]
-  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "1"} {
-    fail "the shift constraints no longer hold scan_enable at 1, so this session needs a new look"
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "X"} {
+    fail "the shift constraints hold scan_enable constant, so no clock edge would pass a clock gate"
   }
-  unset_case_analysis $scan_enable
 }
 
 if {$level eq "dfe_top"} {

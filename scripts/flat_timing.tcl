@@ -87,17 +87,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# Shift leaves scan_enable free here. Held at 1, it makes OpenSTA drop the ICG's
-# only rising CLK to GCLK arc, so no flop behind a clock gate would be timed.
-# Free, every arc and check of shift stays in, and the D legs come on top.
+# Shift leaves scan_enable free, so every clock gate passes the clock and the SE
+# and TE paths are timed. Held at 1, it would make OpenSTA drop the ICG's only
+# rising CLK to GCLK arc, and no flop behind a clock gate would be timed.
 set notes {}
 if {$mode eq "shift"} {
   set scan_enable [get_ports scan_enable]
-  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "1"} {
-    fail "the shift constraints no longer hold scan_enable at 1, so this session needs a new look"
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "X"} {
+    fail "the shift constraints hold scan_enable constant, so no flop behind a clock gate would be timed"
   }
-  unset_case_analysis $scan_enable
-  lappend notes "scan_enable left free: the constraints' case analysis of 1 was removed for this session"
 }
 
 read_parasitics $tiles
@@ -230,7 +228,7 @@ foreach {group patterns} $groups {
 # the mode, from the mean clock arrival at that tile's registers (each register
 # midway between its early and late arrival, as at_mean_arrival takes it). A tile
 # pin has no timing node, so its earliest load inside the tile stands for it.
-# scan_enable is held in both of the tile's modes, so its budget is never timed.
+# scan_enable is held at 0 in func, so its budget is compared in shift only.
 set arrival_rows {}
 if {$check eq "hold"} {
   set budgets {}
@@ -267,6 +265,9 @@ if {$check eq "hold"} {
 
   set input_groups [dict remove $groups soft_return sample_return scan_out]
   dict set input_groups scan_in {scan_in*}
+  if {$mode eq "shift"} {
+    dict set input_groups scan_enable {scan_enable}
+  }
   set grouped {}
   foreach {group patterns} $input_groups {
     set earliest ""
@@ -318,11 +319,12 @@ if {$check eq "hold"} {
     }
   }
 
-  # Every tile input but the clock and scan_enable must be in a group.
+  # Every tile input but the clock, and scan_enable in func, must be in a group.
   foreach tile $tiles {
     foreach pin [get_pins $tile/* -filter "direction == input"] {
       set name [get_full_name $pin]
-      if {![dict exists $grouped $name] && $name ni [list $tile/clk $tile/scan_enable]} {
+      set ungrouped [expr {$mode eq "func" ? [list $tile/clk $tile/scan_enable] : [list $tile/clk]}]
+      if {![dict exists $grouped $name] && $name ni $ungrouped} {
         fail "the tile input $name belongs to no group"
       }
     }

@@ -8,28 +8,6 @@ read_db $::env(CHECK_DB)
 # without a budget.
 read_sdc $::env(CHECK_SDC)
 
-# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1, as
-# in shift, and would call its registers unclocked. For this check only, such a
-# gate gets a combinational generated clock, so its registers are timed as the
-# sign-off timer times them.
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-  set name [get_full_name $gate]
-  set held 0
-  foreach pin {SE ENA} {
-    if {[sta::pin_sim_logic_value [get_pins $name/$pin]] eq "1"} {
-      set held 1
-    }
-  }
-  if {!$held} continue
-
-  # Sourced at the gate's own CLK pin, the clock hangs check_setup, so each
-  # clock at the gate is named by its source instead.
-  foreach master [get_property [get_pins $name/CLK] clocks] {
-    create_generated_clock -name ${name}_[get_name $master] -combinational -add \
-      -master_clock $master -source [get_property $master sources] [get_pins $name/GCLK]
-  }
-}
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

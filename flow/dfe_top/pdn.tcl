@@ -1,12 +1,12 @@
-# Power grid of dfe_top, from the cell rails to M9
+# Power grid of dfe_top, from the cell rails to M9, supply pins on M9
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cells
-define_pdn_grid -name core -voltage_domains CORE
+# standard cells, with the supply pins on the M9 straps, where the chip's bumps land
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
