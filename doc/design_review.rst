@@ -489,8 +489,9 @@ and the plan, before the RTL changed.
        the ports and registers, not metal-only changes.
      - minor
      - Each input of a spare cell, the spare flops' clock pins included, is tied through a
-       tie cell, and the constraints give the reason for the spares, found by name, as
-       constant endpoints. Their use goes into the integration notes.
+       tie cell, so timing sees every spare input as a constant and no SDC names a spare
+       cell. The flow's constraint check leaves the spare flops, found by name, out of its
+       count of unclocked registers. Their use goes into the integration notes.
      - CI flow run through global placement (no unconstrained endpoint); crossings check in
        ``signoff run``; own placement check (a cluster near each unit, none on a chain or
        clock net)

@@ -28,7 +28,7 @@ Top ports
      - 1
      -
      - south
-     - register port clock, 100 MHz, asynchronous to ``clk``
+     - register port clock, 100 MHz or slower, asynchronous to ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -135,8 +135,10 @@ Input rows
 dropped as the specification's input buffer section says. Rows are ignored while ``READY`` is
 low: during reset and for the first 200 ``clk`` edges after it (edge 0 being the first at
 which ``rst_n`` is sampled high). The first row accepted after that is stream row 0. The engine stalls, without losing rows, when input is late.
-Input may run at most 21 - ``START_ROWS`` rows ahead of the nominal 15-in-32
-pattern. A row beyond that is dropped and sets ``OVERFLOW``. The output then continues with
+The nominal pattern spreads 15 rows evenly over every 32 cycles: row n at cycle
+a + floor((32n + p) / 15) for any a and any p from 0 to 14. Input may run at most
+21 - ``START_ROWS`` rows ahead of the nominal 15-in-32 pattern. A row beyond that is dropped
+and sets ``OVERFLOW``. The output then continues with
 the accepted rows, numbered as accepted.
 
 Output rows
@@ -145,7 +147,13 @@ Output rows
 ``out_valid`` is high for one cycle for each output row, and rows come in stream order. Only
 new rows are sent, 15 for each sub-block. Output is never held back by the consumer. In
 steady state with input at the nominal rate the block sends 15 rows every 32 cycles on
-average. The first output row appears about 60 cycles after the engine starts.
+average. A row leaves with ``out_valid`` 5 cycles after the cycle in which its tile emits the
+row's last soft symbol (enabled cycle X + 24 for a row loaded in enabled cycle X), or in the
+cycle after the previous row if that is later. Without stalls, row 0 leaves 49 cycles after
+``RUNNING`` rises.
+
+The block has no flush. When input stops, the engine stops at the first slot whose row is
+missing, and the rows that need a later slot stay inside until input resumes.
 
 Register port
 -------------
@@ -155,8 +163,8 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises ``re
 ``reg_rdata`` for a read) when the access is done, the requester lowers ``reg_req``, and the
 block then lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. Each access
 crosses to ``clk``, where all registers live, and takes about six ``reg_clk`` cycles. The
-port works in mode ``func`` only, and its reset outcomes below rely on ``clk`` running ten
-times as fast as ``reg_clk``.
+port works in mode ``func`` only, and its reset outcomes below rely on ``clk`` running at
+least ten times as fast as ``reg_clk``.
 
 Addresses are byte addresses of 32-bit words. Bits [1:0] are ignored. Unlisted addresses read
 0 and ignore writes. Bits not listed in a register read 0 and ignore writes.
@@ -270,8 +278,9 @@ the rise of ``reg_req`` and the rise of ``reg_ack``, and which edge is not fixed
 returns the value before that edge, and a write to 0x30 loads the occupancy of the cycle that
 the edge ends.
 
-``RUNNING`` rises when the engine starts and stays high until ``rst_n``. ``READY`` rises when
-the initial tap set is committed. ``OVERFLOW`` is set by a dropped row and cleared only by a
+``RUNNING`` rises when the engine starts and stays high until ``rst_n``. The initial tap set
+is committed at ``clk`` edge 133 after ``rst_n``, and ``READY`` rises at edge 200.
+``OVERFLOW`` is set by a dropped row and cleared only by a
 write of 1 to bit 2 or by ``rst_n``. ``ROWS_IN``, ``ROWS_OUT``, ``STALLS`` and ``TAP_UPDATES``
 wrap at 2^32.
 
@@ -418,7 +427,9 @@ Every tile port is on the long edge that faces the spine. All are on ``clk``.
    * - ``tap_load``
      - in
      - 1
-     - store this beat in the next-set register
+     - store this beat in the next-set register. The four beats of a set come in any order,
+       in enabled cycles from the sixth after a ``row_start`` to the last before the next
+       ``row_start``
    * - ``soft_valid``
      - out
      - 1

@@ -418,7 +418,7 @@ request only after that access and after its copy of ``reg_rst_n`` is released, 
 ``reg_ack`` can come up to one update pass (about 145 ``clk`` cycles) late. The interface
 description gives the outcome of every access that meets a reset.
 
-These rules hold in mode ``func``. They rest on ``clk`` running ten times as fast as
+These rules hold in mode ``func``. They rest on ``clk`` running at least ten times as fast as
 ``reg_clk``, so that each copy and each handshake level crosses in a few ``clk`` cycles, well
 inside one ``reg_clk`` period. With both clocks at 100 MHz the margin above is gone. In mode
 ``shift`` the register port has no defined behaviour, and both resets are applied again, in
@@ -1014,8 +1014,9 @@ Each level gets spare cells for later metal-only changes, about 1% of its placed
 clusters of scan flops and common gates with their inputs tied and their outputs open, spread
 so that every unit has a cluster near it, named apart from the rest and on no scan chain or
 clock net. Each input of a spare cell, the spare flops' clock pins included, is tied through a
-tie cell, and the constraints give the reason for the spares, found by name, as constant
-endpoints (run record "Spare cells"). Their use is described in the integration notes.
+tie cell, so timing sees every spare input as a constant and no SDC names a spare cell. The
+flow's constraint check leaves the spare flops, found by name, out of its count of unclocked
+registers (run record "Spare cells"). Their use is described in the integration notes.
 
 Targets
 ~~~~~~~
