@@ -405,8 +405,9 @@ and the plan, before the RTL changed.
        open, and the bank takes its D input though its load condition is false. In release 1.2
        the only tile gate was the root, which passes or stops a whole tile chain.
      - minor
-     - ``scan_enable`` changes only while ``clk`` is stopped, or at least one shift period
-       before the next rising edge.
+     - Mode ``shift`` times ``scan_enable`` at every SE pin and clock gate test enable
+       against its 4.5 ns port budget, and ``scan_enable`` changes only while ``clk`` is
+       stopped or runs at the shift rate.
      - own scan shift simulation, extended to enter shift from mode ``func`` with the bank
        gates closed and to unload after one capture cycle, bit for bit
    * - DR-42

@@ -152,8 +152,12 @@ Clocks
      - 8 ps
      - asynchronous to ``clk`` in both modes
 
-In ``shift`` both clocks run at 100 MHz with ``scan_enable`` high, and in functional
-operation ``scan_enable`` must be held low.
+In ``shift`` both clocks run at 100 MHz, and in functional operation ``scan_enable`` must be
+held low. The shift constraints time ``scan_enable`` on both clocks against its 4.5 ns budget,
+to the SE pin of every scan flop and the test enable of every clock gate, and the functional
+ones hold it at 0. It must therefore change only while ``clk`` is stopped or runs at the
+100 MHz shift rate, never while ``clk`` runs at 1.0 GHz, since a bank's clock gate latches it
+ahead of the bank's flops.
 
 ``clk`` rises from its pin to the centre of the spine, and a balanced trunk feeds the eight
 tile clock pins, the top's register groups and the memory clock pins. The specification

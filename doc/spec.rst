@@ -174,8 +174,10 @@ edge 200 is stream row 0, so the initialization stays out of the buffer's budget
 
 The occupancy is W - O, where W is the index that the next accepted row would take and O is
 the oldest stream row that still has a read ahead of it (row 0 until its last read). A row is
-accepted only if W - O < 128. Otherwise it is dropped, does not take an index, and sets the
-sticky ``OVERFLOW`` flag.
+accepted if W - O < 128, or if W - O = 128 and the oldest row's last read runs in the same
+cycle, since the edge that writes the new row also frees the oldest row's address. Otherwise
+it is dropped, does not take an index, and sets the sticky ``OVERFLOW`` flag. The occupancy
+therefore never exceeds 128.
 
 The feeder reads the row for each slot one cycle ahead and registers it onto the row bus.
 A slot's row counts as present only if it was written at least two clock edges before the bus
@@ -191,8 +193,9 @@ before the start, since nothing has been read yet.
 
 Cycle timing. Edges are rising edges of ``clk``, and the cycle from edge X to X + 1 is
 cycle X. A row sampled with ``in_valid`` at edge E is accepted or dropped in cycle E against W
-and O as they stand after edge E, and an accepted row is written and counted in W at edge
-E + 1. The bus register loads a slot's row at edge X only if the row was written at edge
+and O as they stand after edge E. With W - O = 128 it is accepted only when cycle E runs the
+slot of row O with the enable high, which is that row's last read. An accepted row is written
+and counted in W at edge E + 1, the edge at which O moves on. The bus register loads a slot's row at edge X only if the row was written at edge
 X - 2 or earlier, that is E <= X - 3. The slot then runs in cycle X with the enable high, the
 tile loads the row at edge X + 1, and O moves past a row at edge X + 1 when that was the row's
 last read. Otherwise the enable is low in cycle X, nothing in the engine moves, and the slot
@@ -841,9 +844,11 @@ The top has no root gate. Each top gate's enable is the select of the hold mux t
 replaces, with that select's stall term. The reorder and sample banks keep the term, while the
 adaptation banks and the commit of the initial tap set, which run with ``enable`` low, have
 none. Top gate enables come from top registers, never from tile pins, since a tile return
-arrives too late in the cycle for a gate. ``scan_enable`` changes only while ``clk`` is
-stopped, or at least one shift period before the next rising edge, because no mode times it
-and a bank gate latches it ahead of its bank's flops.
+arrives too late in the cycle for a gate. A bank gate latches ``scan_enable`` ahead of its
+bank's flops, so a change that reached the gate and not yet the flops would repeat one bit of
+a chain and lose another. Mode ``shift`` times ``scan_enable`` at the SE pins and at the gates'
+test enables against its port budget of 4.5 ns on both clocks, and mode ``func`` holds it at 0.
+It must therefore change only while ``clk`` is stopped or runs at the shift rate.
 
 .. list-table::
    :header-rows: 1
