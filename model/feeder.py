@@ -84,16 +84,9 @@ class InputSide:
             self.oldest.append(oldest)
             self.occupancy.append(written_count - oldest)
 
-            # cycle: accept or drop
-            accepted_now = False
-            if edge >= READY_EDGE and edge < len(self.valid) and self.valid[edge]:
-                if written_count - oldest < BUFFER_ROWS:
-                    self.accepted_edges.append(edge)
-                    accepted_now = True
-                else:
-                    self.dropped_edges.append(edge)
-
             # cycle: engine slot
+            # The slot is settled before the acceptance, which needs to know whether it finishes
+            # the oldest row. A row accepted in this cycle can only be present PRESENT_EDGES on.
             finished_row = None
             waiting_row = None
             if self.start_edge is not None and edge > self.start_edge:
@@ -112,6 +105,18 @@ class InputSide:
                     last_enabled = edge
                 else:
                     waiting_row = row
+
+            # cycle: accept or drop
+            # At an occupancy of 128 a row is taken only when this cycle's slot is the oldest
+            # row's own slot, its last read, because the edge that writes the row frees that address.
+            accepted_now = False
+            if edge >= READY_EDGE and edge < len(self.valid) and self.valid[edge]:
+                occupancy = written_count - oldest
+                if occupancy < BUFFER_ROWS or (occupancy == BUFFER_ROWS and finished_row == oldest):
+                    self.accepted_edges.append(edge)
+                    accepted_now = True
+                else:
+                    self.dropped_edges.append(edge)
 
             input_over = edge >= len(self.valid) - 1
             if input_over and waiting_row is not None and waiting_row >= len(self.accepted_edges):

@@ -743,24 +743,26 @@ def overflow_edges(lead):
 
 
 def overflow(dropped):
-    """Input ahead of the nominal pattern from row 250; both cases accept the same rows."""
+    """Input ahead of the nominal pattern from row 250, at the first lead that drops a row for
+    overflow_over and one row under it for overflow_in. overflow_over has one row more, at the
+    edge where it is dropped, so both accept the same rows."""
     seed = 404
     rng = random.Random(seed)
     lead = 1
     while not InputSide(valid_list(overflow_edges(lead)), 4).overflow:
         lead += 1
-    edges = overflow_edges(lead)
-    drop = InputSide(valid_list(edges), 4).dropped_edges[0]
-    kept = [edge for edge in edges if edge != drop]
+    over = overflow_edges(lead)
+    drop = InputSide(valid_list(over), 4).dropped_edges[0]
     channel = Channel(SIXTEEN_QAM)
-    rows = channel.rows(rng, len(kept))
+    rows = channel.rows(rng, len(over) - 1)
     if not dropped:
-        text = "input %d rows ahead of the nominal pattern, one row less than overflow_over" % lead
-        return Case("overflow_in", text, seed, Control(1, 9, 4), kept, rows, check=check_overflow(0))
-    position = edges.index(drop)
+        text = "input %d rows ahead of the nominal pattern from row 250, one row under overflow_over" % (lead - 1)
+        return Case("overflow_in", text, seed, Control(1, 9, 4), overflow_edges(lead - 1)[:len(rows)], rows,
+                    check=check_overflow(0))
+    position = over.index(drop)
     rows = rows[:position] + channel.rows(rng, 1) + rows[position:]
     text = "input %d rows ahead of the nominal pattern from row 250, row at edge %d dropped" % (lead, drop)
-    return Case("overflow_over", text, seed, Control(1, 9, 4), edges, rows, check=check_overflow(1))
+    return Case("overflow_over", text, seed, Control(1, 9, 4), over, rows, check=check_overflow(1))
 
 
 def frame0(start_rows):

@@ -132,11 +132,15 @@ def test_one_late_row_stalls_exactly_one_cycle():
 
 def test_full_buffer_drops_rows():
     # Rows on every edge from 200 with START_ROWS 21: the engine starts at edge 221, reads
-    # rows 0 to 5 by edge 323 and row 6 at edge 339. W reaches 134 at edge 334 while O is 6,
-    # so the row sampled there is the first dropped, and the next one is taken at edge 339.
+    # rows 0 to 5 by edge 323 and runs row 6's own slot in cycle 338. W reaches 134 at edge 334
+    # while O is 6, so the rows sampled at edges 334 to 337 are dropped. The one sampled at edge
+    # 338 is taken at W - O = 128, because O moves to 7 at the edge that writes it, and the
+    # next one is dropped again.
     side = InputSide([0] * 200 + [1] * 150, 21)
     assert side.start_edge == 221
     assert side.occupancy[333] == 127
     assert side.occupancy[334] == 128
-    assert side.dropped_edges[:5] == [334, 335, 336, 337, 338]
-    assert side.accepted_edges[133:135] == [333, 339]
+    assert side.read_cycles[6] == [338]
+    assert side.dropped_edges[:5] == [334, 335, 336, 337, 339]
+    assert side.accepted_edges[133:135] == [333, 338]
+    assert max(side.occupancy) == 128
