@@ -313,6 +313,14 @@ cases:
 	for file in build/extra_check/*.hex; do cmp $$file tests/extra/$$(basename $$file); done
 	test $$(ls tests/extra/*.hex | wc -l) -eq $$(ls build/extra_check/*.hex | wc -l)
 
+# The margin bench's vectors, in a folder of their own, must be exactly what the model writes.
+MARGIN_CHECK ?= build/margin_check
+.PHONY: margin-cases
+margin-cases:
+	rm -rf $(MARGIN_CHECK)
+	python3 model/make_margin_cases.py --directory $(MARGIN_CHECK)
+	diff -r tests/extra/margin $(MARGIN_CHECK)
+
 function:
 	signoff run signoff/dfe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_tile
 	signoff run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_top

@@ -28,6 +28,13 @@ files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram_256x128.sv", "tb/
          "tests/extra/dfe_gate_tb.sv"]
 plusargs = ["+test=gate_enable_gap", "+test=first_access +seed=5 +verilator+rand+reset+2 +verilator+seed+51"]
 
+# Input 21 - START_ROWS rows ahead of the nominal pattern at each of its 15 phases
+[[extra_bench]]
+top = "dfe_margin_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x28.sv",
+         "tests/extra/dfe_margin_tb.sv"]
+plusargs = ["+test=margin"]
+
 # release 2.0 estimate from the bank and memory port clock gates (specification, section
 # Release 2.0)
 [[goal]]
