@@ -66,9 +66,8 @@ set_input_delay {*}$outside -min 15 $control
 set_input_delay {*}$outside -min 5 $reset
 set_input_delay {*}$outside -min 35 $scan_inputs
 
-# Case analysis holds scan_enable here, so this budget is timed in shift only. It
-# is the top's earliest arrival less 20 ps.
-set_input_delay {*}$outside -min -55 $scan_enable
+# Case analysis holds scan_enable here, so this budget is timed in shift only.
+set_input_delay {*}$outside -min 10 $scan_enable
 
 # The top's return registers are clocked late enough that the returns must hold
 # until 13 ps after the mean arrival at FF and 26 ps at SS. The negative minimum

@@ -66,9 +66,10 @@ set_input_delay {*}$outside -min 15 $control
 set_input_delay {*}$outside -min 5 $reset
 set_input_delay {*}$outside -min 35 $scan_inputs
 
-# scan_enable is timed in this mode only, since func holds it at 0. Its minimum is
-# the top's earliest arrival less 20 ps.
-set_input_delay {*}$outside -min -55 $scan_enable
+# scan_enable is timed in this mode only, since func holds it at 0. The tile's
+# scan-enable tree is shallow, so the port must not change before 4 ps after the
+# mean arrival at FF. The top's delay line on scan_enable keeps it later than this.
+set_input_delay {*}$outside -min 10 $scan_enable
 
 # The top's return registers are clocked late enough that the returns must hold
 # until 13 ps after the mean arrival at FF and 26 ps at SS. The negative minimum

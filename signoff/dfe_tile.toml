@@ -54,7 +54,7 @@ input_ns = [0.035, 0.55]
 [[timing.port]]
 name = ["scan_enable"]
 modes = ["func"]
-input_ns = [-0.055, 0.55]
+input_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = ["soft_*", "sample_*"]
@@ -105,7 +105,7 @@ input_ns = [0.035, 5.0]
 [[timing.port]]
 name = ["scan_enable"]
 modes = ["shift"]
-input_ns = [-0.055, 5.0]
+input_ns = [0.01, 5.0]
 
 [[timing.port]]
 name = ["soft_*", "sample_*"]
