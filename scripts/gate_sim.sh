@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Top testbench run on the final netlists of dfe_top and dfe_tile, in Verilator
+# Top testbench and input margin bench run on the final netlists of dfe_top and dfe_tile, in Verilator
 #
 #   scripts/gate_sim.sh WORK_DIR TOP_NETLIST TILE_NETLIST [PLUSARGS...]
 #
-# PLUSARGS default to +test=enable_gaps. GATE_SEEDS (default 1 2 3 ones) are the start
-# states, GATE_JOBS (default 3) the compile jobs and GATE_TIMEOUT (default 7200 s) each run's limit.
+# PLUSARGS go to the top testbench and default to +test=enable_gaps; the margin bench runs
+# +test=margin. GATE_SEEDS (default 1 2 3 ones) are the start states, GATE_JOBS (default 3)
+# the compile jobs and GATE_TIMEOUT (default 7200 s) each run's limit.
 set -euo pipefail
 
 fail() {
@@ -32,12 +33,14 @@ grep -q '^module dfe_tile\b' "$tile_netlist" || fail "$tile_netlist holds no mod
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 bench=$project/tb/dfe_tb.sv
+margin_bench=$project/tests/extra/dfe_margin_tb.sv
 memories=("$project"/tb/macros/fakeregfile_128x64.sv "$project"/tb/macros/fakeram_256x128.sv
   "$project"/tb/macros/fakeram7_64x28.sv)
-for file in "$bench" "${memories[@]}" "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v; do
+for file in "$bench" "$margin_bench" "${memories[@]}" "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v; do
   [ -s "$file" ] || fail "missing $file"
 done
 [ -d "$project/tests/cases" ] || fail "no tests/cases"
+[ -d "$project/tests/extra/margin" ] || fail "no tests/extra/margin"
 command -v verilator >/dev/null || fail "verilator is not installed"
 mkdir -p "$work"
 
@@ -125,35 +128,49 @@ cat >"$work/config.vlt" <<'EOF'
 no_inline -module "dfe_tile"
 EOF
 
-# build
-rm -rf "$work/obj"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTITOP \
-  --x-initial unique --x-assign unique --top-module dfe_tb -Mdir "$work/obj" --build-jobs "$jobs" \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-  "$work/config.vlt" "$bench" "${memories[@]}" "$work/dfe_top_rvt.v" "$work/dfe_tile_rvt.v" \
-  "${combinational[@]}" "$sequential" >"$work/build.log" 2>&1 || fail "verilator failed, see $work/build.log"
-[ -x "$work/obj/Vdfe_tb" ] || fail "verilator wrote no executable, see $work/build.log"
+# One build for each bench, since each is its own top. Both compile the same netlists.
+build() {
+  local top=$1 file=$2 obj=$work/obj_$1
+  echo "gate_sim: building $top"
+  rm -rf "$obj"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTITOP \
+    --x-initial unique --x-assign unique --top-module "$top" -Mdir "$obj" --build-jobs "$jobs" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    "$work/config.vlt" "$file" "${memories[@]}" "$work/dfe_top_rvt.v" "$work/dfe_tile_rvt.v" \
+    "${combinational[@]}" "$sequential" >"$work/build_$top.log" 2>&1 || fail "verilator failed, see $work/build_$top.log"
+  [ -x "$obj/V$top" ] || fail "verilator wrote no executable, see $work/build_$top.log"
+}
 
 # Each seed is a random start state ("ones" sets every flop and memory bit), which the bench's
-# resets must clear. Runs go from the project's root, where the bench finds tests/cases.
+# resets must clear. Runs go from the project's root, where the benches find their vectors.
 failed=()
-for seed in $seeds; do
-  log=$work/run_seed$seed.log
-  echo "gate_sim: ${plusargs[*]}, random start seed $seed"
-  start=(+verilator+rand+reset+2 +verilator+seed+"$seed")
-  [ "$seed" != ones ] || start=(+verilator+rand+reset+1)
-  status=0
-  (cd "$project" && timeout "$limit" "$work/obj/Vdfe_tb" "${plusargs[@]}" +period_ns=1 "${start[@]}") \
-    >"$log" 2>&1 || status=$?
-  grep -E '^bench: (case|enable_gaps)|^BENCH' "$log" | tail -n 12 || true
-  if [ "$status" -eq 124 ]; then
-    echo "gate_sim: seed $seed stopped after $limit s" >&2
-    failed+=("$seed")
-  elif [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error' "$log" ||
-    [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" != "BENCH PASS" ]; then
-    echo "gate_sim: seed $seed failed (status $status), see $log" >&2
-    failed+=("$seed")
-  fi
-done
+run_seeds() {
+  local top=$1 summary=$2
+  shift 2
+  local seed log status start
+  for seed in $seeds; do
+    log=$work/run_${top}_seed$seed.log
+    echo "gate_sim: $top $*, random start seed $seed"
+    start=(+verilator+rand+reset+2 +verilator+seed+"$seed")
+    [ "$seed" != ones ] || start=(+verilator+rand+reset+1)
+    status=0
+    (cd "$project" && timeout "$limit" "$work/obj_$top/V$top" "$@" +period_ns=1 "${start[@]}") \
+      >"$log" 2>&1 || status=$?
+    grep -E "$summary|^BENCH" "$log" | tail -n 12 || true
+    if [ "$status" -eq 124 ]; then
+      echo "gate_sim: $top seed $seed stopped after $limit s" >&2
+      failed+=("$top/$seed")
+    elif [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error' "$log" ||
+      [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+      echo "gate_sim: $top seed $seed failed (status $status), see $log" >&2
+      failed+=("$top/$seed")
+    fi
+  done
+}
+
+build dfe_tb "$bench"
+run_seeds dfe_tb '^bench: (case|enable_gaps)' "${plusargs[@]}"
+build dfe_margin_tb "$margin_bench"
+run_seeds dfe_margin_tb '^bench: (margin|case .*FAILED)' +test=margin
 [ ${#failed[@]} -eq 0 ] || fail "failed from start seeds ${failed[*]}"
 echo "GATE PASS"

@@ -396,8 +396,7 @@ module dfe_margin_tb;
     end
   endtask
 
-  // One case from both resets: CONTROL before READY, the rows at their edges, and the final
-  // registers after the engine has stopped for good and the last rows have left.
+  // One case from both resets, with the final registers read once the last rows have left
   int failed_cases = 0;
 
   task automatic play_case(input int index, input int first_edge_line);
