@@ -3,13 +3,13 @@ dfe_tile,cell_area_um2,2933.35
 dfe_tile,core_area_um2,5183.71
 dfe_tile,die_area_um2,5506.34
 dfe_tile,excepted_endpoints,0
-dfe_tile,exceptions,2
-dfe_tile,hold_slack_ns,0.007352
+dfe_tile,exceptions,1
+dfe_tile,hold_slack_ns,0.005925
 dfe_tile,period_ns,1
 dfe_tile,power_mw,7.70059
 dfe_tile,setup_slack_ns,0.030748
 dfe_tile,synth_cells,18787
-dfe_tile,timed_endpoints,11722
+dfe_tile,timed_endpoints,14632
 dfe_tile,wire_length_um,83958.7
 dfe_top,bench_cycles,17484
 dfe_top,bench_rows_per_kcycle,468.75

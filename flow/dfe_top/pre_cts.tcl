@@ -6,28 +6,15 @@ source [file join [file dirname [info script]] .. common pre_cts.tcl]
 # leaves are clocked after it, so three hold buffers go between the port and its port
 # buffer. They delay every SE pin and clock gate test enable by about 140 ps at FF,
 # which keeps the tiles' scan_enable pins behind their minimum budget.
-set block [ord::get_db_block]
-set delay_net [[$block findBTerm scan_enable] getNet]
-set port_loads [$delay_net getITerms]
-if {[llength $port_loads] != 1 || [[lindex $port_loads 0] getMTerm] eq "NULL"
-    || [[[lindex $port_loads 0] getMTerm] getName] ne "A"} {
-  utl::error FLW 1010 "scan_enable drives [llength $port_loads] pins, not its port buffer alone"
+set port_net [[ord::get_db_block] findBTerm scan_enable]
+if {[llength [[$port_net getNet] getITerms]] != 1} {
+  utl::error FLW 1010 "scan_enable drives [llength [[$port_net getNet] getITerms]] pins, not its port buffer alone"
 }
-set port_input [lindex $port_loads 0]
-set port_buffer [$port_input getInst]
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-$port_input disconnect
 for {set stage 0} {$stage < 3} {incr stage} {
-  set delay_buffer [odb::dbInst_create $block $delay_master scan_enable_delay_$stage]
-  $delay_buffer setLocation {*}[$port_buffer getLocation]
-  $delay_buffer setPlacementStatus PLACED
-  [$delay_buffer findITerm A] connect $delay_net
-  set delay_net [odb::dbNet_create $block scan_enable_delay_$stage]
-  [$delay_buffer findITerm Y] connect $delay_net
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net scan_enable -buffer_name scan_enable_delay_$stage
 }
-$port_input connect $delay_net
 global_connect
-utl::info FLW 1011 "scan_enable delayed by three [$delay_master getName] ahead of its port buffer"
+utl::info FLW 1011 "scan_enable delayed by three HB4xp67_ASAP7_75t_R ahead of its port buffer"
 
 # The tree builder would give the memories a macro tree of their own, clocked well
 # ahead of the registers and with no control over how far. Their clock pins come off
