@@ -516,7 +516,9 @@ puts [format "post_cts: mean register leaf of clk at %.1f ps over %d flops" $lea
 # register misses hold by more than the flow's margin, its port buffer becomes the smallest
 # of the kit's hold buffers that meets it, so that the bit needs no hold buffer of its own.
 # The aim is 5 ps above the margin, because global route's estimate reads these paths
-# faster than the placement estimate here.
+# faster than the placement estimate here. A hold buffer that would take the register's
+# edge past 290 ps is not used, since the D pin allows 320 ps and routed wires read
+# longer. Such a bit keeps the last buffer within the edge and gets a hold buffer later.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -535,11 +537,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     utl::error FLW 956 "[$bterm getName] does not reach one register through one port buffer"
   }
   set register_pin [get_pins [[[lindex $register_pins 0] getInst] getName]/D]
+  set kept [[$port_buffer getMaster] getName]
   foreach master $::env(HOLD_CELLS) {
     if {[get_property $register_pin slack_min] >= $::env(HOLD_SLACK_MARGIN) + 5.0} {
       break
     }
     replace_cell [get_cells [$port_buffer getName]] $master
+    if {[get_property $register_pin slew_max] > 290.0} {
+      replace_cell [get_cells [$port_buffer getName]] $kept
+      break
+    }
+    set kept $master
   }
   dict incr swapped [[$port_buffer getMaster] getName]
 }
