@@ -352,7 +352,7 @@ ci-early-top: ci-tile-views
 	signoff run signoff/dfe_top.toml -D tile_views=$(CI_TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff_early_top
 
-ci: model-test cases function tile-ci early-tile ci-early-top fourstate
+ci: model-test cases margin-cases function tile-ci early-tile ci-early-top fourstate
 
 # ----------------------------------------------------------------------------
 # hand-off and sign-off
