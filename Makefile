@@ -186,8 +186,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/common/spare_ce
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dfe_top/pre_cts.tcl flow/dfe_top/post_cts.tcl \
 		flow/dfe_top/clock_branches.tcl flow/dfe_top/clock_procs.tcl flow/dfe_top/clock_split.tcl flow/common/pre_cts.tcl \
-		flow/common/clock_wires.tcl flow/common/post_cts.tcl
-	$(TOP_ORFS) do-cts
+		flow/common/clock_wires.tcl flow/common/post_cts.tcl flow/dfe_top/cts_repair.tcl
+	$(TOP_ORFS) do-4_1_cts
+	$(TOP_ORFS) run RUN_SCRIPT=flow/dfe_top/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dfe_top/post_grt.tcl
 	$(TOP_ORFS) do-5_1_grt

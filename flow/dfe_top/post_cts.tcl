@@ -552,5 +552,3 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   dict incr swapped [[$port_buffer getMaster] getName]
 }
 utl::info FLW 957 "in_row port buffers: $swapped"
-
-source [file join [file dirname [info script]] .. common post_cts.tcl]
