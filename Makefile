@@ -369,8 +369,10 @@ TOP_FINAL = $(TOP_ECO_RESULTS)
 # GDS, LEF, Liberty (slow, fast and typical, each from a session of its own), netlist, SPEF
 # and the SDC of each mode for both levels, the tile's from the snapshot that the top was
 # built against and the top's from its ECO database, which is the one signed off. The SDCs
-# are the project's own, whose port budgets take their reference pin from at_mean_arrival
-# of the sign-off tool, since the timer's write_sdc drops the reference pin.
+# are the project's own, with the reference pins that at_mean_arrival picks on the final
+# database at SS, FF and TT written in, since the timer's write_sdc drops the reference pin
+# and a chip timer has no sign-off installation. Each one is then read in a plain sta
+# session and must give the flow's port delays.
 views: tile-handoff top-eco
 	mkdir -p $(VIEWS)/dfe_tile $(VIEWS)/dfe_top
 	cp $(addprefix $(TOP_SNAPSHOT)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
@@ -385,8 +387,20 @@ views: tile-handoff top-eco
 	  lef=; \
 	done
 	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef) $(VIEWS)/dfe_top/
-	cp constraints/dfe_tile_func.sdc constraints/dfe_tile_shift.sdc $(VIEWS)/dfe_tile/
-	cp constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc $(VIEWS)/dfe_top/
+	for mode in func shift; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    CORNERS='slow fast typical' HANDOFF_DB=$(TOP_SNAPSHOT)/6_final.odb HANDOFF_SPEF=$(TOP_SNAPSHOT)/6_final.spef \
+	    HANDOFF_SDC=constraints/dfe_tile_$$mode.sdc HANDOFF_OUT=$(VIEWS)/dfe_tile/dfe_tile_$$mode.sdc; \
+	  $(TOP_ORFS) TILE_RESULTS=$(abspath $(TOP_SNAPSHOT)) run RUN_SCRIPT=flow/common/handoff_sdc.tcl \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_SNAPSHOT))/dfe_tile_typical.lib $$(MEMORY_LIBS)' \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS='slow fast typical' \
+	    HANDOFF_DB=$(TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef \
+	    HANDOFF_SDC=constraints/dfe_top_$$mode.sdc HANDOFF_OUT=$(VIEWS)/dfe_top/dfe_top_$$mode.sdc; \
+	done
+	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_tile dfe_tile $(VIEWS)/dfe_tile/6_final.v \
+	  $(VIEWS)/dfe_tile/6_final.spef $(VIEWS)/dfe_tile
+	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_top dfe_top $(VIEWS)/dfe_top/6_final.v \
+	  $(VIEWS)/dfe_top/6_final.spef $(VIEWS)/dfe_top $(VIEWS)/dfe_tile
 	find $(VIEWS) -type f | sort
 
 # Own checks of the targets that signoff does not measure, on the final files. They are
