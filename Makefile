@@ -368,11 +368,12 @@ TOP_FINAL = $(TOP_ECO_RESULTS)
 
 # GDS, LEF, Liberty (slow, fast and typical, each from a session of its own), netlist, SPEF
 # and the SDC of each mode for both levels, the tile's from the snapshot that the top was
-# built against and the top's from its ECO database, which is the one signed off. The SDCs
-# are the project's own, with the reference pins that at_mean_arrival picks on the final
-# database at SS, FF and TT written in, since the timer's write_sdc drops the reference pin
-# and a chip timer has no sign-off installation. Each one is then read in a plain sta
-# session and must give the flow's port delays.
+# built against and the top's from its ECO database, which is the one signed off. The top's
+# abstract leaves the reserved M7 tracks open and has its supply pins on the M9 straps alone,
+# where the bumps land. The SDCs are the project's own, with the reference pins that
+# at_mean_arrival picks on the final database at SS, FF and TT written in, since the timer's
+# write_sdc drops the reference pin and a chip timer has no sign-off installation. Each one
+# is then read in a plain sta session and must give the flow's port delays.
 views: tile-handoff top-eco
 	mkdir -p $(VIEWS)/dfe_tile $(VIEWS)/dfe_top
 	cp $(addprefix $(TOP_SNAPSHOT)/,6_final.gds dfe_tile.lef dfe_tile_slow.lib dfe_tile_fast.lib \
@@ -383,7 +384,8 @@ views: tile-handoff top-eco
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_SNAPSHOT))/dfe_tile_typical.lib $$(MEMORY_LIBS)' \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_FINAL)/6_final.odb \
 	    VIEW_SDC=constraints/dfe_top_func.sdc VIEW_CLOCKS=propagated VIEW_SPEF=$(abspath $(TOP_FINAL))/6_final.spef \
-	    VIEW_DIR=$(abspath $(VIEWS))/dfe_top VIEW_LEF=$$lef; \
+	    VIEW_DIR=$(abspath $(VIEWS))/dfe_top VIEW_LEF=$$lef \
+	    VIEW_LEF_RESERVED_LAYER=M7 VIEW_LEF_SUPPLY_LAYER=M9; \
 	  lef=; \
 	done
 	cp $(addprefix $(TOP_FINAL)/,6_final.gds 6_final.v 6_final.spef) $(VIEWS)/dfe_top/
@@ -415,7 +417,7 @@ own-vt:
 	python3 scripts/vt_share.py $(TOP_FINAL)/6_final.odb
 
 own-m7:
-	python3 scripts/m7_tracks.py $(TOP_FINAL)/6_final.odb
+	python3 scripts/m7_tracks.py $(TOP_FINAL)/6_final.odb --lef $(VIEWS)/dfe_top/dfe_top.lef
 
 own-flat:
 	scripts/flat_timing.sh paths build/own_checks/flat $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \

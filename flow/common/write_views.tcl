@@ -196,4 +196,166 @@ if {[env_var_exists_and_non_empty VIEW_PIN_SLEW_LIMIT]} {
 if {[env_var_exists_and_non_empty VIEW_LEF]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# The bloated abstract blocks each layer over the whole block. On the layer named by
+# VIEW_LEF_RESERVED_LAYER it is cut open along every track that the flow reserves with an
+# obstruction as high as the die, wide enough for a minimum-width chip wire at the rules'
+# spacing. The rest of that layer's obstruction is marked one wire wide (DESIGNRULEWIDTH),
+# because its real shapes are minimum-width wires, and the wide-metal spacing of the
+# rectangles as drawn would close the tracks again.
+if {[env_var_exists_and_non_empty VIEW_LEF] && [env_var_exists_and_non_empty VIEW_LEF_RESERVED_LAYER]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set digits [expr {int(round(log10($dbu)))}]
+  set reserved_name $::env(VIEW_LEF_RESERVED_LAYER)
+  set reserved_layer [[ord::get_db_tech] findLayer $reserved_name]
+  if {$reserved_layer eq "NULL" || $reserved_layer eq "" || [$reserved_layer getDirection] ne "VERTICAL"} {
+    error "write_views: $reserved_name is not a vertical routing layer"
+  }
+  set wire_width [$reserved_layer getWidth]
+  set clearance [expr {$wire_width / 2 + [$reserved_layer getSpacing $wire_width [$die dy]]}]
+
+  set openings {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserved_name && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend openings [list [expr {$centre - $clearance}] [expr {$centre + $clearance}]]
+    }
+  }
+  if {[llength $openings] == 0} {
+    error "write_views: no obstruction on $reserved_name reserves a track over the die"
+  }
+  set openings [lsort -integer -index 0 $openings]
+
+  set channel [open $::env(VIEW_LEF)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set written {}
+  set in_obstruction 0
+  set on_layer 0
+  set cut 0
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set on_layer 0
+    } elseif {$in_obstruction && [regexp {^(\s*)LAYER\s+(\S+)\s*;} $line -> indent name]} {
+      set on_layer [expr {$name eq $reserved_name}]
+      if {$on_layer} {
+        set line [format "%sLAYER %s DESIGNRULEWIDTH %.*f ;" $indent $name $digits [expr {$wire_width / double($dbu)}]]
+      }
+    } elseif {$on_layer && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      set cursor $x0
+      foreach opening $openings {
+        lassign $opening low high
+        if {$high <= $cursor} {
+          continue
+        }
+        if {$low >= $x1} {
+          break
+        }
+        if {$low > $cursor} {
+          lappend written [format "%sRECT  %.*f %.*f %.*f %.*f ;" $indent $digits [expr {$cursor / double($dbu)}] \
+            $digits [expr {$y0 / double($dbu)}] $digits [expr {$low / double($dbu)}] $digits [expr {$y1 / double($dbu)}]]
+          incr pieces
+        }
+        set cursor $high
+      }
+      if {$cursor < $x1} {
+        lappend written [format "%sRECT  %.*f %.*f %.*f %.*f ;" $indent $digits [expr {$cursor / double($dbu)}] \
+          $digits [expr {$y0 / double($dbu)}] $digits [expr {$x1 / double($dbu)}] $digits [expr {$y1 / double($dbu)}]]
+        incr pieces
+      }
+      incr cut
+      continue
+    } elseif {$on_layer} {
+      error "write_views: cannot read '$line' in the $reserved_name obstruction of $::env(VIEW_LEF)"
+    }
+    lappend written $line
+  }
+  if {$cut == 0} {
+    error "write_views: the abstract has no obstruction on $reserved_name"
+  }
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  puts "write_views: [llength $openings] reserved tracks open on $reserved_name, whose obstruction is now $pieces rectangles"
+}
+
+# The supply pins keep only their shapes on VIEW_LEF_SUPPLY_LAYER, where the chip's bumps
+# land. pdngen also makes pins of the strap ends at the die edge on the lower layers, which
+# are no place to feed the block, and their metal stays under the obstructions.
+if {[env_var_exists_and_non_empty VIEW_LEF] && [env_var_exists_and_non_empty VIEW_LEF_SUPPLY_LAYER]} {
+  set supply_layer $::env(VIEW_LEF_SUPPLY_LAYER)
+  set channel [open $::env(VIEW_LEF)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set written {}
+  set pin ""
+  set supply 0
+  set in_port 0
+  set kept [dict create]
+  set dropped 0
+  foreach line $lines {
+    if {$in_port} {
+      if {[regexp {^\s*END\s*$} $line]} {
+        if {$port_shapes > 0} {
+          lappend written {*}$port_lines $line
+        }
+        set in_port 0
+      } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> name]} {
+        set keep [expr {$name eq $supply_layer}]
+        if {$keep} {
+          lappend port_lines $line
+        }
+      } elseif {[regexp {^\s*RECT\s} $line]} {
+        if {$keep} {
+          lappend port_lines $line
+          incr port_shapes
+          dict incr kept $pin
+        } else {
+          incr dropped
+        }
+      } else {
+        error "write_views: cannot read '$line' in supply pin $pin of $::env(VIEW_LEF)"
+      }
+      continue
+    }
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set pin $name
+      set supply 0
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+      dict incr kept $pin 0
+    } elseif {$supply && [regexp {^\s*PORT\s*$} $line]} {
+      set in_port 1
+      set keep 0
+      set port_lines [list $line]
+      set port_shapes 0
+      continue
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+      set supply 0
+    }
+    lappend written $line
+  }
+  if {[dict size $kept] == 0} {
+    error "write_views: the abstract has no supply pin"
+  }
+  dict for {name shapes} $kept {
+    if {$shapes == 0} {
+      error "write_views: supply pin $name has no shape on $supply_layer"
+    }
+  }
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  puts "write_views: supply pins on $supply_layer only ([join [lmap {name shapes} $kept {string cat "$name $shapes"}] {, }] shapes), $dropped shapes on other layers left out"
+}
+
 puts "write_views: $view_corner views of $::env(VIEW_DB) written"
