@@ -399,10 +399,10 @@ views: tile-handoff top-eco
 	    HANDOFF_DB=$(TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef \
 	    HANDOFF_SDC=constraints/dfe_top_$$mode.sdc HANDOFF_OUT=$(VIEWS)/dfe_top/dfe_top_$$mode.sdc; \
 	done
-	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_tile dfe_tile $(VIEWS)/dfe_tile/6_final.v \
-	  $(VIEWS)/dfe_tile/6_final.spef $(VIEWS)/dfe_tile
-	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_top dfe_top $(VIEWS)/dfe_top/6_final.v \
-	  $(VIEWS)/dfe_top/6_final.spef $(VIEWS)/dfe_top $(VIEWS)/dfe_tile
+	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_tile dfe_tile $(TOP_SNAPSHOT)/6_final.odb \
+	  $(VIEWS)/dfe_tile/6_final.v $(VIEWS)/dfe_tile/6_final.spef $(VIEWS)/dfe_tile
+	scripts/handoff_sdc_check.sh build/own_checks/handoff_sdc/dfe_top dfe_top $(TOP_FINAL)/6_final.odb \
+	  $(VIEWS)/dfe_top/6_final.v $(VIEWS)/dfe_top/6_final.spef $(VIEWS)/dfe_top $(VIEWS)/dfe_tile
 	find $(VIEWS) -type f | sort
 
 # Own checks of the targets that signoff does not measure, on the final files. They are

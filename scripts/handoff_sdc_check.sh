@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Hand-off SDCs of one level read in a plain sta session, against the flow's SDCs
 #
-#   scripts/handoff_sdc_check.sh WORK_DIR dfe_tile NETLIST SPEF HANDOFF_DIR
-#   scripts/handoff_sdc_check.sh WORK_DIR dfe_top  NETLIST SPEF HANDOFF_DIR TILE_VIEWS
+#   scripts/handoff_sdc_check.sh WORK_DIR dfe_tile DATABASE NETLIST SPEF HANDOFF_DIR
+#   scripts/handoff_sdc_check.sh WORK_DIR dfe_top  DATABASE NETLIST SPEF HANDOFF_DIR TILE_VIEWS
 set -euo pipefail
 
 fail() {
@@ -11,26 +11,28 @@ fail() {
   exit 1
 }
 
-[ $# -ge 5 ] || fail "usage: handoff_sdc_check.sh WORK_DIR LEVEL NETLIST SPEF HANDOFF_DIR [TILE_VIEWS]"
+[ $# -ge 6 ] || fail "usage: handoff_sdc_check.sh WORK_DIR LEVEL DATABASE NETLIST SPEF HANDOFF_DIR [TILE_VIEWS]"
 project=$(cd "$(dirname "$0")/.." && pwd)
 absolute() { echo "$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"; }
 mkdir -p "$1"
 work=$(cd "$1" && pwd)
 level=$2
-netlist=$(absolute "$3")
-spef=$(absolute "$4")
-handoff=$(cd "$5" && pwd)
+database=$(absolute "$3")
+netlist=$(absolute "$4")
+spef=$(absolute "$5")
+handoff=$(cd "$6" && pwd)
 case "$level" in
-  dfe_tile) [ $# -eq 5 ] || fail "dfe_tile takes no tile views" ;;
-  dfe_top) [ $# -eq 6 ] || fail "dfe_top needs the tile views it was built against"
-    tile_views=$(cd "$6" && pwd) ;;
+  dfe_tile) [ $# -eq 6 ] || fail "dfe_tile takes no tile views" ;;
+  dfe_top) [ $# -eq 7 ] || fail "dfe_top needs the tile views it was built against"
+    tile_views=$(cd "$7" && pwd) ;;
   *) fail "no level $level" ;;
 esac
-for input in "$netlist" "$spef" "$handoff/${level}_func.sdc" "$handoff/${level}_shift.sdc"; do
+for input in "$database" "$netlist" "$spef" "$handoff/${level}_func.sdc" "$handoff/${level}_shift.sdc"; do
   [ -s "$input" ] || fail "no file at $input"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 sta=$(command -v sta) || fail "sta is not installed"
+command -v openroad >/dev/null || fail "openroad is not installed"
 command -v signoff >/dev/null || fail "signoff is not installed, so the flow's SDCs cannot be read"
 
 # The plain sessions see sta and the system's own tools, and no sign-off installation.
@@ -49,27 +51,28 @@ libraries[slow]=$(orfs_variable WC_NLDM_LIB_FILES)
 libraries[fast]=$(orfs_variable BC_NLDM_LIB_FILES)
 libraries[typical]=$(orfs_variable TC_NLDM_LIB_FILES)
 
-# The top's memories have a typical view only, which serves every corner, and its tiles
-# come from their views of each corner.
-extra=""
+# The top's tiles come from their views of each corner, and its memories have a typical
+# view only, which serves every corner.
+memories=""
 if [ "$level" = dfe_top ]; then
   for memory in $(grep -oE '^ *fake(ram|regfile)[0-9a-z_]+ ' "$netlist" | sort -u); do
     library=$FLOW_HOME/platforms/asap7/lib/NLDM/$memory.lib
     [ -f "$library" ] || fail "no Liberty for $memory"
-    extra+=" $library"
+    memories+=" $library"
   done
 fi
-
 for corner in slow fast typical; do
   [ -n "${libraries[$corner]}" ] || fail "the platform lists no $corner Liberty"
-  libraries[$corner]+=$extra
   if [ "$level" = dfe_top ]; then
     [ -s "$tile_views/dfe_tile_$corner.lib" ] || fail "no file at $tile_views/dfe_tile_$corner.lib"
     libraries[$corner]+=" $tile_views/dfe_tile_$corner.lib"
   fi
+  libraries[$corner]+=$memories
 done
 
-# one session of the hand-off SDC with a clean environment and one of the flow's SDC
+# The hand-off SDC is read by sta on the netlist in a clean environment, and the flow's
+# SDC by OpenROAD on the final database with signoff on the path, as sign-off reads it.
+# at_mean_arrival picks its pin there, which is where the hand-off SDC was written.
 session() {
   local name=$1 mode=$2
   shift 2
@@ -82,9 +85,9 @@ session() {
     CHECK_PORTS="$work/handoff_$name.txt" \
     sta -no_init -exit scripts/handoff_sdc_check.tcl >"$work/handoff_$name.log" 2>&1 &
   env CHECK_PLAIN=0 CHECK_LEVEL="$level" CHECK_CORNERS="$*" "${corner_settings[@]}" \
-    CHECK_NETLIST="$netlist" CHECK_SPEF="$spef" CHECK_SDC="constraints/${level}_$mode.sdc" \
+    CHECK_DATABASE="$database" CHECK_SPEF="$spef" CHECK_SDC="constraints/${level}_$mode.sdc" \
     CHECK_PORTS="$work/flow_$name.txt" \
-    sta -no_init -exit scripts/handoff_sdc_check.tcl >"$work/flow_$name.log" 2>&1 &
+    openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc_check.tcl >"$work/flow_$name.log" 2>&1 &
   wait
   local side
   for side in handoff flow; do
@@ -95,10 +98,9 @@ session() {
   done
 }
 
-# With the three corners of the hand-off loaded, the flow's SDC picks the reference pin
-# that was written in, so every port delay and slack must be the same. One corner at a
-# time, as sign-off reads it, the flow's SDC picks the pin nearest that corner's mean
-# arrival, so the figures differ by the written pin's distance from it.
+# With the three corners of the hand-off loaded, every port delay and slack must be the
+# same. One corner at a time, as sign-off reads it, the flow's SDC picks the pin nearest
+# that corner's mean arrival, so the figures differ by the distance between the two pins.
 failed=0
 printf '%-6s %-18s %5s %9s %16s\n' mode corners ports differing "largest (ps)"
 for mode in func shift; do

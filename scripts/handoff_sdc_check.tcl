@@ -1,4 +1,5 @@
-# Port delays of one level, mode and corner as an SDC sets them, for handoff_sdc_check.sh
+# Port slacks of one level and mode as an SDC sets them, in sta on the netlist or in OpenROAD
+# on the database, for handoff_sdc_check.sh
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -36,8 +37,12 @@ foreach corner $corners {
     }
   }
 }
-read_verilog [setting CHECK_NETLIST]
-link_design [setting CHECK_LEVEL]
+if {[info exists ::env(CHECK_DATABASE)]} {
+  read_db [setting CHECK_DATABASE]
+} else {
+  read_verilog [setting CHECK_NETLIST]
+  link_design [setting CHECK_LEVEL]
+}
 
 # The SPEF goes in ahead of the SDC, as in the flow and in sign-off, and once more
 # after it, because a load set after read_spef is timed wrongly until it is read again.
