@@ -36,6 +36,11 @@ files to the end, so its views are not released. For the chip team it changes th
   the clock pin for ``row_data`` in the tile of release 2.0), so a hold repair against the
   view keeps to the budget. The top's own port budgets do not change.
 - Both levels carry spare cells for metal-only changes (section Spare cells).
+- From the eighth build on, the input buffer keeps every row of input that runs up to
+  21 - ``START_ROWS`` rows ahead of the nominal pattern at any phase (interface description,
+  section Input rows). Before, one row could be dropped at that margin.
+- From the eighth build on, the shift SDCs time ``scan_enable`` (section Clocks), and the top
+  delays it by about 110 ps at FF ahead of its port buffer.
 - The top's clock tree has more delay buffers and taps after its routed ECO (specification,
   section Clock tree): on the sixth build the flat insertion is 562.2 ps at most and the skew
   89.0 ps, against 488.8 and 74.1 ps in release 1.2, both within the 595 and 100 ps limits.
@@ -409,8 +414,11 @@ switch at that time too. The SDCs take the reference from the sign-off tool's
 stands for the mean arrival, and the SDC that the flow writes carries that pin in its port delays.
 The top's minimum delays are 0. From release 2.0 on, the tile's inputs carry minimum delays
 of 30 ps on ``row_data``, 20 ps on the tap bus, 15 ps on the row strobes and ``enable``, 5 ps
-on ``rst`` and 35 ps on ``scan_in``, in both modes, and the tile holds ``soft_*`` and
-``sample_*`` until 35 ps after the mean arrival (specification, section Budgets).
+on ``rst`` and 35 ps on ``scan_in``, in both modes, and 10 ps on ``scan_enable``, which only
+shift times. The tile holds ``soft_*`` and ``sample_*`` until 35 ps after the mean arrival
+(specification, section Budgets). The tile's fast view has no arc at ``scan_enable``, since
+the view is written in func, so its minimum is not in the view. The top keeps to it with three
+hold buffers between its ``scan_enable`` port and the port buffer.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +547,9 @@ written by ``make signoff`` in a clone at ``2cdf42e``, and release 1.1's in a cl
    * - LEF abstract
      - ``dfe_tile.lef``
      - ``dfe_top.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, in the SS session
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, in the SS session.
+       In the top's abstract the M7 obstruction is then cut open along every reserved track,
+       and the supply pins keep only their M9 straps
    * - Liberty, SS, FF and TT
      - ``dfe_tile_slow.lib``, ``dfe_tile_fast.lib``, ``dfe_tile_typical.lib``
      - ``dfe_top_slow.lib``, ``dfe_top_fast.lib``, ``dfe_top_typical.lib``
@@ -557,7 +567,8 @@ written by ``make signoff`` in a clone at ``2cdf42e``, and release 1.1's in a cl
    * - SDC
      - ``dfe_tile_func.sdc``, ``dfe_tile_shift.sdc``
      - ``dfe_top_func.sdc``, ``dfe_top_shift.sdc``
-     - the project's constraints of both modes, as in ``constraints/``
+     - the project's constraints of both modes, with the reference pins of the port budgets
+       written in (below)
 
 Each Liberty corner is written in a separate session, because with several corners loaded
 the fast model would get the slow clock-to-output and hide hold misses at the level above.
@@ -572,10 +583,14 @@ the level above must keep to (the specification, section Data edges at the tile 
 top's Liberty is written with each tile as a Liberty model, from the copy of the tile's views
 that the top was built against.
 
-The SDCs take the reference of their port budgets from ``at_mean_arrival``, a procedure of the
-``signoff`` command, which they source from its installation. The SDC that the flow writes
-after the tree is not shipped, because OpenSTA's ``write_sdc`` drops the reference pin of the
-port delays.
+The project's SDCs take the reference of their port budgets from ``at_mean_arrival``, a
+procedure of the ``signoff`` command, which they source from its installation. The hand-off
+SDCs are written from them by ``flow/common/handoff_sdc.tcl`` on the final database with its
+SPEF, with the reference register clock pin that ``at_mean_arrival`` picks there written into
+each port delay, so a standard timer reads them without that installation. ``make views``
+reads each one in a plain ``sta`` session on the final netlist and fails unless it gives the
+flow's port delays. The SDC that the flow writes after the tree is not shipped, because
+OpenSTA's ``write_sdc`` drops the reference pin of the port delays.
 
 Limits of the views
 -------------------
@@ -592,18 +607,20 @@ Limits of the views
   the timing, power and IR figures that involve them are estimates. They have no layout,
   so the top's GDS holds them as empty cells, and DRC and LVS take them as their LEF pins.
 - The abstract LEF bloats each layer that the block uses to the whole outline. The top's
-  LEF blocks M1 to M9 over the whole die, so the reserved M7 tracks do not show in it and the
-  chip has to open them itself. Its supply pins are the ends of the straps at the die edge on
-  M1, M2, M6 and M8, read from an abstract of the ``eco`` database, not the M9 bump sites.
-  The tile's LEF that the top was built against blocks M1 to M6 over x 1.075 to 89.964 and
+  LEF blocks M1 to M6, M8 and M9 over the whole die. On M7 it leaves every reserved track open
+  over the die, and ``m7_tracks.py --lef`` checks the delivered LEF against the routed
+  database. Its supply pins are the M9 straps of ``VDD`` and ``VSS`` (70 each), where the bumps
+  land. The tile's LEF that the top was built against blocks M1 to M6 over x 1.075 to 89.964 and
   y 0 to 59.423 um, leaves M7 and above free, and has its supply pins on M6.
 - ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and
   extracts no device, and at the top it traces the tiles to their pins only, which the tile's
   sign-off run covers inside.
 - The DRC deck runs on a sample of the die's windows, and markers in the rules that stock
   blocks also break are not judged. ASAP7 has no antenna rules.
-- The SPEF is a single extraction for all corners. The SDCs need the ``signoff`` command on the
-  path for ``at_mean_arrival``.
+- The SPEF is a single extraction for all corners. The hand-off SDCs name one reference
+  register clock pin for each clock of a level and mode, the one that ``at_mean_arrival``
+  picks on the final database with the SS, FF and TT views loaded together. A netlist whose
+  tree changes needs the pin picked again.
 - The tile's Liberty gives each input one setup and one hold number, valid for edges from
   ideal to 200 ps. A slower edge at a tile input is outside the view, and sign-off's slew
   check flags it through the pin's ``max_transition``. In the clean build at ``fb67fd1`` flat
