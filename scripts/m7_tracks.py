@@ -155,7 +155,7 @@ if not arguments.lef:
     sys.exit(1 if failed else 0)
 
 
-# The abstract, as a chip router reads it: obstructions and pin shapes by layer
+# obstructions and pin shapes of the abstract, by layer
 def lef_statements(path):
     """Statements of a LEF file as token lists. Block openers such as PIN and END
     carry no semicolon, so they are split off by their keywords."""
@@ -263,7 +263,7 @@ for statement in lef_statements(arguments.lef):
             if len(values) != 4:
                 fail(f"cannot read '{' '.join(statement)}' in {arguments.lef}")
             x0, y0, x1, y1 = (lef_number(value, statement) for value in values)
-            rect = (min(x0, x1) + origin[0], min(y0, y1) + origin[1], max(x0, x1) + origin[0], max(y0, y1) + origin[1])
+            rect = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
             if where == "OBS":
                 obstructions.setdefault(layer, []).append((rect, rule_width))
             else:
@@ -287,9 +287,9 @@ if size != (die.dx(), die.dy()):
     print(f"abstract is {um(size[0])} by {um(size[1])} um, the die {um(die.dx())} by {um(die.dy())} um")
     failed = True
 
-# A masters's own M7 shapes would have to be transformed into the die, which this
+# A master's own M7 shapes would have to be transformed into the die, which this
 # check does not do, so a master that has any is refused.
-for master in {instance.getMaster() for instance in block.getInsts()}:
+for master in {instance.getMaster().getName(): instance.getMaster() for instance in block.getInsts()}.values():
     geometry = list(master.getObstructions())
     for terminal in master.getMTerms():
         for pin in terminal.getMPins():
