@@ -505,6 +505,25 @@ decided something have a record of their own.
      - 0
      - 4,250
      - Top of release 2.0, first builds (Sixth build)
+   * - eighth build of main's files from ``bd80bca`` on: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +30.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,933
+     - Top of release 2.0, eighth build
+   * - eighth build: ``dfe_top`` base before the ECO
+     - route, sign-off FAIL (crossings, electrical, slack, clocks, record; DRC and LVS
+       without a GDS)
+     - +26.8
+     - 0
+     - -6.6
+     - 0
+     - not run
+     - 4,259
+     - Top of release 2.0, eighth build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
