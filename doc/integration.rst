@@ -40,7 +40,8 @@ files to the end, so its views are not released. For the chip team it changes th
   21 - ``START_ROWS`` rows ahead of the nominal pattern at any phase (interface description,
   section Input rows). Before, one row could be dropped at that margin.
 - From the eighth build on, the shift SDCs time ``scan_enable`` (section Clocks), and the top
-  delays it by about 110 ps at FF ahead of its port buffer.
+  delays it ahead of its port buffer by three hold buffers, 151 ps at FF for a falling edge in
+  the sign-off run of the eighth build's routed base.
 - The top's clock tree has more delay buffers and taps after its routed ECO (specification,
   section Clock tree): on the sixth build the flat insertion is 562.2 ps at most and the skew
   89.0 ps, against 488.8 and 74.1 ps in release 1.2, both within the 595 and 100 ps limits.
