@@ -125,3 +125,48 @@ With ``scan_enable`` free, the crossings check follows the D legs of the synchro
 flops in shift, so the reset pins cross there as in func. The two reset entries of
 ``signoff/dfe_top_common.toml`` now name both modes, and ``--only crossings`` on the base then
 passed.
+
+Top: the ECO's clock session
+----------------------------
+
+The clock session (``eco_clock.tcl``) ended after 111 min, 102 of them in its detailed route
+(six iterations, 0 violations left). Its own reading on the extracted wires::
+
+    [INFO FLW-0967] clock slew after the repair, extracted: worst 129.1 ps at tree pins,
+      6 over 100 ps; worst 64.8 ps at register clock pins, 12 over 55 ps
+    [INFO FLW-1003] memory lead after the repair, extracted:
+      clkbuf_u_input_buffer_g_macro_0__u_ram_u_macro 64.6 ps at SS and 23.5 at FF
+    worst slack max 26.8
+    worst slack min -11.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory branch
+     - Lead at SS (at most 80 ps)
+     - Lead at FF (at least 40 ps)
+   * - input buffer memories 0 to 5
+     - 64.6 to 73.1 ps
+     - 23.5, 32.2, 38.6, 38.6, 31.8 and 37.2 ps
+   * - reorder memories 0 to 4
+     - 70.7 to 77.1 ps
+     - 40.2 to 45.2 ps
+   * - accumulators, history
+     - 58.5 and 67.3 ps
+     - 46.8 and 44.8 ps
+
+On the sixth build the session's FF reading lay up to 13.9 ps under the flat check's, so these
+leads do not yet decide the flat check, but five input buffer memories and the 129.1 ps tree
+pins point to misses there.
+
+The six tree pins over 100 ps are the input pins of the clock port buffer's copies. The
+tree hook's split (``FLW-0938 clknet_port_clk: 7 sinks over 221.5 um, 6 groups``) gives each
+group but the nearest a copy of the driver fed from the driver's input net, and for the port
+buffer that net is the ``clk`` port itself. Five copies about 60 um into the die then hang on
+the port's wire with no buffer ahead of them, which the session leaves alone
+(``FLW-0968 ... not driven by a buffer, left as it is``). The split has to treat a driver fed
+by a port differently, for example with a repeater beside the port buffer ahead of the copies.
+That change is not made yet.
+
+The repair session (``eco.tcl``), the top's sign-off, the views and the own checks had not
+ended when these records were written.
