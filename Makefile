@@ -137,7 +137,7 @@ tile-ci: tile-check
 # ----------------------------------------------------------------------------
 
 TOP_VARIANT ?= base
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 TOP_WORK = build/dfe_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/$(TOP_VARIANT)
 

@@ -68,6 +68,11 @@ proc split_clock_nets {limit span pass} {
     if {[span_of [concat $sinks [list [list $driver_x $driver_y]]]] <= $limit} {
       continue
     }
+    # A feeder's net (below) is left as it is, and so is a clock port buffer's, which sits
+    # beside its pin (clock_branches.tcl) and drives a few loads from there.
+    if {[string match clkbuf_feed* [$driver getName]] || [string match clkbuf_port_* [$driver getName]]} {
+      continue
+    }
     set input_net [[$driver findITerm A] getNet]
     # After the gated branches are balanced, the buffer behind a clock gate is not copied
     # again, since its copies would hang on the gate and ask for another stage.
@@ -109,6 +114,33 @@ proc split_clock_nets {limit span pass} {
         [llength $sinks] [ord::dbu_to_microns [span_of [concat $sinks [list [list $driver_x $driver_y]]]]]]
       incr split
       continue
+    }
+    # A driver fed by a port (the tree's root, before the port buffers exist) would hang its
+    # copies on the port's own wire, where no buffer drives them. On the eighth release 2.0
+    # build the port buffer then took them all and was split in turn, and six of its copies
+    # sat about 60 um into the die on the clk port net and saw 129.1 ps at SS on the
+    # extracted wires. Such a driver first gets a feeder of its own kind beside it, fed from
+    # the port, and the driver and its copies hang on the feeder. Every sink of the net gets
+    # the same one stage more, and the feeder's net is not split again.
+    if {[llength [$input_net getBTerms]] > 0} {
+      set name clkbuf_feed${round}${pass}_[$driver getName]
+      set feeder [odb::dbInst_create $block [$driver getMaster] $name]
+      if {$feeder eq "NULL"} {
+        utl::error FLW 1012 "clock split: cannot create $name"
+      }
+      lassign [$driver getLocation] location_x location_y
+      $feeder setLocation $location_x $location_y
+      $feeder setPlacementStatus PLACED
+      set feeder_net [odb::dbNet_create $block clknet_feed${round}${pass}_[$driver getName]]
+      $feeder_net setSigType CLOCK
+      set driver_input [$driver findITerm A]
+      $driver_input disconnect
+      $driver_input connect $feeder_net
+      [$feeder findITerm A] connect $input_net
+      [$feeder findITerm Y] connect $feeder_net
+      set input_net $feeder_net
+      utl::info FLW 1013 "[$driver getName]: fed by a port, a feeder $name ahead of it and its copies"
+      incr split
     }
     # the group nearest the driver keeps it
     set kept -1
