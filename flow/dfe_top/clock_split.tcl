@@ -68,9 +68,53 @@ proc split_clock_nets {limit span pass} {
     if {[span_of [concat $sinks [list [list $driver_x $driver_y]]]] <= $limit} {
       continue
     }
-    # A feeder's net (below) is left as it is, and so is a clock port buffer's, which sits
-    # beside its pin (clock_branches.tcl) and drives a few loads from there.
-    if {[string match clkbuf_feed* [$driver getName]] || [string match clkbuf_port_* [$driver getName]]} {
+    # The net of a feeder or of a buffer halfway (both below) is left as it is.
+    if {[string match clkbuf_feed* [$driver getName]] || [string match clkbuf_halfway* [$driver getName]]} {
+      continue
+    }
+    # A clock port buffer sits beside its pin (clock_branches.tcl), and its copies would hang
+    # on the port. Its sinks more than a group span away from it get one buffer halfway to
+    # their centre instead, once, which takes the long wire from the die edge in two. On the
+    # ninth release 2.0 build without it, the 102 um wire from the clk port buffer to the
+    # feeder of the tree's root read 112.9 ps of slew at FF on the global route.
+    if {[string match clkbuf_port_* [$driver getName]]} {
+      set far {}
+      foreach sink $sinks {
+        if {[string match clkbuf_halfway* [[[lindex $sink 2] getInst] getName]]} {
+          set far {}
+          break
+        }
+        if {abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y) > $span} {
+          lappend far $sink
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set centre_x [expr {([tcl::mathfunc::max {*}[lmap sink $far {lindex $sink 0}]] \
+        + [tcl::mathfunc::min {*}[lmap sink $far {lindex $sink 0}]]) / 2}]
+      set centre_y [expr {([tcl::mathfunc::max {*}[lmap sink $far {lindex $sink 1}]] \
+        + [tcl::mathfunc::min {*}[lmap sink $far {lindex $sink 1}]]) / 2}]
+      set name clkbuf_halfway${round}${pass}_[$driver getName]
+      set feeder [odb::dbInst_create $block [$driver getMaster] $name]
+      if {$feeder eq "NULL"} {
+        utl::error FLW 1012 "clock split: cannot create $name"
+      }
+      $feeder setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+      $feeder setPlacementStatus PLACED
+      set feeder_net [odb::dbNet_create $block clknet_halfway${round}${pass}_[$driver getName]]
+      $feeder_net setSigType CLOCK
+      foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $feeder_net
+      }
+      [$feeder findITerm A] connect $net
+      [$feeder findITerm Y] connect $feeder_net
+      utl::info FLW 1014 [format "%s: %d of %d sinks over %.1f um from the port buffer, a buffer halfway" \
+        [$net getName] [llength $far] [llength $sinks] [ord::dbu_to_microns \
+        [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]]
+      incr split
       continue
     }
     set input_net [[$driver findITerm A] getNet]
