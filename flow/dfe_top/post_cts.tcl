@@ -470,10 +470,22 @@ for {set pass 1} {$pass <= $memory_passes} {incr pass} {
         set changed 1
       }
     } elseif {$late < -9.0} {
-      # rounded down by a quarter buffer: the first buffer also takes the branch's wire
+      # Rounded down by a quarter buffer: the buffers also take the branch's wire. They
+      # stand evenly along the way from the branch's driver to the memory buffer, so that
+      # each drives a part of the wire. On the ninth release 2.0 build, with all of them
+      # beside the memory buffer, the input buffer's first memory hung on a tap 105 um away:
+      # the routed wire read 119.7 ps of slew at SS and left the memory pins 39.3 ps ahead
+      # of the mean register leaf at SS and 4.9 ps at FF, against 62.9 ps at SS on the
+      # placement estimate here.
       set count [expr {max(1, int(-$late / 18.0 + 0.25))}]
       lassign [$buffer getLocation] x y
-      delay_before [$buffer findITerm A] $count $x $y [$buffer getName]_$pass
+      lassign [$driver getLocation] from_x from_y
+      set input [$buffer findITerm A]
+      for {set index 0} {$index < $count} {incr index} {
+        set share [expr {($index + 1.0) / ($count + 1.0)}]
+        delay_before $input 1 [expr {$from_x + $share * ($x - $from_x)}] \
+          [expr {$from_y + $share * ($y - $from_y)}] [$buffer getName]_${pass}_$index
+      }
       set changed 1
     }
     utl::info FLW 985 [format "%s pass %d: memory pins %.1f ps late against the aim" \
