@@ -598,11 +598,18 @@ input adds about 20 ps over a sharp one, and a branch with such an edge stays wi
 so after the tree is built no clock net may spread its sinks over more than 60 um (half
 perimeter of sinks and driver): its driver is copied, and each group of sinks within 40 um
 gets a copy fed from the driver's own input, which keeps the number of buffers on every path.
-A clock gate that ends up driving several copies gets a tree buffer beside it. The first
-clean build's longest clock nets spread over 214 um (the sample gate's first level) and
-121 um (a feeder strobe leaf), and gave 155 ps at SS and 82 ps at TT there. Split at 80 and
-60 um, the second clean build still had a net of twelve leaf buffers over 75 um at 133 ps and
-the sample gate driving five copies at 165 ps, both at SS.
+A clock gate that ends up driving several copies gets a tree buffer beside it. The first clean
+build's longest clock nets spread over 214 um (the sample gate's first level) and 121 um (a
+feeder strobe leaf), and gave 155 ps at SS and 82 ps at TT there. Split at 80 and 60 um, the
+second clean build still had a net of twelve leaf buffers over 75 um at 133 ps and the sample
+gate driving five copies at 165 ps, both at SS. A driver fed by a port would hang its copies on
+the port's own wire, where no buffer drives them: the tree's root, which ``clk`` feeds before
+its port buffer is placed, gets a feeder of its own kind beside it, which drives the root and
+its copies, so every ``clk`` path has one buffer more. The port buffer's sinks more than 40 um
+from it hang on one buffer halfway to them. A memory branch's delay buffers stand evenly along
+the way from its tap to the memory's buffer, so that no single wire carries the branch: a
+wire's delay is the same at SS and FF, and a long one takes the FF lead that the memories need
+(run record "Top of release 2.0, ninth build").
 
 A span does not bound the way that the wire must take. In the build at ``5d8a63f`` one net
 of nine leaf buffers within 58.4 um had its driver east of the history memory and six of its

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run of the tile is made with ``NUM_CORES=6``, and every run of the top with
-``NUM_CORES=8``. Setup figures are at the slow corner (SS, 0.63 V, 100 C) and hold figures at
+``NUM_CORES=8`` up to the eighth release 2.0 build and with ``NUM_CORES=12`` (``TOP_CORES``)
+from the ninth on. Setup figures are at the slow corner (SS, 0.63 V, 100 C) and hold figures at
 the fast corner, both in ps. Up to placement the clocks are ideal, and from the clock tree on
 they are propagated, with the port budgets taken from the mean clock arrival. Runs that
 decided something have a record of their own.
@@ -524,6 +525,24 @@ decided something have a record of their own.
      - not run
      - 4,259
      - Top of release 2.0, eighth build
+   * - ninth build of main's files from ``96ee9a0`` on: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +30.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,933
+     - Top of release 2.0, ninth build
+   * - ninth build: ``dfe_top`` eco, after the ECO's clock session
+     - ECO clock session (own reading on extracted wires)
+     - +42.1
+     - not read
+     - -36.4
+     - 0
+     - 0 router violations
+     - not read
+     - Top of release 2.0, ninth build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on
