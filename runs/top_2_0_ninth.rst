@@ -236,3 +236,37 @@ register clock pins over 55 ps at SS point to a miss of sign-off's 60 ps at TT.
 The repair session (``eco.tcl``) repaired 48 slew violations with 52 buffers and 299 hold
 endpoints with 98 hold buffers on estimates, then four rounds on the extracted wires (worst
 -23.0, -18.6, -7.9 and +2.7 ps, 19 buffers at endpoint pins), and rerouted 774 nets.
+
+Top: sign-off, views and own checks
+-----------------------------------
+
+``signoff run signoff/dfe_top.toml -j 8 -D variant=eco --out build/signoff_top_full`` (36 min)
+gave SIGNOFF FAIL with 29 checks passed and one failed::
+
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.053469 ns (at most 0.05),
+              u_input_buffer.in_row_q[173]$_DFF_P_/CLK at 0.4251, mean 0.4785;
+              3 of 713 port registers over
+            fail slew/func/TT: 76.714 ps (at most 60),
+              u_adapt.u_capture.g_parity[0].g_entry[3].entry_data[6]$_DFF_P_/CLK;
+              10 of 4765 pins over
+            fail slew/shift/TT: the same pin and figure
+    figures: synth_cells=20118 cell_area_um2=4273.2 power_mw=149.657
+             setup_slack_ns=0.041822 hold_slack_ns=0.007348 timed_endpoints=34857
+
+Setup (+41.8 ps at SS) and hold (+7.3 ps at FF, memory inputs included) pass, as do DRC,
+LVS, routing, IR, gate simulation, mutants and the benches. The run was made with
+``--record``, and its figures were not kept in ``runs/signoff.csv``, which keeps the sixth
+build's passing figures for the top.
+
+``make views`` wrote both levels' views, and each hand-off SDC read in a plain ``sta`` session
+gave the flow's port delays. ``make -j4 --keep-going own-checks`` passed every own check but
+``own-clock``: 14 of the 24 memory clock pins lie outside the lead limits in the flat check,
+and one tree pin (``eco_clkdelay_0/A``) reads 101.6 ps against 100 ps at SS. The margin bench
+passed its 60 cases on the final netlists (``own-gate-sim``), and ``own-m7`` passed on the
+delivered abstract. ``make release-targets`` met every target (standard-cell power 87.544 mW,
+1,886 hold cells at the top, 2,014 bus repeaters).
+
+.. image:: dfe_top_2_0_ninth_route.png
+   :width: 700
+   :alt: routed top of the ninth build, eco variant
