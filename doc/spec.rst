@@ -630,16 +630,18 @@ closure", section ECO route past DRT-1231). On the routed top of the clean build
 ``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``),
 and the clean build at ``17d19e4``, which runs it by default, gave the same figure.
 
-Release 2.0 gives the session three more rules, from what the fifth release 2.0 build missed
-(run record "Top of release 2.0, first builds"):
+Release 2.0 gives the session these rules (run records "Top of release 2.0, first builds" and
+"Top of release 2.0, tenth build"):
 
 - Register clock pins. Sign-off holds every register clock pin to 60 ps at TT. On the fifth
   build one gated leaf of the adaptation's capture unit drove ten registers 24 um away on M1
   to M3 and gave 62.2 ps at TT (65.4 ps at SS, 62.0 ps at FF), and a stronger or faster driver
   lowered it only to 61.0 ps. The session has no TT view, and on such wire-bound leaves SS
   reads the highest of the three corners, so a register clock pin over 55 ps at SS fails
-  there. Its leaf driver is cloned: the copy hangs on the driver's input net and takes the
-  failing registers at their centre, which keeps the number of stages.
+  there. Its leaf driver is cloned: the copy hangs on the driver's input net, takes the
+  failing registers and every load nearer to them than to the driver, and stands at their
+  centre, which keeps the number of stages and leaves no register of the group on the
+  driver's long wire.
 - Memory leads at both corners. Each memory clock pin must lead the mean register leaf by at
   most 80 ps at SS and at least 40 ps at FF (section "Memory port clock gates"). The input
   buffer branches keep only 0.56 to 0.61 of their SS lead at FF, so their window at SS is
@@ -647,15 +649,36 @@ Release 2.0 gives the session three more rules, from what the fifth release 2.0 
   the memory buffer and its own delay buffer in each flavour (SLVT, LVT, RVT; same footprint)
   in the timer, counts a removed or added delay buffer by the measured stage delay (17.0,
   20.5 and 26.6 ps at SS, 10.6, 11.9 and 14.3 ps at FF, by flavour), and keeps the candidate
-  with the widest margin to 77.5 ps at SS and 37.5 ps at FF in its own reading. Its FF lead
-  reads 2.6 to 5.9 ps under the flat check's on the same database, and on a branch whose
-  wires the later repair session moves, by up to 13.9 ps.
+  with the widest margin to 77.5 ps at SS and 37.5 ps at FF in its own reading. An own delay
+  buffer is removed only where it stands within 10 um of the memory buffer, since removing
+  one that stands along the way joins two wires into one that is slower than both. Its FF
+  lead reads 2.6 to 5.9 ps under the flat check's on the same database, and on a branch
+  whose wires the later repair session moves, by up to 13.9 ps.
+- Memory chains. A branch that no such candidate brings inside the limits hangs on a chain
+  of its own: up to 20 BUFx12f in RVT, at most 30 um apart, evenly along the way from a tap
+  higher up the tree (a buffer that reaches ``clk`` through buffers alone) to the memory
+  buffer, and the old branch's delay buffers go. A wire's delay is the same at SS and FF and
+  an RVT buffer's falls to about 0.52 of it, so a memory clock that runs in short buffer
+  stages of its own keeps more of its SS lead at FF than one that runs in the tree's long
+  wires. The session counts a stage as a + b * length, fitted to the tree's own single-load
+  buffer stages read in RVT on the extracted wires, and takes the tap and the number of
+  stages with the widest margin to both limits. Once the chains are routed and extracted, it
+  changes the flavour of one chain buffer or of the memory buffer at a time, the change that
+  widens the margin most, while one gains; a flavour of the same footprint needs no new
+  route. The extraction rewrites the database's wires, and a database written after it broke
+  the connectivity of untouched nets in the repair session's detailed route, so these
+  flavours go to a file that the repair session applies to the database written before the
+  extraction. A branch whose best candidate adds delay buffers beside the memory buffer also
+  takes a chain where one has a margin above 0: such a buffer takes the long wire's edge at
+  its input, and its estimate has read well off the routed result.
 - Early registers. Skew across tiles and top is at most 100 ps, and the latest tile registers
   come about 46 ps after the top's mean leaf, so top registers more than 40 ps ahead of that
   mean at SS are delayed: a leaf of such registers by delay buffers ahead of its driver, the
   early registers of a mixed leaf by a tap beside them. The tree builder's dummy loads do not
   count as loads: on the fifth build one of them kept ``sample_data[88]`` 56 ps early and the
-  skew at 103.1 ps.
+  skew at 103.1 ps. The input row registers keep their lead over the mean, but one more than
+  40 ps ahead of the input row registers' own mean gets a tap too, since sign-off holds the
+  port registers within 50 ps of their mean (port skew).
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

@@ -2,6 +2,30 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
+# The clock session's last flavour changes (eco_clock.tcl), on cells of the same footprint
+if {[info exists ::env(ECO_AFTER_CLOCK)] && $::env(ECO_AFTER_CLOCK) eq "1"} {
+  set flavour_file [file rootname $::env(ECO_DB)]_flavours.txt
+  if {![file exists $flavour_file]} {
+    utl::error FLW 1022 "no clock session flavours at $flavour_file"
+  }
+  set channel [open $flavour_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 1023 "clock session flavours: no cell $name or master $master_name"
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+      utl::info FLW 1024 "clock session flavour: $name in $master_name"
+    }
+  }
+  close $channel
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

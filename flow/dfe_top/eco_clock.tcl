@@ -21,8 +21,9 @@
 # came from the wire, and a stronger or faster driver took it only to 61.0 ps. The session
 # has no TT view, and on such wire-bound leaves SS reads the highest of the three corners, so
 # a register clock pin over 55 ps at SS counts as failing. Its net's driver is cloned: the
-# copy takes the failing registers at their centre and hangs on the driver's own input net,
-# so that they keep the same number of stages and about the same arrival.
+# copy takes the failing registers and every load nearer to them than to the driver, stands
+# at their centre and hangs on the driver's own input net, so that they keep the same number
+# of stages and about the same arrival.
 #
 # Only the new cells are legalized, only the changed nets are routed again, and the result
 # is extracted, so that the second session (eco.tcl) times its slew and hold repair on the
@@ -178,7 +179,8 @@ set delay_step 18.0
 # A branch outside them takes the candidate with the widest margin to both:
 #   - the memory buffer and its own delay buffer (clkbuf_delay_*) each in SLVT, LVT or RVT,
 #     read in the timer (a flavour of the same footprint keeps the wires and parasitics);
-#   - the own delay buffer removed, or one or two BUFx12f delay buffers (any flavour) added
+#   - the own delay buffer removed where it stands within 10 um of the memory buffer, or one
+#     or two BUFx12f delay buffers (any flavour) added
 #     ahead of the memory buffer. These change connections, and the timer drops the
 #     extracted parasitics of a net whose pins change, so they are not tried: each stage
 #     counts as the delay from an own delay buffer's input to the memory buffer's input, read
@@ -277,6 +279,15 @@ foreach buffer [$block getInsts] {
   set buffer_was [flavour_of $buffer]
   set delay_was [expr {$delay eq "NULL" ? "-" : [flavour_of $delay]}]
   set stages [expr {$delay eq "NULL" ? $reference_stages : [stage_delays $delay $buffer]}]
+  # An own delay buffer is removed only where it stands beside the memory buffer. The tree
+  # stage stands a branch's delay buffers along the way to the memory buffer, and removing
+  # one there joins two wires into one, whose delay is more than the two stages read.
+  set removable 0
+  if {$delay ne "NULL"} {
+    lassign [$delay getLocation] delay_x delay_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set removable [expr {abs($delay_x - $buffer_x) + abs($delay_y - $buffer_y) <= [ord::microns_to_dbu 10.0]}]
+  }
   # candidate: {buffer_vt delay_vt added added_vt} with delay_vt "-" (none) or "removed"
   set best [list $buffer_was $delay_was 0 L]
   set best_leads $leads
@@ -284,7 +295,7 @@ foreach buffer [$block getInsts] {
   set best_cost 0
   foreach vt {SL L R} {
     swap_flavour $buffer $vt
-    foreach delay_vt [expr {$delay eq "NULL" ? {-} : {SL L R removed}}] {
+    foreach delay_vt [expr {$delay eq "NULL" ? {-} : ($removable ? {SL L R removed} : {SL L R})}] {
       if {$delay_vt in {SL L R}} {
         swap_flavour $delay $delay_vt
       } elseif {$delay_vt eq "removed"} {
@@ -339,8 +350,25 @@ foreach buffer [$block getInsts] {
 # builder's dummy loads (clkload*, an inverter or buffer whose output drives nothing) do not
 # count as loads: on the fifth build the earliest register, sample_data[88], was left 56 ps
 # early because its leaf also drove such a load. Input row registers (in_row_q) keep their
-# lead.
+# lead over the mean, but one more than 40 ps ahead of the input row registers' own mean gets
+# a tap as well, since sign-off holds the port registers within 50 ps of their mean (port
+# skew).
 set early_limit 40.0
+set row_sum 0.0
+set row_count 0
+foreach entry $register_arrivals {
+  lassign $entry name late
+  if {[string match *in_row_q* $name]} {
+    set row_sum [expr {$row_sum + $late}]
+    incr row_count
+  }
+}
+if {$row_count == 0} {
+  utl::error FLW 1015 "no input row register on clk"
+}
+set row_mean [expr {$row_sum / $row_count}]
+utl::info FLW 1016 [format "clock leaves: %d input row registers, mean %.1f ps at SS, %.1f ps after the mean" \
+  $row_count [expr {$row_mean / $late_derate}] [expr {($row_mean - $leaf_mean) / $late_derate}]]
 proc dummy_load {iterm} {
   set inst [$iterm getInst]
   if {![string match clkload* [$inst getName]] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
@@ -363,13 +391,20 @@ foreach driver [$block getInsts] {
   set loads 0
   set others 0
   set early_pins {}
+  set row_pins {}
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal] || [dummy_load $iterm]} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
-        || [string match *in_row_q* [$inst getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      incr others
+      continue
+    }
+    if {[string match *in_row_q* [$inst getName]]} {
+      if {($row_mean - [late_arrival [$inst getName]/CLK]) / $derate > $early_limit} {
+        lappend row_pins $iterm
+      }
       incr others
       continue
     }
@@ -380,14 +415,138 @@ foreach driver [$block getInsts] {
       lappend early_pins $iterm
     }
   }
-  if {$loads == 0 || ![on_clk_tree $driver]} {
+  if {([llength $row_pins] == 0 && $loads == 0) || ![on_clk_tree $driver]} {
+    continue
+  }
+  if {[llength $row_pins] > 0} {
+    lappend tap_changes [list $driver $row_pins $row_mean "the input row registers' mean"]
+  }
+  if {$loads == 0} {
     continue
   }
   set early [expr {($leaf_mean - $sum / $loads) / $derate}]
   if {$others == 0 && $early > $early_limit} {
     lappend leaf_changes [list $driver [expr {int(($early - 12.0) / $delay_step + 0.5)}] $early $loads]
   } elseif {[llength $early_pins] > 0} {
-    lappend tap_changes [list $driver $early_pins]
+    lappend tap_changes [list $driver $early_pins $leaf_mean "the mean"]
+  }
+}
+
+# Memory chains. A branch that no candidate above brings inside the lead limits hangs on a
+# chain of BUFx12f of its own from a tap higher up the tree. A wire's delay is the same at
+# SS and FF, and a buffer's falls to 0.52 to 0.61 of it at FF, so the more of a memory's
+# clock path runs in its own short buffer stages and the less in the tree's long wires, the
+# more of its SS lead it keeps at FF. The chain's buffers stand evenly along the way from
+# the tap to the memory buffer, at most 30 um apart and at most 20 of them, in RVT, whose
+# delay falls furthest at FF (0.52 of SS against 0.61 for SLVT). A stage is counted as a + b * length, fitted to the
+# clock tree's own single-load buffer stages (each read in RVT) on the extracted wires.
+set chain_spacing 30.0
+set chain_most 20
+set chain_samples {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_delay_|delaybuf_)} $name] || ![string match BUFx12f_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]] > 0} {
+    continue
+  }
+  set next ""
+  foreach iterm [$out getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set next $iterm
+    }
+  }
+  if {![string match BUFx12f_* [[[$next getInst] getMaster] getName]] || [[$next getMTerm] getName] ne "A"} {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [[$next getInst] getLocation] x1 y1
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set was [flavour_of $inst]
+  swap_flavour $inst R
+  set input "[$inst getName]/A"
+  set output "[[$next getInst] getName]/A"
+  lappend chain_samples [list $length \
+    [expr {([clock_arrival $output late] - [clock_arrival $input late]) / $late_derate}] \
+    [expr {([clock_arrival $output early] - [clock_arrival $input early]) / $early_derate}]]
+  swap_flavour $inst $was
+}
+proc linear_fit {points index} {
+  set n [llength $points]
+  set sx 0.0
+  set sy 0.0
+  set sxx 0.0
+  set sxy 0.0
+  foreach point $points {
+    set x [lindex $point 0]
+    set y [lindex $point $index]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]
+    set sxy [expr {$sxy + $x * $y}]
+  }
+  set slope [expr {($n * $sxy - $sx * $sy) / ($n * $sxx - $sx * $sx)}]
+  return [list [expr {($sy - $slope * $sx) / $n}] $slope]
+}
+set chain_plans [dict create]
+set lengths [lmap sample $chain_samples {lindex $sample 0}]
+if {[llength $chain_samples] < 4 || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] < 10.0} {
+  utl::warn FLW 1017 "memory chain: [llength $chain_samples] stages to fit, too few or too alike; no chain is planned"
+} else {
+  lassign [linear_fit $chain_samples 1] slow_a slow_b
+  lassign [linear_fit $chain_samples 2] fast_a fast_b
+  utl::info FLW 1018 [format "memory chain: a stage reads %.1f + %.3f ps/um at SS and %.1f + %.3f ps/um at FF (%d stages of %.1f to %.1f um)" \
+    $slow_a $slow_b $fast_a $fast_b [llength $chain_samples] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK" || [regexp {^(clkbuf_u_|clkbuf_delay_|clkbuf_port_|eco_)} [$inst getName]]
+        || ![ungated_clk_buffer $inst]} {
+      continue
+    }
+    set pin "[$inst getName]/Y"
+    lassign [$inst getLocation] x y
+    lappend taps [list $inst $x $y [expr {[clock_arrival $pin late] / $late_derate}] \
+      [expr {[clock_arrival $pin early] / $early_derate}]]
+  }
+  foreach change $lead_changes {
+    lassign $change buffer delay candidate leads best_leads
+    # An added delay buffer stands beside the memory buffer and takes the long wire's edge
+    # at its input, so its estimate is not trusted above 0.
+    set added [lindex $candidate 2]
+    if {[lead_margin $best_leads] >= 0.0 && !$added} {
+      continue
+    }
+    set input "[$buffer getName]/A"
+    set now_slow [expr {[clock_arrival $input late] / $late_derate}]
+    set now_fast [expr {[clock_arrival $input early] / $early_derate}]
+    lassign [$buffer getLocation] bx by
+    set best ""
+    set best_margin [expr {$added ? min(0.0, [lead_margin $best_leads]) : [lead_margin $best_leads]}]
+    foreach tap $taps {
+      lassign $tap inst x y slow fast
+      set distance [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $by)}]]
+      if {$distance > 300.0} {
+        continue
+      }
+      for {set stages [expr {max(1, int(ceil($distance / $chain_spacing)) - 1)}]} {$stages <= $chain_most} {incr stages} {
+        set length [expr {$distance / ($stages + 1)}]
+        set at_slow [expr {$slow + $slow_b * $length + $stages * ($slow_a + $slow_b * $length)}]
+        set at_fast [expr {$fast + $fast_b * $length + $stages * ($fast_a + $fast_b * $length)}]
+        set trial [list [expr {[lindex $leads 0] - ($at_slow - $now_slow)}] [expr {[lindex $leads 1] - ($at_fast - $now_fast)}]]
+        set margin [lead_margin $trial]
+        if {$margin > $best_margin + 2.0 || ($best ne "" && $margin > $best_margin - 0.5 && $stages < [lindex $best 1])} {
+          set best [list $inst $stages $trial]
+          set best_margin [expr {max($margin, $best_margin)}]
+        }
+      }
+    }
+    if {$best ne ""} {
+      dict set chain_plans [$buffer getName] $best
+    }
   }
 }
 proc describe_candidate {candidate} {
@@ -413,14 +572,18 @@ if {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY) eq "1"} {
     puts [format "dry: memory lead %s %.1f/%.1f ps at SS/FF, %s: %.1f/%.1f" [$buffer getName] {*}$leads \
       [describe_candidate $candidate] {*}$best_leads]
   }
+  dict for {name plan} $chain_plans {
+    lassign $plan tap stages trial
+    puts [format "dry: memory chain %s from %s, %d stages: %.1f/%.1f" $name [$tap getName] $stages {*}$trial]
+  }
   foreach change $leaf_changes {
     lassign $change driver number early loads
     puts [format "dry: leaf %s %d registers %.1f ps early, %d delay buffers" [$driver getName] $loads $early $number]
   }
   foreach change $tap_changes {
-    lassign $change driver pins
+    lassign $change driver pins reference
     puts [format "dry: tap on %s for %d early registers: %s" [[[$driver findITerm Y] getNet] getName] [llength $pins] \
-      [join [lmap pin $pins {format "%s %.1f" [[$pin getInst] getName] [expr {($leaf_mean - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]}] ", "]]
+      [join [lmap pin $pins {format "%s %.1f" [[$pin getInst] getName] [expr {($reference - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]}] ", "]]
   }
   exit
 }
@@ -446,6 +609,21 @@ proc centre {iterms} {
 dict for {net_name iterms} $failing {
   set net [$block findNet $net_name]
   set driver [[$net getFirstOutput] getInst]
+  # A clone takes the failing registers' whole group: every load nearer to their centre than
+  # to the driver, so that no register of the group stays on the driver's long wire.
+  if {[dict get $cloned $net_name]} {
+    lassign [centre $iterms] centre_x centre_y
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [dummy_load $iterm] || $iterm in $iterms} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $centre_x) + abs($load_y - $centre_y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
+        lappend iterms $iterm
+      }
+    }
+  }
   lassign [centre $iterms] x y
   set name eco_clkbuf_$count
   set repeater [odb::dbInst_create $block [$driver getMaster] $name]
@@ -480,6 +658,26 @@ dict for {net_name iterms} $failing {
 utl::info FLW 964 "clock slew: $count repeaters and clones"
 
 # the lead and leaf changes found above, by delay buffers (eco_clkdelay_*) and flavours
+set chains [dict create]
+# A buffer left without a load after a branch moved goes, and so does any buffer above it
+# that is left so; the net above them that keeps other loads is returned.
+proc drop_unloaded {net} {
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    utl::info FLW 1021 "[$driver getName] drives nothing after a memory branch moved and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net $input
+  }
+  return $net
+}
 set delays 0
 proc eco_delay_before {pin count x y} {
   upvar delays delays
@@ -504,6 +702,42 @@ proc eco_delay_before {pin count x y} {
 set branch 0
 foreach change $lead_changes {
   lassign $change buffer delay candidate leads best_leads
+  if {[dict exists $chain_plans [$buffer getName]]} {
+    lassign [dict get $chain_plans [$buffer getName]] tap stages trial
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set net [[$tap findITerm Y] getNet]
+    dict set touched [$net getName] $net
+    set chain {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {double($stage) / ($stages + 1)}]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] \
+        eco_clkchain_[dict size $chains]_$stage]
+      $cell setLocation [expr {int($tap_x + $share * ($buffer_x - $tap_x))}] \
+        [expr {int($tap_y + $share * ($buffer_y - $tap_y))}]
+      $cell setPlacementStatus PLACED
+      set next_net [odb::dbNet_create $block eco_clkchainnet_[dict size $chains]_$stage]
+      $next_net setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $next_net
+      dict set touched [$next_net getName] $next_net
+      lappend chain $cell
+      set net $next_net
+    }
+    $input disconnect
+    $input connect $net
+    set left [drop_unloaded $old_net]
+    if {$left ne "NULL"} {
+      dict set touched [$left getName] $left
+    }
+    dict set chains [$buffer getName] [list $buffer $chain]
+    utl::info FLW 1019 [format "memory chain: %s %.1f ps at SS and %.1f at FF, a chain of %d BUFx12f_R from %s, about %.1f and %.1f" \
+      [$buffer getName] {*}$leads $stages [$tap getName] {*}$trial]
+    incr count
+    continue
+  }
   lassign $candidate buffer_vt delay_vt added added_vt
   if {$buffer_vt ne [flavour_of $buffer]} {
     swap_flavour $buffer $buffer_vt
@@ -544,11 +778,11 @@ foreach change $leaf_changes {
 }
 # a tap for the early registers of a mixed leaf: buffers beside them, fed from the leaf
 foreach change $tap_changes {
-  lassign $change driver pins
+  lassign $change driver pins reference label
   set leaf [[$driver findITerm Y] getNet]
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + ($leaf_mean - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]
+    set sum [expr {$sum + ($reference - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]
   }
   set early [expr {$sum / [llength $pins]}]
   set number [expr {max(1, int(($early - 12.0) / $delay_step + 0.5))}]
@@ -567,8 +801,8 @@ foreach change $tap_changes {
   dict set touched [$leaf getName] $leaf
   dict set touched [$tap_net getName] $tap_net
   eco_delay_before [$tap findITerm A] [expr {$number - 1}] $x $y
-  utl::info FLW 1002 [format "early registers: %d on %s, %.1f ps ahead at SS on average, a tap of %d buffers" \
-    [llength $pins] [$leaf getName] $early $number]
+  utl::info FLW 1002 [format "early registers: %d on %s, %.1f ps ahead of %s at SS on average, a tap of %d buffers" \
+    [llength $pins] [$leaf getName] $early $label $number]
   incr count
 }
 utl::info FLW 1001 "clock ECO: $count changes of the tree's connections, $swaps cells in another flavour"
@@ -582,6 +816,7 @@ if {$count == 0} {
   global_route -end_incremental
   write_db $::env(RESULTS_DIR)/5_3_clock.odb
   file copy -force $::env(ECO_SPEF) $::env(RESULTS_DIR)/5_3_clock.spef
+  close [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
   utl::info FLW 993 "clock ECO: no new cell, the routed wires and their parasitics pass on unchanged"
   exit
 }
@@ -605,7 +840,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 foreach inst [$block getInsts] {
-  if {[regexp {^eco_clk(buf|delay)_} [$inst getName]]} {
+  if {[regexp {^eco_clk(buf|delay|chain)_} [$inst getName]]} {
     lassign [$inst getLocation] x y
     utl::info FLW 965 [format "clock slew: %s legalized at (%.1f, %.1f)" [$inst getName] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -613,7 +848,9 @@ foreach inst [$block getInsts] {
 }
 
 dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+  # a net that a removed branch took with it is gone
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -665,6 +902,52 @@ foreach entry $register_arrivals {
 }
 set leaf_mean [expr {$late_sum / $leaf_count}]
 set leaf_mean_early [expr {$early_sum / $leaf_count}]
+# The chains' flavours on the extracted wires: the one change of one buffer's flavour (a
+# chain buffer or the memory buffer) that widens the branch's margin to both lead limits
+# most is made, again and again while one gains. A flavour of the same footprint keeps the
+# wires. The extraction has rewritten the database's wires, and a database written after it
+# broke the connectivity of untouched nets in the next session's detailed route, so the
+# flavours go to a file of their own (5_3_clock_flavours.txt), which the second session
+# applies to the database written before the extraction.
+set flavour_file [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
+dict for {name entry} $chains {
+  lassign $entry buffer chain
+  lappend chain $buffer
+  set pins [branch_pins $buffer]
+  set first [branch_leads $pins]
+  set margin [lead_margin $first]
+  for {set step 0} {$step < 3 * [llength $chain]} {incr step} {
+    set best ""
+    set best_margin [expr {$margin + 0.2}]
+    foreach cell $chain {
+      set was [flavour_of $cell]
+      foreach vt {SL L R} {
+        if {$vt eq $was} {
+          continue
+        }
+        swap_flavour $cell $vt
+        set trial [lead_margin [branch_leads $pins]]
+        if {$trial > $best_margin} {
+          set best [list $cell $vt]
+          set best_margin $trial
+        }
+      }
+      swap_flavour $cell $was
+    }
+    if {$best eq ""} {
+      break
+    }
+    swap_flavour {*}$best
+    set margin $best_margin
+  }
+  set flavours [lmap cell $chain {flavour_of $cell}]
+  foreach cell $chain {
+    puts $flavour_file "[$cell getName] [[$cell getMaster] getName]"
+  }
+  utl::info FLW 1020 [format "memory chain: %s %.1f ps at SS and %.1f at FF extracted, %.1f and %.1f with flavours %s" \
+    $name {*}$first {*}[branch_leads $pins] [join $flavours " "]]
+}
+close $flavour_file
 foreach buffer [$block getInsts] {
   if {[regexp {^clkbuf_u_} [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]
       && [llength [branch_pins $buffer]] > 0} {
