@@ -665,9 +665,8 @@ Release 2.0 gives the session these rules (run records "Top of release 2.0, firs
   stages with the widest margin to both limits. Once the chains are routed and extracted, it
   changes the flavour of one chain buffer or of the memory buffer at a time, the change that
   widens the margin most, while one gains; a flavour of the same footprint needs no new
-  route. The extraction rewrites the database's wires, and a database written after it broke
-  the connectivity of untouched nets in the repair session's detailed route, so these
-  flavours go to a file that the repair session applies to the database written before the
+  route. A database written after the extraction was followed by connectivity breaks and a
+  crash in the repair session's detailed route, twice, so these flavours go to a file that the repair session applies to the database written before the
   extraction. A branch whose best candidate adds delay buffers beside the memory buffer also
   takes a chain where one has a margin above 0: such a buffer takes the long wire's edge at
   its input, and its estimate has read well off the routed result.

@@ -543,6 +543,15 @@ decided something have a record of their own.
      - 0 router violations
      - not read
      - Top of release 2.0, ninth build
+   * - tenth build: the ninth build's routed base, ECO of ``0a0110a`` (``dfe_top`` eco)
+     - GDS, sign-off PASS
+     - +40.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,297
+     - Top of release 2.0, tenth build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

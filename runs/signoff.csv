@@ -15,20 +15,20 @@ dfe_top,bench_cycles,17484
 dfe_top,bench_rows_per_kcycle,468.75
 dfe_top,bench_window_end_ns,6761.5
 dfe_top,bench_window_start_ns,873.5
-dfe_top,cell_area_um2,4252.07
+dfe_top,cell_area_um2,4296.61
 dfe_top,core_area_um2,89616.8
 dfe_top,die_area_um2,89616.8
-dfe_top,excepted_endpoints,388
-dfe_top,exceptions,20
-dfe_top,hold_slack_ns,0.005368
+dfe_top,excepted_endpoints,10162
+dfe_top,exceptions,19
+dfe_top,hold_slack_ns,0.007929
 dfe_top,max_delays_ns,11
 dfe_top,multicycles,19
 dfe_top,period_ns,1
-dfe_top,power_mw,149.989
-dfe_top,setup_slack_ns,0.040983
-dfe_top,synth_cells,20186
-dfe_top,timed_endpoints,29970
-dfe_top,wire_length_um,642225
+dfe_top,power_mw,150.166
+dfe_top,setup_slack_ns,0.040245
+dfe_top,synth_cells,20118
+dfe_top,timed_endpoints,34857
+dfe_top,wire_length_um,643764
 dfe_top_low_water,bench_cycles,17484
 dfe_top_low_water,bench_rows_per_kcycle,468.75
 dfe_top_low_water,bench_window_end_ns,6761.5

@@ -905,9 +905,8 @@ set leaf_mean_early [expr {$early_sum / $leaf_count}]
 # The chains' flavours on the extracted wires: the one change of one buffer's flavour (a
 # chain buffer or the memory buffer) that widens the branch's margin to both lead limits
 # most is made, again and again while one gains. A flavour of the same footprint keeps the
-# wires. The extraction has rewritten the database's wires, and a database written after it
-# broke the connectivity of untouched nets in the next session's detailed route, so the
-# flavours go to a file of their own (5_3_clock_flavours.txt), which the second session
+# wires. A database written after the extraction was followed by connectivity breaks and a
+# crash in the next session's detailed route, so the flavours go to a file of their own (5_3_clock_flavours.txt), which the second session
 # applies to the database written before the extraction.
 set flavour_file [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
 dict for {name entry} $chains {
