@@ -630,8 +630,8 @@ closure", section ECO route past DRT-1231). On the routed top of the clean build
 ``ba9be93`` the session took the worst clock tree pin to 88.8 ps at SS (variant ``ecoC``),
 and the clean build at ``17d19e4``, which runs it by default, gave the same figure.
 
-Release 2.0 gives the session these rules (run records "Top of release 2.0, first builds" and
-"Top of release 2.0, tenth build"):
+Release 2.0 gives the session these rules (run records "Top of release 2.0, first builds",
+"Top of release 2.0, tenth build" and "Top of release 2.0, eleventh build"):
 
 - Register clock pins. Sign-off holds every register clock pin to 60 ps at TT. On the fifth
   build one gated leaf of the adaptation's capture unit drove ten registers 24 um away on M1
@@ -649,35 +649,51 @@ Release 2.0 gives the session these rules (run records "Top of release 2.0, firs
   the memory buffer and its own delay buffer in each flavour (SLVT, LVT, RVT; same footprint)
   in the timer, counts a removed or added delay buffer by the measured stage delay (17.0,
   20.5 and 26.6 ps at SS, 10.6, 11.9 and 14.3 ps at FF, by flavour), and keeps the candidate
-  with the widest margin to 77.5 ps at SS and 37.5 ps at FF in its own reading. An own delay
+  with the widest margin to 77.5 ps at SS and 39 ps at FF in its own reading. An own delay
   buffer is removed only where it stands within 10 um of the memory buffer, since removing
   one that stands along the way joins two wires into one that is slower than both. Its FF
-  lead reads 2.6 to 5.9 ps under the flat check's on the same database, and on a branch
+  lead reads 1.4 to 5.9 ps under the flat check's on the same database, and on a branch
   whose wires the later repair session moves, by up to 13.9 ps.
 - Memory chains. A branch that no such candidate brings inside the limits hangs on a chain
-  of its own: up to 20 BUFx12f in RVT, at most 30 um apart, evenly along the way from a tap
+  of its own: up to 20 BUFx12f in LVT, at most 30 um apart, evenly along the way from a tap
   higher up the tree (a buffer that reaches ``clk`` through buffers alone) to the memory
   buffer, and the old branch's delay buffers go. A wire's delay is the same at SS and FF and
-  an RVT buffer's falls to about 0.52 of it, so a memory clock that runs in short buffer
+  a buffer's falls to 0.52 to 0.61 of it, so a memory clock that runs in short buffer
   stages of its own keeps more of its SS lead at FF than one that runs in the tree's long
   wires. The session counts a stage as a + b * length, fitted to the tree's own single-load
-  buffer stages read in RVT on the extracted wires, and takes the tap and the number of
-  stages with the widest margin to both limits. Once the chains are routed and extracted, it
-  changes the flavour of one chain buffer or of the memory buffer at a time, the change that
-  widens the margin most, while one gains; a flavour of the same footprint needs no new
-  route. A database written after the extraction was followed by connectivity breaks and a
-  crash in the repair session's detailed route, twice, so these flavours go to a file that the repair session applies to the database written before the
-  extraction. A branch whose best candidate adds delay buffers beside the memory buffer also
-  takes a chain where one has a margin above 0: such a buffer takes the long wire's edge at
-  its input, and its estimate has read well off the routed result.
-- Early registers. Skew across tiles and top is at most 100 ps, and the latest tile registers
-  come about 46 ps after the top's mean leaf, so top registers more than 40 ps ahead of that
-  mean at SS are delayed: a leaf of such registers by delay buffers ahead of its driver, the
-  early registers of a mixed leaf by a tap beside them. The tree builder's dummy loads do not
-  count as loads: on the fifth build one of them kept ``sample_data[88]`` 56 ps early and the
-  skew at 103.1 ps. The input row registers keep their lead over the mean, but one more than
-  40 ps ahead of the input row registers' own mean gets a tap too, since sign-off holds the
-  port registers within 50 ps of their mean (port skew).
+  buffer stages read in LVT on the extracted wires, and takes the tap and the number of
+  stages with the widest margin to both limits. A branch whose best candidate adds delay
+  buffers beside the memory buffer also takes a chain where one has a margin above 0: such a
+  buffer takes the long wire's edge at its input, and its estimate has read well off the
+  routed result. The chain stands in the middle flavour, so that the flavours on the
+  extracted wires can move it either way.
+- Register window. Skew across tiles and top is at most 100 ps. The session holds every top
+  register at most 30 ps ahead of the mean register leaf at SS, and every register of the top
+  and the tiles at most 62 ps after it, which leaves 8 ps for the later sessions' changes.
+  Early registers are delayed: a leaf of such registers by delay buffers ahead of its driver,
+  the early registers of a mixed leaf by a tap beside them. The tree builder's dummy loads
+  do not count as loads: on the fifth build one of them kept ``sample_data[88]`` 56 ps early
+  and the skew at 103.1 ps. The input row registers keep their lead over the mean, but one
+  more than 40 ps ahead of the input row registers' own mean, or more than 30 ps ahead of the
+  mean, gets a tap too, since sign-off holds the port registers within 50 ps of their mean
+  (port skew).
+- Late tiles. The session times a tile through its views, which hold no register, so it
+  counts a tile's latest register 221 ps after the tile's clock pin at SS, as the flat check
+  reads it. A tile more than 3 ps over the late limit loses the delay buffers that stand
+  beside its pin buffer (placed by the tree stage to balance the tile pins on placement
+  estimates), nearest first, each by its own stage delay read in the timer, until it is 3 ps
+  under the limit.
+- Flavours on the extracted wires. Once the changes are routed and extracted, the session
+  changes flavours, which need no new route, while one gains: for each memory branch, one
+  cell at a time among its chain buffers, its own delay buffer and its memory buffer, the
+  change that widens the margin to both lead limits most; then, while the latest register or
+  tile lies over the late limit, the faster flavour of the clock tree cell on its path that
+  takes it earliest; and while the earliest top register lies over the early limit, the
+  slower flavour that takes it latest. A cell changes for the window only where nothing below
+  it is a memory or leaves the window. A database written after the extraction was followed
+  by connectivity breaks and a crash in the repair session's detailed route, twice, so these
+  flavours go to a file that the repair session applies to the database written before the
+  extraction.
 
 The first routed top had views written with an ideal edge while its tree delivered up to
 190 ps at some tile pins. Flat timing then clocked those tiles about 13 ps later at FF than

@@ -90,7 +90,7 @@ write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_c
 # The model alone asks only for what the registers behind the pin need, which lies up
 # to the pin's hold slack earlier, so the level above could bring a pin in ahead of its
 # budget and pass its own repair and sign-off. With the floor it keeps to the budget,
-# as the flat check of the budgets asks (doc/spec.rst, "Release 2.0").
+# as the flat check of the budgets asks (specification, section "Release 2.0").
 if {$hold_floor} {
   if {[llength [all_clocks]] != 1} {
     error "write_views: the hold floor needs exactly one clock, not [llength [all_clocks]]"

@@ -173,8 +173,9 @@ set delay_step 18.0
 # The session's FF lead reads below the flat check's on the same database: on the fifth
 # build's ECO database by 2.6 to 3.6 ps on the reorder branches and 4.7 to 5.9 ps on the
 # others (the flat check reads each corner alone, without the tiles' views), while the SS
-# leads agree to 0.1 ps. The session therefore holds a branch to at most 77.5 ps at SS and
-# at least 37.5 ps at FF in its own reading.
+# leads agree to 0.1 ps. On the tenth build's ECO database the gap was only 1.4 ps on
+# reorder memory 0 (36.8 ps in the session, 38.2 in the flat check). The session therefore
+# holds a branch to at most 77.5 ps at SS and at least 39 ps at FF in its own reading.
 #
 # A branch outside them takes the candidate with the widest margin to both:
 #   - the memory buffer and its own delay buffer (clkbuf_delay_*) each in SLVT, LVT or RVT,
@@ -186,7 +187,7 @@ set delay_step 18.0
 #     counts as the delay from an own delay buffer's input to the memory buffer's input, read
 #     with that buffer in each flavour (the branch's own, or the first branch's that has one).
 set lead_most 77.5
-set lead_least 37.5
+set lead_least 39.0
 proc branch_pins {buffer} {
   set pins {}
   foreach gate_pin [[[$buffer findITerm Y] getNet] getITerms] {
@@ -341,19 +342,24 @@ foreach buffer [$block getInsts] {
   lappend lead_changes [list $buffer $delay $best $leads $best_leads]
 }
 
-# Early registers: more than 40 ps ahead of the mean at SS. The flat check bounds the skew
-# across tiles and top to 100 ps, and the latest tile registers of the fifth release 2.0
-# build came 46.4 ps after the top's mean (562.1 against 515.7 ps), so 40 ps keeps about
-# 14 ps in hand and leaves the many leaves between 30 and 40 ps as routed. A leaf net whose
-# registers are all early on average gets delay buffers ahead of its driver; one on which
-# only some are early gets a tap beside them that takes them off the leaf. The tree
-# builder's dummy loads (clkload*, an inverter or buffer whose output drives nothing) do not
-# count as loads: on the fifth build the earliest register, sample_data[88], was left 56 ps
-# early because its leaf also drove such a load. Input row registers (in_row_q) keep their
-# lead over the mean, but one more than 40 ps ahead of the input row registers' own mean gets
-# a tap as well, since sign-off holds the port registers within 50 ps of their mean (port
-# skew).
-set early_limit 40.0
+# The window of register clocks. The flat check bounds the skew across tiles and top to
+# 100 ps. The session holds every register of the top at most 30 ps ahead of the mean at SS
+# and every register of the top and the tiles at most 62 ps after it, which leaves 8 ps for
+# the later sessions' changes. On the tenth release 2.0 build, with only registers more than
+# 40 ps ahead delayed, the flat check read 124.5 ps: the top's registers from 452.3 ps
+# (38.7 ps ahead of its mean) to 561.7 ps, and u_tile1's latest at 576.8 ps.
+#
+# Early registers: a leaf net whose registers are all early on average gets delay buffers
+# ahead of its driver; one on which only some are early gets a tap beside them that takes
+# them off the leaf. The tree builder's dummy loads (clkload*, an inverter or buffer whose
+# output drives nothing) do not count as loads: on the fifth build the earliest register,
+# sample_data[88], was left 56 ps early because its leaf also drove such a load. Input row
+# registers (in_row_q) keep their lead over the mean, but one more than 40 ps ahead of the
+# input row registers' own mean gets a tap as well, since sign-off holds the port registers
+# within 50 ps of their mean (port skew), and so does one more than 30 ps ahead of the mean.
+set early_limit 30.0
+set row_limit 40.0
+set late_limit 62.0
 set row_sum 0.0
 set row_count 0
 foreach entry $register_arrivals {
@@ -402,7 +408,8 @@ foreach driver [$block getInsts] {
       continue
     }
     if {[string match *in_row_q* [$inst getName]]} {
-      if {($row_mean - [late_arrival [$inst getName]/CLK]) / $derate > $early_limit} {
+      set arrival [late_arrival [$inst getName]/CLK]
+      if {($row_mean - $arrival) / $derate > $row_limit || ($leaf_mean - $arrival) / $derate > $early_limit} {
         lappend row_pins $iterm
       }
       incr others
@@ -419,7 +426,19 @@ foreach driver [$block getInsts] {
     continue
   }
   if {[llength $row_pins] > 0} {
-    lappend tap_changes [list $driver $row_pins $row_mean "the input row registers' mean"]
+    # the tap's delay counts from the mean that the registers are furthest ahead of
+    set row_lead 0.0
+    set mean_lead 0.0
+    foreach pin $row_pins {
+      set arrival [late_arrival [[$pin getInst] getName]/CLK]
+      set row_lead [expr {$row_lead + ($row_mean - $arrival) / $derate - $row_limit}]
+      set mean_lead [expr {$mean_lead + ($leaf_mean - $arrival) / $derate - $early_limit}]
+    }
+    if {$row_lead >= $mean_lead} {
+      lappend tap_changes [list $driver $row_pins $row_mean "the input row registers' mean"]
+    } else {
+      lappend tap_changes [list $driver $row_pins $leaf_mean "the mean"]
+    }
   }
   if {$loads == 0} {
     continue
@@ -432,14 +451,66 @@ foreach driver [$block getInsts] {
   }
 }
 
+# Late tiles. The session times a tile through its views, which hold no register, so a
+# tile's latest register counts as its clock pin's arrival plus the tile's own latest
+# latency: in the flat check of the tenth release 2.0 build every tile's latest register
+# came 220.7 ps after its root gate's clock pin at SS. The tree stage balanced the tile pins
+# on placement estimates by delay buffers ahead of each pin buffer (clkbuf_delay_*_clkbuf_pin_*),
+# and on the tenth build the routed tiles' latest registers then lay 52.6 to 85.8 ps after the
+# top's mean. Such buffers stand beside their pin buffer, so one removed takes its own stage
+# delay, read in the timer, and leaves no longer wire. A tile more than 3 ps over the late
+# limit loses the buffers nearest its pin buffer, one at a time, until its estimate is 3 ps
+# under it. What the estimate misses is trimmed by flavours once the changes are extracted.
+set tile_latest 221.0
+set tile_changes {}
+proc tile_lag {tile} {
+  return [expr {([late_arrival [$tile getName]/clk] - $::leaf_mean) / $::derate + $::tile_latest}]
+}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "dfe_tile"} {
+    continue
+  }
+  set lag [tile_lag $tile]
+  set pin_buffer [$block findInst clkbuf_pin_[$tile getName]]
+  if {$pin_buffer eq "NULL"} {
+    utl::error FLW 1025 "late tiles: no pin buffer clkbuf_pin_[$tile getName]"
+  }
+  # the pin buffer's own delay buffers, nearest first, with their stage delays
+  set removed {}
+  set estimate $lag
+  set next $pin_buffer
+  while {$estimate > $late_limit - 3.0} {
+    set net [[$next findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2
+        || ![string match "clkbuf_delay_*_[$pin_buffer getName]" [[$driver getInst] getName]]} {
+      break
+    }
+    set delay [$driver getInst]
+    set stage [expr {([late_arrival [$next getName]/A] - [late_arrival [$delay getName]/A]) / $derate}]
+    lappend removed $delay
+    set estimate [expr {$estimate - $stage}]
+    set next $delay
+  }
+  utl::info FLW 1026 [format "late tiles: %s latest register about %.1f ps after the mean at SS, %d delay buffers removed, about %.1f" \
+    [$tile getName] $lag [llength $removed] $estimate]
+  if {[llength $removed] > 0} {
+    lappend tile_changes [list $tile $pin_buffer $removed $lag $estimate]
+  }
+}
+
 # Memory chains. A branch that no candidate above brings inside the lead limits hangs on a
 # chain of BUFx12f of its own from a tap higher up the tree. A wire's delay is the same at
 # SS and FF, and a buffer's falls to 0.52 to 0.61 of it at FF, so the more of a memory's
 # clock path runs in its own short buffer stages and the less in the tree's long wires, the
 # more of its SS lead it keeps at FF. The chain's buffers stand evenly along the way from
-# the tap to the memory buffer, at most 30 um apart and at most 20 of them, in RVT, whose
-# delay falls furthest at FF (0.52 of SS against 0.61 for SLVT). A stage is counted as a + b * length, fitted to the
-# clock tree's own single-load buffer stages (each read in RVT) on the extracted wires.
+# the tap to the memory buffer, at most 30 um apart and at most 20 of them, in LVT. A stage
+# is counted as a + b * length, fitted to the clock tree's own single-load buffer stages
+# (each read in LVT) on the extracted wires. On the tenth release 2.0 build the chains were
+# built in RVT, whose delay falls furthest at FF (0.52 of SS against 0.61 for SLVT), and the
+# extracted chains then read up to 27.6 ps more lead at SS than their estimate, which no
+# flavour could take back, since RVT is the slowest. A chain in the middle flavour can be
+# tuned either way once it is extracted.
 set chain_spacing 30.0
 set chain_most 20
 set chain_samples {}
@@ -465,7 +536,7 @@ foreach inst [$block getInsts] {
   lassign [[$next getInst] getLocation] x1 y1
   set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
   set was [flavour_of $inst]
-  swap_flavour $inst R
+  swap_flavour $inst L
   set input "[$inst getName]/A"
   set output "[[$next getInst] getName]/A"
   lappend chain_samples [list $length \
@@ -579,6 +650,10 @@ if {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY) eq "1"} {
   foreach change $leaf_changes {
     lassign $change driver number early loads
     puts [format "dry: leaf %s %d registers %.1f ps early, %d delay buffers" [$driver getName] $loads $early $number]
+  }
+  foreach change $tile_changes {
+    lassign $change tile pin_buffer removed lag estimate
+    puts [format "dry: tile %s %.1f ps late, %d delay buffers removed: %.1f" [$tile getName] $lag [llength $removed] $estimate]
   }
   foreach change $tap_changes {
     lassign $change driver pins reference
@@ -713,7 +788,7 @@ foreach change $lead_changes {
     set chain {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set share [expr {double($stage) / ($stages + 1)}]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] \
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
         eco_clkchain_[dict size $chains]_$stage]
       $cell setLocation [expr {int($tap_x + $share * ($buffer_x - $tap_x))}] \
         [expr {int($tap_y + $share * ($buffer_y - $tap_y))}]
@@ -733,7 +808,7 @@ foreach change $lead_changes {
       dict set touched [$left getName] $left
     }
     dict set chains [$buffer getName] [list $buffer $chain]
-    utl::info FLW 1019 [format "memory chain: %s %.1f ps at SS and %.1f at FF, a chain of %d BUFx12f_R from %s, about %.1f and %.1f" \
+    utl::info FLW 1019 [format "memory chain: %s %.1f ps at SS and %.1f at FF, a chain of %d BUFx12f_L from %s, about %.1f and %.1f" \
       [$buffer getName] {*}$leads $stages [$tap getName] {*}$trial]
     incr count
     continue
@@ -803,6 +878,24 @@ foreach change $tap_changes {
   eco_delay_before [$tap findITerm A] [expr {$number - 1}] $x $y
   utl::info FLW 1002 [format "early registers: %d on %s, %.1f ps ahead of %s at SS on average, a tap of %d buffers" \
     [llength $pins] [$leaf getName] $early $label $number]
+  incr count
+}
+# a late tile's delay buffers nearest its pin buffer go: the pin buffer takes the input net
+# of the last one removed
+foreach change $tile_changes {
+  lassign $change tile pin_buffer removed lag estimate
+  foreach delay $removed {
+    set input [$pin_buffer findITerm A]
+    set below [$input getNet]
+    set above [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $below
+    dict set touched [$above getName] $above
+  }
+  utl::info FLW 1027 [format "late tiles: %s, %d delay buffers removed ahead of %s, about %.1f ps after the mean" \
+    [$tile getName] [llength $removed] [$pin_buffer getName] $estimate]
   incr count
 }
 utl::info FLW 1001 "clock ECO: $count changes of the tree's connections, $swaps cells in another flavour"
@@ -902,23 +995,41 @@ foreach entry $register_arrivals {
 }
 set leaf_mean [expr {$late_sum / $leaf_count}]
 set leaf_mean_early [expr {$early_sum / $leaf_count}]
-# The chains' flavours on the extracted wires: the one change of one buffer's flavour (a
-# chain buffer or the memory buffer) that widens the branch's margin to both lead limits
-# most is made, again and again while one gains. A flavour of the same footprint keeps the
-# wires. A database written after the extraction was followed by connectivity breaks and a
-# crash in the next session's detailed route, so the flavours go to a file of their own (5_3_clock_flavours.txt), which the second session
-# applies to the database written before the extraction.
-set flavour_file [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
-dict for {name entry} $chains {
-  lassign $entry buffer chain
-  lappend chain $buffer
+# Flavours on the extracted wires. A flavour of the same footprint keeps the wires, so these
+# changes are read exactly. A database written after the extraction was followed by
+# connectivity breaks and a crash in the next session's detailed route, so the flavours go
+# to a file of their own (5_3_clock_flavours.txt), which the second session applies to the
+# database written before the extraction.
+set flavoured [dict create]
+proc set_flavour {inst vt} {
+  swap_flavour $inst $vt
+  dict set ::flavoured [$inst getName] $inst
+}
+# Memory branches: of the branch's chain buffers, its own delay buffer and its memory buffer,
+# the one change of one cell's flavour that widens the margin to both lead limits most is
+# made, again and again while one gains. The tenth build tuned only the chains, and reorder
+# memory 0, which the session had kept as it was, came out 1.8 ps under its FF limit once the
+# chains were built.
+foreach buffer [$block getInsts] {
+  if {![regexp {^clkbuf_u_} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
   set pins [branch_pins $buffer]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set cells [list $buffer]
+  if {[dict exists $chains [$buffer getName]]} {
+    set cells [concat [lindex [dict get $chains [$buffer getName]] 1] $cells]
+  } elseif {[own_delay $buffer] ne "NULL"} {
+    set cells [concat [list [own_delay $buffer]] $cells]
+  }
   set first [branch_leads $pins]
   set margin [lead_margin $first]
-  for {set step 0} {$step < 3 * [llength $chain]} {incr step} {
+  for {set step 0} {$step < 3 * [llength $cells]} {incr step} {
     set best ""
     set best_margin [expr {$margin + 0.2}]
-    foreach cell $chain {
+    foreach cell $cells {
       set was [flavour_of $cell]
       foreach vt {SL L R} {
         if {$vt eq $was} {
@@ -936,15 +1047,259 @@ dict for {name entry} $chains {
     if {$best eq ""} {
       break
     }
-    swap_flavour {*}$best
+    set_flavour {*}$best
     set margin $best_margin
   }
-  set flavours [lmap cell $chain {flavour_of $cell}]
-  foreach cell $chain {
-    puts $flavour_file "[$cell getName] [[$cell getMaster] getName]"
+  utl::info FLW 1020 [format "memory lead: %s %.1f ps at SS and %.1f at FF extracted, %.1f and %.1f with flavours %s" \
+    [$buffer getName] {*}$first {*}[branch_leads $pins] [join [lmap cell $cells {flavour_of $cell}] " "]]
+}
+
+# Late registers and tiles: while the latest of them lies over the late limit, the clock
+# tree cell on its path whose faster flavour takes it earliest is changed, provided that
+# nothing below that cell is a memory or comes more than the early limit ahead of the mean.
+# A tile's earliest register comes 27.3 ps before its latest (the tile's own clock check).
+set tile_spread 27.3
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm Y]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
   }
-  utl::info FLW 1020 [format "memory chain: %s %.1f ps at SS and %.1f at FF extracted, %.1f and %.1f with flavours %s" \
-    $name {*}$first {*}[branch_leads $pins] [join $flavours " "]]
+  return NULL
+}
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+# the register clock pins and tiles below a tree cell, or "" where a memory, another cell or
+# more than 600 registers lie below it
+proc clock_cone {inst} {
+  if {[dict exists $::cones [$inst getName]]} {
+    return [dict get $::cones [$inst getName]]
+  }
+  set pins {}
+  set tiles {}
+  set queue [list $inst]
+  set result ""
+  while {[llength $queue] > 0} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set output [clock_output $cell]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [dummy_load $iterm]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        if {[$master getName] ne "dfe_tile"} {
+          dict set ::cones [$inst getName] ""
+          return ""
+        }
+        lappend tiles $load
+      } elseif {[is_register_clock_pin $iterm]} {
+        lappend pins "[$load getName]/CLK"
+      } elseif {[clock_input $load] ne "NULL" && [[[clock_input $load] getMTerm] getName] eq [[$iterm getMTerm] getName]} {
+        lappend queue $load
+      } else {
+        dict set ::cones [$inst getName] ""
+        return ""
+      }
+    }
+    if {[llength $pins] > 600} {
+      dict set ::cones [$inst getName] ""
+      return ""
+    }
+  }
+  dict set ::cones [$inst getName] [list $pins $tiles]
+  return [list $pins $tiles]
+}
+set cones [dict create]
+proc register_lag {pin} {
+  return [expr {([late_arrival $pin] - $::leaf_mean) / $::derate}]
+}
+proc cone_earliest {cone} {
+  lassign $cone pins tiles
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [register_lag $pin])}]
+  }
+  foreach tile $tiles {
+    set earliest [expr {min($earliest, [tile_lag $tile] - $::tile_spread)}]
+  }
+  return $earliest
+}
+# the latest register or tile: {lag kind object}
+proc latest_item {} {
+  set latest [list -1e9 "" ""]
+  foreach entry $::register_arrivals {
+    set pin [lindex $entry 0]
+    set lag [register_lag $pin]
+    if {$lag > [lindex $latest 0]} {
+      set latest [list $lag register $pin]
+    }
+  }
+  foreach tile [$::block getInsts] {
+    if {[[$tile getMaster] getName] eq "dfe_tile"} {
+      set lag [tile_lag $tile]
+      if {$lag > [lindex $latest 0]} {
+        set latest [list $lag tile $tile]
+      }
+    }
+  }
+  return $latest
+}
+proc item_lag {kind object} {
+  return [expr {$kind eq "tile" ? [tile_lag $object] : [register_lag $object]}]
+}
+proc earliest_register {} {
+  set earliest [list 1e9 ""]
+  foreach entry $::register_arrivals {
+    set pin [lindex $entry 0]
+    set lag [register_lag $pin]
+    if {$lag < [lindex $earliest 0]} {
+      set earliest [list $lag $pin]
+    }
+  }
+  return $earliest
+}
+set faster {R L L SL}
+for {set step 0} {$step < 80} {incr step} {
+  lassign [latest_item] lag kind object
+  if {$lag <= $late_limit} {
+    break
+  }
+  # the tree cells on the item's clock path, nearest first
+  if {$kind eq "tile"} {
+    set net [[$object findITerm clk] getNet]
+    set label [$object getName]
+  } else {
+    set net [[sta::sta_to_db_pin [get_pins $object]] getNet]
+    set label $object
+  }
+  set path {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength $path] < 40} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+      break
+    }
+    lappend path [$driver getInst]
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+  set best ""
+  set best_lag [expr {$lag - 0.3}]
+  foreach cell $path {
+    set was [flavour_of $cell]
+    if {![dict exists $faster $was]} {
+      continue
+    }
+    set vt [dict get $faster $was]
+    if {[[ord::get_db] findMaster [flavour [[$cell getMaster] getName] $vt]] eq "NULL"} {
+      continue
+    }
+    set cone [clock_cone $cell]
+    if {$cone eq ""} {
+      continue
+    }
+    swap_flavour $cell $vt
+    set trial [item_lag $kind $object]
+    set earliest [cone_earliest $cone]
+    swap_flavour $cell $was
+    if {$trial < $best_lag && $earliest >= -$early_limit} {
+      set best [list $cell $vt]
+      set best_lag $trial
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 1028 [format "late registers: %s %.1f ps after the mean at SS, no faster flavour on its path" $label $lag]
+    break
+  }
+  set_flavour {*}$best
+  utl::info FLW 1029 [format "late registers: %s %.1f ps after the mean at SS, %s in %s, %.1f" \
+    $label $lag [[lindex $best 0] getName] [lindex $best 1] $best_lag]
+}
+# Early registers of the top: while the earliest lies more than the early limit ahead of the
+# mean, the clock tree cell on its path whose slower flavour takes it latest is changed,
+# provided that nothing below that cell is a memory or comes after the late limit. The
+# session's own slew repeaters sharpen the edges below them: on the tenth build the sample
+# registers below such a repeater came 38.7 ps ahead of the mean, where the session had read
+# them under its limit before the repeater.
+set slower {SL L L R}
+proc cone_latest {cone} {
+  lassign $cone pins tiles
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [register_lag $pin])}]
+  }
+  foreach tile $tiles {
+    set latest [expr {max($latest, [tile_lag $tile])}]
+  }
+  return $latest
+}
+for {set step 0} {$step < 80} {incr step} {
+  lassign [earliest_register] lag object
+  if {$lag >= -$early_limit} {
+    break
+  }
+  set net [[sta::sta_to_db_pin [get_pins $object]] getNet]
+  set path {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength $path] < 40} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+      break
+    }
+    lappend path [$driver getInst]
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+  set best ""
+  set best_lag [expr {$lag + 0.3}]
+  foreach cell $path {
+    set was [flavour_of $cell]
+    if {![dict exists $slower $was]} {
+      continue
+    }
+    set vt [dict get $slower $was]
+    if {[[ord::get_db] findMaster [flavour [[$cell getMaster] getName] $vt]] eq "NULL"} {
+      continue
+    }
+    set cone [clock_cone $cell]
+    if {$cone eq ""} {
+      continue
+    }
+    swap_flavour $cell $vt
+    set trial [register_lag $object]
+    set latest [cone_latest $cone]
+    swap_flavour $cell $was
+    if {$trial > $best_lag && $latest <= $late_limit} {
+      set best [list $cell $vt]
+      set best_lag $trial
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 1031 [format "early registers: %s %.1f ps ahead of the mean at SS, no slower flavour on its path" $object [expr {-$lag}]]
+    break
+  }
+  set_flavour {*}$best
+  utl::info FLW 1032 [format "early registers: %s %.1f ps ahead of the mean at SS, %s in %s, %.1f" \
+    $object [expr {-$lag}] [[lindex $best 0] getName] [lindex $best 1] [expr {-$best_lag}]]
+}
+lassign [latest_item] lag kind object
+lassign [earliest_register] early_lag early_pin
+utl::info FLW 1030 [format "register window, extracted: latest %s %.1f ps after the mean at SS, earliest %s %.1f ps ahead, %.1f ps apart" \
+  [expr {$kind eq "tile" ? [$object getName] : $object}] $lag $early_pin [expr {-$early_lag}] [expr {$lag - $early_lag}]]
+
+set flavour_file [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
+dict for {name cell} $flavoured {
+  puts $flavour_file "$name [[$cell getMaster] getName]"
 }
 close $flavour_file
 foreach buffer [$block getInsts] {
