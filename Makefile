@@ -468,7 +468,9 @@ release-targets:
 # tile, its ECO and its sign-off, the views, the own checks on the ECO database and the
 # release targets. A build step that fails stops the target; a failed sign-off, view, own
 # check or target does not stop the ones after it, and the target fails at the end, naming
-# each one that failed.
+# each one that failed. After the ECO, the top's sign-off (8 jobs), the views with the own
+# checks after them (4 jobs) and the release targets (4 jobs) read only finished files and
+# write to folders of their own, so they run side by side.
 signoff:
 	mkdir -p build && rm -f build/signoff_failed
 	$(MAKE) --no-print-directory tile-handoff
@@ -476,11 +478,19 @@ signoff:
 	$(MAKE) --no-print-directory top-tile-snapshot
 	$(MAKE) --no-print-directory top-tile-typical TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	$(MAKE) --no-print-directory top-eco TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
-	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full || echo dfe_top >> build/signoff_failed
-	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TOP_SNAPSHOT) || echo views >> build/signoff_failed
-	$(MAKE) --no-print-directory -j4 --keep-going own-checks TOP_TILE_VIEWS=$(TOP_SNAPSHOT) \
-	  || echo own-checks >> build/signoff_failed
-	$(MAKE) --no-print-directory release-targets || echo release-targets >> build/signoff_failed
+	$(MAKE) --no-print-directory -j3 signoff-top signoff-views-own signoff-release TOP_TILE_VIEWS=$(TOP_SNAPSHOT)
 	@if [ -s build/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < build/signoff_failed)"; \
 	  rm -f build/signoff_failed; exit 1; fi
 	@echo "make signoff: both sign-offs, the views, every own check and the release targets passed"
+
+# The three parts of make signoff after the ECO; each notes its failure for make signoff.
+.PHONY: signoff-top signoff-views-own signoff-release
+signoff-top:
+	signoff run signoff/dfe_top.toml -D variant=eco --out build/signoff_top_full || echo dfe_top >> build/signoff_failed
+
+signoff-views-own:
+	$(MAKE) --no-print-directory views || echo views >> build/signoff_failed
+	$(MAKE) --no-print-directory -j4 --keep-going own-checks || echo own-checks >> build/signoff_failed
+
+signoff-release:
+	$(MAKE) --no-print-directory release-targets || echo release-targets >> build/signoff_failed
