@@ -668,15 +668,23 @@ Release 2.0 gives the session these rules (run records "Top of release 2.0, firs
   routed result. The chain stands in the middle flavour, so that the flavours on the
   extracted wires can move it either way.
 - Register window. Skew across tiles and top is at most 100 ps. The session holds every top
-  register at most 30 ps ahead of the mean register leaf at SS, and every register of the top
-  and the tiles at most 62 ps after it, which leaves 8 ps for the later sessions' changes.
-  Early registers are delayed: a leaf of such registers by delay buffers ahead of its driver,
-  the early registers of a mixed leaf by a tap beside them. The tree builder's dummy loads
-  do not count as loads: on the fifth build one of them kept ``sample_data[88]`` 56 ps early
-  and the skew at 103.1 ps. The input row registers keep their lead over the mean, but one
-  more than 40 ps ahead of the input row registers' own mean, or more than 30 ps ahead of the
-  mean, gets a tap too, since sign-off holds the port registers within 50 ps of their mean
-  (port skew).
+  register at most 20 ps ahead of the mean register leaf at SS, and every register of the top
+  and the tiles at most 62 ps after it, which leaves 18 ps for what its estimates miss and
+  the later sessions' changes. Early registers are delayed: a leaf of such registers by delay
+  buffers ahead of its driver, the early registers of a mixed leaf by a tap beside them. A
+  bank's clock gate counts as a load that stands for the registers behind it, at their mean
+  arrival, so a leaf of gates is delayed like a leaf of registers. The tree builder's dummy
+  loads do not count as loads: on the fifth build one of them kept ``sample_data[88]`` 56 ps
+  early and the skew at 103.1 ps. The input row registers keep their lead over the mean, but
+  one more than 40 ps ahead of the input row registers' own mean, or more than 20 ps ahead of
+  the mean, gets a tap too, since sign-off holds the port registers within 50 ps of their
+  mean (port skew).
+- Repair shift. A slew repeater or clone also unloads the net that it relieves, and so moves
+  every other clock below that net: on the eleventh build the repeater on the root's feeder
+  net took the registers below the feeder's other loads 20 to 25 ps earlier. The extracted
+  wires of a changed net are lost in the timer, so the session reads the shift of every clock
+  pin on placement estimates, with the repairs and without them, and adds it to the
+  extracted arrivals that its rules read until its own changes are extracted.
 - Late tiles. The session times a tile through its views, which hold no register, so it
   counts a tile's latest register 221 ps after the tile's clock pin at SS, as the flat check
   reads it. A tile more than 3 ps over the late limit loses the delay buffers that stand

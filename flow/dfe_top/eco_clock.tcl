@@ -113,6 +113,162 @@ utl::info FLW 961 [format "clock slew: worst %.1f ps at tree pins (over %.0f ps 
   clock pins (over %.0f ps fails) on the extracted wires, %d nets failing" \
   $worst $clock_slew_target $worst_register $register_slew_target [dict size $failing]]
 
+# The tree builder's dummy loads (clkload*, an inverter or buffer whose output drives
+# nothing) are not loads of a leaf.
+proc dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {![string match clkload* [$inst getName]] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output eq "NULL" || [$output getNet] eq "NULL"}]
+}
+
+# The repeaters and clones for the failing nets: each takes its loads (a clone also every load
+# nearer to them than to the driver) at their centre. Returns, for each, the new cell, its
+# net, the net it relieves, the loads it took, the net it hangs on and its kind.
+proc centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+proc slew_repair {} {
+  set block [ord::get_db_block]
+  set repairs {}
+  set count 0
+  dict for {net_name iterms} $::failing {
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict get $::cloned $net_name]} {
+      lassign [centre $iterms] centre_x centre_y
+      lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [dummy_load $iterm] || $iterm in $iterms} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($load_x - $centre_x) + abs($load_y - $centre_y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
+          lappend iterms $iterm
+        }
+      }
+    }
+    lassign [centre $iterms] x y
+    set name eco_clkbuf_$count
+    set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+    if {$repeater eq "NULL"} {
+      utl::error FLW 962 "clock slew: cannot create $name"
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set repeated_net [odb::dbNet_create $block eco_clknet_$count]
+    $repeated_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $repeated_net
+    }
+    # a clone hangs on the driver's input net, a repeater on the driver's output
+    if {[dict get $::cloned $net_name]} {
+      set source [[$driver findITerm A] getNet]
+      set kind "a clone of [$driver getName]"
+    } else {
+      set source $net
+      set kind "a repeater"
+    }
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $repeated_net
+    lappend repairs [list $repeater $repeated_net $net $iterms $source $kind]
+    incr count
+  }
+  return $repairs
+}
+
+# What the repairs move. A repeater or clone also unloads the net that it relieves, and so
+# moves every other clock below that net: on the eleventh release 2.0 build the repeater on
+# the root's feeder net (three loads at 126.7 ps) took the feeder's stage and the next from
+# 92.1 to 69.4 ps at SS, so that the registers below its other loads came 20 to 25 ps earlier
+# and u_adapt.g_next_tap[27] ended 42.2 ps ahead of the mean, where the session had read it
+# 20.2 ps ahead and left it. The extracted wires of a changed net are lost in the timer, so
+# the shift is read on placement estimates: every clock pin's arrival with the repairs less
+# its arrival without them, in the same estimate, at SS and FF. The session adds it to each
+# extracted arrival that it reads until its own changes are extracted.
+set late_derate 1.05
+set early_derate 0.95
+set shift_late [dict create]
+set shift_early [dict create]
+# the timer's clock pins, keyed by name without escapes
+proc pin_key {name} {
+  return [string map {\\ ""} $name]
+}
+proc clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc raw_arrivals {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    dict set arrivals [pin_key [get_full_name $pin]] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+if {[dict size $failing] > 0} {
+  set shift_pins [clock_pins]
+  set probe_before [raw_arrivals $shift_pins]
+  estimate_parasitics -placement
+  set without [raw_arrivals $shift_pins]
+  set repairs [slew_repair]
+  estimate_parasitics -placement
+  set with [raw_arrivals $shift_pins]
+  foreach repair [lreverse $repairs] {
+    lassign $repair repeater repeated_net net iterms
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm Y] disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeated_net
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  # the extracted arrivals must come back exactly after the trial
+  set probe_again [raw_arrivals $shift_pins]
+  dict for {name pair} $probe_before {
+    foreach side {0 1} {
+      if {abs([lindex [dict get $probe_again $name] $side] - [lindex $pair $side]) > 0.05} {
+        utl::error FLW 1033 "repair shift: $name reads [dict get $probe_again $name] after the trial against $pair"
+      }
+    }
+  }
+  set most_late 0.0
+  set least_late 0.0
+  dict for {name pair} $with {
+    lassign $pair late early
+    lassign [dict get $without $name] late_was early_was
+    if {![string is double -strict $late] || ![string is double -strict $late_was] || abs($late) > 1e20 || abs($late_was) > 1e20} {
+      continue
+    }
+    dict set shift_late $name [expr {$late - $late_was}]
+    dict set shift_early $name [expr {$early - $early_was}]
+    set most_late [expr {max($most_late, $late - $late_was)}]
+    set least_late [expr {min($least_late, $late - $late_was)}]
+  }
+  utl::info FLW 1034 [format "repair shift: %d clock pins read %.1f to %+.1f ps at SS on placement estimates with the repairs" \
+    [dict size $shift_late] [expr {$least_late / $late_derate}] [expr {$most_late / $late_derate}]]
+}
+
 # Memory leads and early registers on the extracted wires. The tree stage tunes both on
 # placement estimates, and the routed wires moved them: on the fourth release 2.0 build
 # (trial m17 routed) four memory clock pins led the mean register leaf by 84 to 86 ps at SS
@@ -128,13 +284,17 @@ proc clock_arrival {pin_name side} {
   if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
     utl::error FLW 994 "no clock arrival at $pin_name"
   }
+  # the slew repairs' shift until the session's own changes are extracted
+  set shifts [expr {$side eq "late" ? $::shift_late : $::shift_early}]
+  set key [pin_key $pin_name]
+  if {[dict exists $shifts $key]} {
+    set arrival [expr {$arrival + [dict get $shifts $key]}]
+  }
   return $arrival
 }
 proc late_arrival {pin_name} {
   return [clock_arrival $pin_name late]
 }
-set late_derate 1.05
-set early_derate 0.95
 set derate $late_derate
 set late_sum 0.0
 set early_sum 0.0
@@ -343,11 +503,13 @@ foreach buffer [$block getInsts] {
 }
 
 # The window of register clocks. The flat check bounds the skew across tiles and top to
-# 100 ps. The session holds every register of the top at most 30 ps ahead of the mean at SS
-# and every register of the top and the tiles at most 62 ps after it, which leaves 8 ps for
-# the later sessions' changes. On the tenth release 2.0 build, with only registers more than
-# 40 ps ahead delayed, the flat check read 124.5 ps: the top's registers from 452.3 ps
-# (38.7 ps ahead of its mean) to 561.7 ps, and u_tile1's latest at 576.8 ps.
+# 100 ps. The session holds every register of the top at most 20 ps ahead of the mean at SS
+# and every register of the top and the tiles at most 62 ps after it, which leaves 18 ps for
+# what its estimates miss and the later sessions' changes: on the eleventh release 2.0 build
+# the repair shift read on placement estimates was 12.6 ps where the extracted wires gave
+# 22.7 ps. On the tenth build, with only registers more than 40 ps ahead delayed, the flat
+# check read 124.5 ps: the top's registers from 452.3 ps (38.7 ps ahead of its mean) to
+# 561.7 ps, and u_tile1's latest at 576.8 ps.
 #
 # Early registers: a leaf net whose registers are all early on average gets delay buffers
 # ahead of its driver; one on which only some are early gets a tap beside them that takes
@@ -356,8 +518,9 @@ foreach buffer [$block getInsts] {
 # sample_data[88], was left 56 ps early because its leaf also drove such a load. Input row
 # registers (in_row_q) keep their lead over the mean, but one more than 40 ps ahead of the
 # input row registers' own mean gets a tap as well, since sign-off holds the port registers
-# within 50 ps of their mean (port skew), and so does one more than 30 ps ahead of the mean.
-set early_limit 30.0
+# within 50 ps of their mean (port skew), and so does one more than the early limit ahead of
+# the mean.
+set early_limit 20.0
 set row_limit 40.0
 set late_limit 62.0
 set row_sum 0.0
@@ -375,13 +538,56 @@ if {$row_count == 0} {
 set row_mean [expr {$row_sum / $row_count}]
 utl::info FLW 1016 [format "clock leaves: %d input row registers, mean %.1f ps at SS, %.1f ps after the mean" \
   $row_count [expr {$row_mean / $late_derate}] [expr {($row_mean - $leaf_mean) / $late_derate}]]
-proc dummy_load {iterm} {
-  set inst [$iterm getInst]
-  if {![string match clkload* [$inst getName]] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-    return 0
+# A bank's clock gate counts as a load that stands for the registers behind it, at their
+# mean arrival: on the eleventh release 2.0 build the earliest register, u_adapt.g_next_tap[27]
+# (42.2 ps ahead of the mean after the session), stood behind its gate on a leaf of five gates
+# and no register, which the rule above, counting registers alone, passed by.
+proc gate_clock_pin {iterm} {
+  return [expr {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+set gate_cones [dict create]
+proc gate_registers {gate} {
+  if {[dict exists $::gate_cones [$gate getName]]} {
+    return [dict get $::gate_cones [$gate getName]]
   }
-  set output [$inst findITerm Y]
-  return [expr {$output eq "NULL" || [$output getNet] eq "NULL"}]
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [dummy_load $iterm]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers $inst
+        } elseif {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  dict set ::gate_cones [$gate getName] $registers
+  return $registers
+}
+# a load's register arrival: its own, or for a clock gate the mean of the registers behind it
+proc load_arrival {iterm} {
+  set inst [$iterm getInst]
+  if {![gate_clock_pin $iterm]} {
+    return [late_arrival [$inst getName]/CLK]
+  }
+  set sum 0.0
+  set registers [gate_registers $inst]
+  foreach register $registers {
+    set sum [expr {$sum + [late_arrival [$register getName]/CLK]}]
+  }
+  return [expr {$sum / [llength $registers]}]
 }
 set leaf_changes {}
 set tap_changes {}
@@ -403,6 +609,15 @@ foreach driver [$block getInsts] {
       continue
     }
     set inst [$iterm getInst]
+    if {[gate_clock_pin $iterm] && [llength [gate_registers $inst]] > 0} {
+      set arrival [load_arrival $iterm]
+      set sum [expr {$sum + $arrival}]
+      incr loads
+      if {($leaf_mean - $arrival) / $derate > $early_limit} {
+        lappend early_pins $iterm
+      }
+      continue
+    }
     if {![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       incr others
       continue
@@ -444,7 +659,7 @@ foreach driver [$block getInsts] {
     continue
   }
   set early [expr {($leaf_mean - $sum / $loads) / $derate}]
-  if {$others == 0 && $early > $early_limit} {
+  if {$others == 0 && $early > $early_limit && int(($early - 12.0) / $delay_step + 0.5) > 0} {
     lappend leaf_changes [list $driver [expr {int(($early - 12.0) / $delay_step + 0.5)}] $early $loads]
   } elseif {[llength $early_pins] > 0} {
     lappend tap_changes [list $driver $early_pins $leaf_mean "the mean"]
@@ -658,7 +873,7 @@ if {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY) eq "1"} {
   foreach change $tap_changes {
     lassign $change driver pins reference
     puts [format "dry: tap on %s for %d early registers: %s" [[[$driver findITerm Y] getNet] getName] [llength $pins] \
-      [join [lmap pin $pins {format "%s %.1f" [[$pin getInst] getName] [expr {($reference - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]}] ", "]]
+      [join [lmap pin $pins {format "%s %.1f" [[$pin getInst] getName] [expr {($reference - [load_arrival $pin]) / $derate}]}] ", "]]
   }
   exit
 }
@@ -668,66 +883,16 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 set touched [dict create]
-set count 0
 set swaps 0
-proc centre {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
-}
-dict for {net_name iterms} $failing {
-  set net [$block findNet $net_name]
-  set driver [[$net getFirstOutput] getInst]
-  # A clone takes the failing registers' whole group: every load nearer to their centre than
-  # to the driver, so that no register of the group stays on the driver's long wire.
-  if {[dict get $cloned $net_name]} {
-    lassign [centre $iterms] centre_x centre_y
-    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [dummy_load $iterm] || $iterm in $iterms} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found load_x load_y
-      if {abs($load_x - $centre_x) + abs($load_y - $centre_y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
-        lappend iterms $iterm
-      }
-    }
-  }
-  lassign [centre $iterms] x y
-  set name eco_clkbuf_$count
-  set repeater [odb::dbInst_create $block [$driver getMaster] $name]
-  if {$repeater eq "NULL"} {
-    utl::error FLW 962 "clock slew: cannot create $name"
-  }
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  set repeated_net [odb::dbNet_create $block eco_clknet_$count]
-  $repeated_net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $repeated_net
-  }
-  # a clone hangs on the driver's input net, a repeater on the driver's output
-  if {[dict get $cloned $net_name]} {
-    set source [[$driver findITerm A] getNet]
-    set kind "a clone of [$driver getName]"
-  } else {
-    set source $net
-    set kind "a repeater"
-  }
-  [$repeater findITerm A] connect $source
-  [$repeater findITerm Y] connect $repeated_net
-  dict set touched $net_name $net
+set count 0
+foreach repair [slew_repair] {
+  lassign $repair repeater repeated_net net iterms source kind
+  dict set touched [$net getName] $net
   dict set touched [$source getName] $source
   dict set touched [$repeated_net getName] $repeated_net
-  utl::info FLW 963 [format "clock slew: %s, %s, drives %d of the loads of %s from (%.1f, %.1f)" $name $kind \
-    [llength $iterms] $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [$repeater getLocation] x y
+  utl::info FLW 963 [format "clock slew: %s, %s, drives %d of the loads of %s from (%.1f, %.1f)" [$repeater getName] $kind \
+    [llength $iterms] [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr count
 }
 utl::info FLW 964 "clock slew: $count repeaters and clones"
@@ -857,7 +1022,7 @@ foreach change $tap_changes {
   set leaf [[$driver findITerm Y] getNet]
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + ($reference - [late_arrival [[$pin getInst] getName]/CLK]) / $derate}]
+    set sum [expr {$sum + ($reference - [load_arrival $pin]) / $derate}]
   }
   set early [expr {$sum / [llength $pins]}]
   set number [expr {max(1, int(($early - 12.0) / $delay_step + 0.5))}]
@@ -966,6 +1131,9 @@ write_spef $::env(RESULTS_DIR)/5_3_clock.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_clock.spef
 }
+# the extracted wires now hold the repairs
+set shift_late [dict create]
+set shift_early [dict create]
 set worst 0.0
 set over 0
 set worst_register 0.0
@@ -1297,9 +1465,11 @@ lassign [earliest_register] early_lag early_pin
 utl::info FLW 1030 [format "register window, extracted: latest %s %.1f ps after the mean at SS, earliest %s %.1f ps ahead, %.1f ps apart" \
   [expr {$kind eq "tile" ? [$object getName] : $object}] $lag $early_pin [expr {-$early_lag}] [expr {$lag - $early_lag}]]
 
+# one Tcl list a line, since an instance name may hold escaped brackets, which eco.tcl
+# must read back as they stand in the database
 set flavour_file [open $::env(RESULTS_DIR)/5_3_clock_flavours.txt w]
 dict for {name cell} $flavoured {
-  puts $flavour_file "$name [[$cell getMaster] getName]"
+  puts $flavour_file [list [$cell getName] [[$cell getMaster] getName]]
 }
 close $flavour_file
 foreach buffer [$block getInsts] {
