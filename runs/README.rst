@@ -552,6 +552,24 @@ decided something have a record of their own.
      - 0
      - 4,297
      - Top of release 2.0, tenth build
+   * - eleventh build, ``make signoff`` of ``a25690b`` from an empty ``build/``: ``dfe_tile`` base
+     - GDS, sign-off PASS
+     - +30.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,933
+     - Top of release 2.0, eleventh build
+   * - eleventh build: ``dfe_top`` eco, after the clock session of ``94ded77``
+     - ECO clock session (own reading on extracted wires); the repair session stopped (FLW-1023)
+     - +22.9
+     - not read
+     - -25.3
+     - 0
+     - 0 router violations
+     - not read
+     - Top of release 2.0, eleventh build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

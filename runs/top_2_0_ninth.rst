@@ -262,7 +262,9 @@ build's passing figures for the top.
 ``make views`` wrote both levels' views, and each hand-off SDC read in a plain ``sta`` session
 gave the flow's port delays. ``make -j4 --keep-going own-checks`` passed every own check but
 ``own-clock``: 14 of the 24 memory clock pins lie outside the lead limits in the flat check,
-and one tree pin (``eco_clkdelay_0/A``) reads 101.6 ps against 100 ps at SS. The margin bench
+and one tree pin (``eco_clkdelay_0/A``) reads 101.6 ps against 100 ps at SS. The same
+report gave a flat skew across tiles and top of 143.1 ps against 100 ps, which this record
+left out when it was first written. The margin bench
 passed its 60 cases on the final netlists (``own-gate-sim``), and ``own-m7`` passed on the
 delivered abstract. ``make release-targets`` met every target (standard-cell power 87.544 mW,
 1,886 hold cells at the top, 2,014 bus repeaters).

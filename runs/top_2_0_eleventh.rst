@@ -1,0 +1,107 @@
+Top of release 2.0, eleventh build
+==================================
+
+The eleventh build is ``make signoff`` in a fresh clone of main with an empty ``build/``,
+at ``TOP_CORES=12`` and the tile at ``NUM_CORES=6``. It ran first at ``a25690b``, whose
+ECO clock session is that of ``94ded77``, and stopped in the ECO's repair session. The ECO
+clock session was then mended (``2912ef1``), and ``make signoff`` ran again in the same
+clone, pulled to that commit: make rebuilt only what the changed files feed, which is the
+ECO and everything after it. The tile, the tile's views and the top's routed base are those
+of the first run.
+
+Tile and routed base
+--------------------
+
+The tile gave SIGNOFF PASS (27 checks under signoff 1.6d; ``record`` 14 of 14 items equal
+to ``runs/signoff.csv``)::
+
+    figures: synth_cells=18787 die_area_um2=5506.3 core_area_um2=5183.7 cell_area_um2=2933.4
+             wire_length_um=83959 power_mw=7.7006 period_ns=1 setup_slack_ns=0.030748
+             hold_slack_ns=0.005925 timed_endpoints=14632 exceptions=1 excepted_endpoints=0
+
+The top's base from synthesis to ``6_final`` repeated the ninth build's (run record "Top of
+release 2.0, ninth build"): detailed routing ended with 0 violations after the same seven
+iterations (10,020, 1,618, 1,094, 35, 2, 2 and 0) and 642,513 um of wire, after 42.7 min at
+12 threads. The first ``make signoff`` reached the ECO 88 min after it started.
+
+First ECO clock session (``94ded77``)
+-------------------------------------
+
+The session read the base as the tenth build's did (worst tree pin 126.7 ps and worst
+register clock pin 61.9 ps at SS, six nets failing; 4,690 registers, mean 494.3 ps at SS).
+It made the six slew repairs of the tenth build, eight memory chains in LVT, 14 delayed leaves
+and six taps, and took delay buffers from beside the pin buffers of ``u_tile0`` (one),
+``u_tile1`` (one), ``u_tile4`` (one) and ``u_tile5`` (two), which it read 64.1 to 75.7 ps after
+the mean. On its own extraction, after the flavour step, every memory branch lay inside its
+window in the session's reading (58.3 to 72.8 ps at SS, 39.9 to 52.0 ps at FF), but the
+register window did not::
+
+    [INFO FLW-1030] register window, extracted: latest u_adapt.u_capture.g_parity[1].g_entry[0].entry_data[22]$_DFF_P_/CLK
+      61.8 ps after the mean at SS, earliest u_adapt.g_next_tap[27].tap_value[2]$_DFF_P_/CLK 42.2 ps ahead, 104.0 ps apart
+
+The repair session then stopped at once::
+
+    [ERROR FLW-1023] clock session flavours: no cell u_adapt.u_capture.g_parity[1].g_entry[0].u_gate.u_icg or master ICGx2_ASAP7_75t_L
+
+The session wrote the escaped database names of the two capture gates that its late trim
+had changed as plain text, and ``eco.tcl`` read each line as a Tcl list, which took the
+backslashes away. No earlier run had changed a cell whose name holds a bracket.
+
+Why ``g_next_tap[27]`` came early
+---------------------------------
+
+Before the session, ``g_next_tap[27]``'s registers lay 20.2 ps ahead of the mean, inside the
+30 ps early limit, and the session left them. Their clock paths, read at SS on the base's SPEF
+and on the session's own extraction as the capture path of a setup check (arrival at each
+output in ps, with the SDC's early derate of 0.95):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - After the session
+   * - ``clkbuf_halfway21_clkbuf_port_clk``
+     - 46.0 (fanout 1)
+     - 49.1 (fanout 3, two chains added)
+   * - ``clkbuf_feed11_clkbuf_0_clk``, the root's feeder
+     - 94.0 (fanout 6, 37.4 fF)
+     - 89.8 (fanout 4, 24.7 fF)
+   * - ``clkbuf_split11_1_clkbuf_0_clk``
+     - 138.1
+     - 118.5
+   * - ``u_adapt.g_next_tap[27].tap_value[2]`` clock pin
+     - 426.0
+     - 406.3
+
+The slew repeater on the feeder net (``eco_clkbuf_5``, which takes the three root copies that
+read 125.8 to 126.7 ps) unloads that net, so the feeder's stage and the next fell from 92.1 to
+69.4 ps, and every clock below the feeder's other loads came earlier. In the late arrivals at
+SS without derates, the registers below them came 20 to 25 ps earlier (``u_reorder.out_row``
+by 24.9 ps, ``g_next_tap[27]`` by 21.7 ps), ``u_tile6`` and ``u_tile7`` by 9.3 ps with no
+change of their own, and the tiles whose delay buffers went by more than the session had
+counted (``u_tile5`` by 54.7 ps against 32.1 ps). The tenth build made the same repeater, so the same shift is a likely part of its
+124.5 ps flat skew; that build's paths were not read again. The session judged its rules on
+the arrivals from before its repairs.
+
+The ``g_next_tap`` registers stand behind their bank gates, on leaves that drive gates and no
+register. The session's early rule counted registers alone, so it could not have delayed
+them even had it read them early, and the flavour step after the extraction found no slower
+flavour on their path within its limits.
+
+Changes to the clock session (``2912ef1``)
+------------------------------------------
+
+- The session reads the shift of its slew repairs on placement estimates: it takes every
+  clock pin's arrival with the repairs and without them in the same estimate, undoes the
+  repairs, reads the SPEF again and checks that every extracted arrival comes back, and adds
+  the shift to each arrival that its rules read until its own changes are extracted. On the
+  base it read the shift at -14.8 to +24.3 ps; at ``g_next_tap[27]`` it read -12.6 ps, where
+  the first session's extracted result had moved it by -21.7 ps.
+- A bank's clock gate counts as a load at the mean arrival of the registers behind it.
+- Top registers are held at most 20 ps ahead of the mean (was 30), since the estimated shift
+  reads short of the extracted one.
+- The flavour file holds one Tcl list a line.
+
+A dry run on the base planned 24 delayed leaves and 16 taps, among them taps for the
+``g_next_tap`` gates on six leaves.
