@@ -5,9 +5,11 @@ The eleventh build is ``make signoff`` in a fresh clone of main with an empty ``
 at ``TOP_CORES=12`` and the tile at ``NUM_CORES=6``. It ran first at ``a25690b``, whose
 ECO clock session is that of ``94ded77``, and stopped in the ECO's repair session. The ECO
 clock session was then mended (``2912ef1``), and ``make signoff`` ran again in the same
-clone, pulled to that commit: make rebuilt only what the changed files feed, which is the
-ECO and everything after it. The tile, the tile's views and the top's routed base are those
-of the first run.
+clone, pulled to that commit. The second run kept the first run's tile, whose files had not
+changed, but wrote the tile's views again (``make tile-handoff`` always does), and
+``top-tile-snapshot`` copied them with their new dates, so make rebuilt the whole top from
+synthesis, its ECO and everything after it. Of the second run's results only the tile's
+layout, from synthesis to ``6_final``, comes from the first run.
 
 Tile and routed base
 --------------------
@@ -105,3 +107,35 @@ Changes to the clock session (``2912ef1``)
 
 A dry run on the base planned 24 delayed leaves and 16 taps, among them taps for the
 ``g_next_tap`` gates on six leaves.
+
+Second ECO clock session (``2912ef1``)
+--------------------------------------
+
+The second run's base repeated the first run's again (642,513 um of wire, the same seven
+detailed routing iterations). The session read the slew repairs' shift on placement
+estimates and planned with it::
+
+    [INFO FLW-1034] repair shift: 7135 clock pins read -14.8 to +24.3 ps at SS on placement estimates with the repairs
+    [INFO FLW-0998] clock leaves: 4690 registers, mean 491.4 ps at SS and 291.9 ps at FF, without derates
+
+It made the same six slew repairs, eight memory chains in LVT (7 to 12 stages for the input
+buffers, 3 for reorder memories 1 and 3), 24 delayed leaves and 16 taps, six of them for
+``g_next_tap`` gates, and took delay buffers from beside the pin buffers of ``u_tile0``,
+``u_tile5`` and ``u_tile6`` (one each), ``u_tile1`` and ``u_tile4`` (two each), 59 changes of
+the tree's connections in all, and rerouted 166 clock nets. On its own extraction, after the
+flavour step:
+
+- every memory branch lay inside its window in the session's reading, at 59.0 to 73.8 ps at
+  SS and 40.2 to 52.0 ps at FF (accumulators 59.0 and 40.2 ps);
+- the late trim took the two capture gates to LVT (63.7 to 56.8 ps after the mean) and
+  ``u_tile2``'s pin buffer to SLVT (63.1 to 59.8 ps), and the early trim took four cells to
+  RVT;
+
+::
+
+    [INFO FLW-1030] register window, extracted: latest u_tile2 59.8 ps after the mean at SS,
+      earliest u_reorder.g_chain[7].symbols[37]$_DFF_P_/CLK 30.2 ps ahead, 90.0 ps apart
+
+The earliest register lies 10.2 ps over the session's 20 ps early limit, and the session
+found no slower flavour for it within its limits; the window of 90.0 ps in the session's
+reading is under the flat check's 100 ps.
