@@ -570,6 +570,15 @@ decided something have a record of their own.
      - 0 router violations
      - not read
      - Top of release 2.0, eleventh build
+   * - eleventh build, second ``make signoff``, at ``2912ef1``: ``dfe_top`` eco
+     - GDS, sign-off PASS; own flat timing fails (soft return hold -6.9 ps, flat)
+     - +37.4
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,300
+     - Top of release 2.0, eleventh build
 
 The WNS and hold of the stopped runs are the flow's own figures on placement parasitics, or the
 ECO's on extracted ones where marked. Those of the base runs are the sign-off figures on

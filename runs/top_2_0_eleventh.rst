@@ -139,3 +139,63 @@ flavour step:
 The earliest register lies 10.2 ps over the session's 20 ps early limit, and the session
 found no slower flavour for it within its limits; the window of 90.0 ps in the session's
 reading is under the flat check's 100 ps.
+
+The repair session applied the flavour file (the escaped gate names now read back), repaired
+hold on the extracted wires and routed with 0 violations left; the GDS was written about
+56 min after the clock session had started.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/dfe_top.toml -D variant=eco --out
+build/signoff_top_full`` (signoff 1.6d, without ``--record``): SIGNOFF PASS with 30 checks
+passed and ``lock``, ``frozen``, ``antenna`` and ``rebuilt`` not applicable; ``record`` found
+the run's figures within 2% of ``runs/signoff.csv``, which keeps the tenth build's::
+
+    slew/func/TT: 46.731 ps (at most 60), 0 of 4765 pins over
+    port_skew/func/SS/clk: 0.026269 ns (at most 0.05), 0 of 713 port registers over
+    drop/VDD 1.5541 %, drop/VSS 1.6487 % (at most 2.5)
+    setup_slack_ns=0.037405 hold_slack_ns=0.003868 power_mw=150.19 cell_area_um2=4300.2
+    wire_length_um=642,986 synth_cells=20118 timed_endpoints=34857
+
+Own checks
+----------
+
+``own-clock`` passes (``scripts/flat_timing.sh clock`` on the final netlists and SPEF)::
+
+    latest     556.2 ps at u_tile2/next_feedback[9]$_DFF_P_/CLK, limit 595 (584.0 derated)
+    earliest   464.6 ps at u_reorder.g_chain[7].symbols[37]$_DFF_P_/CLK
+    skew        91.6 ps across tiles and top, limit 100
+    24 memory clock pins, 24 behind a clock gate, 0 outside the lead limit
+
+The memory clock pins lead the mean top register leaf (494.8 ps at SS, 305.3 ps at FF) by
+58.0 to 73.6 ps at SS and 44.6 to 55.7 ps at FF, estimates on the memories' typical-only
+views; the worst clock tree pin reads 86.7 ps at SS against 100 ps. The top's registers
+spread from 464.6 to 552.2 ps and the tiles' from 499.4 (``u_tile4``) to 556.2 ps
+(``u_tile2``). In the session's reading the window was 90.0 ps; the flat check read 91.6 ps.
+
+``own-flat`` fails on one group, the hold of the soft return at FF, in both modes::
+
+    func   FF     hold   soft_return      168        0       168        -6.9  u_reorder.soft_data_q[113]$_DFF_P_/D
+
+The path runs from ``u_tile5/soft_data[13]`` to ``u_reorder.soft_data_q[113]``; the least
+margins of the other tiles' soft returns are +0.1 (``u_tile2``), +1.7 (``u_tile7``), +2.3
+(``u_tile3``), +7.2 (``u_tile1``) and +11.3 ps (``u_tile6``). The tenth build's least soft
+return margin in the same check was +7.8 ps. The clock session took ``u_tile5``'s clock
+earlier (one delay buffer ahead of its pin buffer removed, and the feeder shift) and delayed
+early top leaves, and the repair session, which times the tile through its views, saw no
+hold miss there (sign-off hold +3.9 ps). Whether the capture register's leaf was among those
+that the session delayed was not read. Every other group of the check passes (row bus setup
++85.8 ps at SS, sample return hold +8.2 ps at FF).
+
+``own-vt``, ``own-m7`` (on the database and the delivered abstract), ``own-clock-tile``,
+``own-scan-tile``, ``own-fourstate``, ``own-exceptions``, ``own-floorplan`` and the views
+(``make views``, each hand-off SDC read in a plain ``sta`` session) passed. When this record
+was written, 64 min after the ECO's GDS, ``own-scan-top``, ``own-gate-sim`` (the gate-level
+runs and the margin bench on the final netlists) and ``make release-targets`` were still
+running, so their results are not part of this record, and the release 2.0 table of the
+README still gives the sixth build's figures.
+
+.. image:: dfe_top_2_0_eleventh_route.png
+   :width: 700
+   :alt: routed top of the eleventh build, eco variant
