@@ -190,11 +190,22 @@ that the session delayed was not read. Every other group of the check passes (ro
 
 ``own-vt``, ``own-m7`` (on the database and the delivered abstract), ``own-clock-tile``,
 ``own-scan-tile``, ``own-fourstate``, ``own-exceptions``, ``own-floorplan`` and the views
-(``make views``, each hand-off SDC read in a plain ``sta`` session) passed. When this record
-was written, 64 min after the ECO's GDS, ``own-scan-top``, ``own-gate-sim`` (the gate-level
-runs and the margin bench on the final netlists) and ``make release-targets`` were still
-running, so their results are not part of this record, and the release 2.0 table of the
-README still gives the sixth build's figures.
+(``make views``, each hand-off SDC read in a plain ``sta`` session) passed, and so did ``own-scan-top`` and ``own-gate-sim`` (the gate-level runs, and the
+margin bench's 60 cases with 0 failed, on the final netlists). ``make signoff`` then ended
+with ``make signoff: failed: own-checks``, for ``own-flat`` alone.
+
+Release targets
+---------------
+
+``make release-targets`` gave TARGETS PASS::
+
+    standard-cell power of the block (mW)        109.625            88.081  at most 98.663    met
+    memory clock-pin edges                       141,312            80,275  at most 84,787    met
+    hold cells a tile                                756                33  at most 100       met
+    hold cells at the top                           3420              1961  at most 2200      met
+    row and tap bus repeaters at the top            4506              2014  at most 3200      met
+    spare cells, tile                                  0       210 (1.09%)  0.8% to 1.5%      met
+    spare cells, top                                   0       315 (1.18%)  0.8% to 1.5%      met
 
 .. image:: dfe_top_2_0_eleventh_route.png
    :width: 700
